@@ -1205,17 +1205,21 @@ on every side of the core. The core height steps by 2.16 um, so that both core
 edges fall on the M4 track grid of the macro pins, and the width follows from
 the aspect ratio of the die.
 
-The outline derived from the synthesis of run P5 is given below.
+The outline was derived by this rule from the synthesis of run P5 and is
+frozen with the RTL (section 17): ``flow/settings.tcl`` gives the die as
+259.200 x 162.000 um, and the floorplan script builds that outline and prints
+the derivation from the present netlist beside it. For the synthesis of run F3
+the derivation gives the same outline.
 
 =============================  ===========================================
 Quantity                       Value
 =============================  ===========================================
-Standard-cell area             17,553.7 um2
+Die                            259.200 x 162.000 um, frozen
+Core                           254.880 x 157.680 um, frozen
 Macro area                     3,370.8 um2 (two 16.72 x 42.0 um, seven
                                8.36 x 33.6 um)
-Core area for 52%              40,239 um2
-Core                           254.880 x 157.680 um, 52.06% utilization
-Die                            259.200 x 162.000 um
+Standard-cell area, run P5     17,553.7 um2: 52.06% starting utilization
+Standard-cell area, run F3     17,523.8 um2: 51.99% starting utilization
 =============================  ===========================================
 
 15.2 Macros
@@ -1234,22 +1238,22 @@ channel and the two odd macros across the south channel. The two channels hold
 the accumulator, and the drain and the pixel pins lie between the north and
 south pairs.
 
-The macros are placed as below. The lower-left corners are those of the flow
-run of section 15.1 and move with the outline until RTL freeze.
+The macros are placed as below, by the floorplan script from the frozen
+outline; the lower-left corners are those of run F3.
 
 ============================  ======  ======  =========  =========  ==========================================
 Instance                      Orient  Edge    x (um)     y (um)     Place
 ============================  ======  ======  =========  =========  ==========================================
-``u_front.u_sort_ram0``       MY      north   2.160      111.360    Flush with the west edge, facing east
+``u_front.u_sort_ram0``       MY      north   2.160      117.840    Flush with the west edge, facing east
 ``u_front.u_sort_ram1``       MY      south   2.160      2.160      Flush with the west edge, facing east
-``u_queue.u_queue_ram0``      R0      north   90.180     119.760    Facing west toward the sweep
-``u_queue.u_queue_ram1``      MY      north   98.540     119.760    Back to back with ``u_queue_ram0``
-``u_queue.u_queue_ram2``      R0      north   128.900    119.760    Facing ``u_queue_ram1`` across the queue
+``u_queue.u_queue_ram0``      R0      north   93.906     126.240    Facing west toward the sweep
+``u_queue.u_queue_ram1``      MY      north   102.266    126.240    Back to back with ``u_queue_ram0``
+``u_queue.u_queue_ram2``      R0      north   132.626    126.240    Facing ``u_queue_ram1`` across the queue
                                                                     channel
-``u_accum.u_tile0_even``      MY      north   199.952    119.760    Facing ``u_tile1_even`` across a channel
-``u_accum.u_tile1_even``      R0      north   238.312    119.760    Flush with the east edge
-``u_accum.u_tile0_odd``       MY      south   199.952    2.160      Facing ``u_tile1_odd`` across a channel
-``u_accum.u_tile1_odd``       R0      south   238.312    2.160      Flush with the east edge
+``u_accum.u_tile0_even``      MY      north   210.320    126.240    Facing ``u_tile1_even`` across a channel
+``u_accum.u_tile1_even``      R0      north   248.680    126.240    Flush with the east edge
+``u_accum.u_tile0_odd``       MY      south   210.320    2.160      Facing ``u_tile1_odd`` across a channel
+``u_accum.u_tile1_odd``       R0      south   248.680    2.160      Flush with the east edge
 ============================  ======  ======  =========  =========  ==========================================
 
 15.3 Channels and keep-outs

@@ -21,9 +21,15 @@ proc step_done {name} {
     set ::step_start $now
 }
 
+source flow/clock_balance.tcl
+
 # ======================================================================
 # Tree
 # ======================================================================
+
+# Gates that drive SRAM clock pins take a size that drives the wire
+strengthen_macro_gates ICGx4_ASAP7_75t_$vt_first
+detailed_placement
 
 # With two corners loaded, the builder names a dummy load cell that the
 # database does not find (CTS-0118), so it balances without dummy loads
@@ -47,6 +53,24 @@ report_worst_slack -max
 report_worst_slack -min
 step_done "legalization"
 write_db $out_dir/5_1_tree.odb
+
+# Port registers that the tree clocks more than 30 ps before their clock's
+# mean arrival get delay buffers (the bar is 47 ps); the port budgets
+# then follow the new mean
+set port_skew_report $out_dir/port_skew.rpt
+file delete $port_skew_report
+foreach clock {core_clk cfg_clk} {
+    report_port_skew $clock $port_skew_report
+    balance_port_registers $clock 30 BUFx2_ASAP7_75t_$vt_first
+}
+detailed_placement
+estimate_parasitics -placement
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+foreach clock {core_clk cfg_clk} {
+    report_port_skew $clock $port_skew_report
+}
+step_done "port registers"
 
 # ======================================================================
 # Repair
@@ -80,5 +104,8 @@ report_checks -path_delay max -format full_clock_expanded >> $timing_report
 report_checks -path_delay min -format full_clock_expanded -scenes fast >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 report_clock_skew > $out_dir/skew.rpt
+foreach clock {core_clk cfg_clk} {
+    report_port_skew $clock $port_skew_report
+}
 report_design_area
 step_done "reports"

@@ -55,6 +55,17 @@ set core_h [snap $core_h $height_step]
 set die_h  [expr {$core_h + 2 * $m}]
 set core_w [snap [expr {$a * $die_h - 2 * $m}] $site_width]
 set die_w  [expr {$core_w + 2 * $m}]
+set derived_w $die_w
+set derived_h $die_h
+
+# The frozen outline stands; the derivation is only reported
+set die_w  $die_width
+set die_h  $die_height
+set core_w [expr {$die_w - 2 * $m}]
+set core_h [expr {$die_h - 2 * $m}]
+if {abs($core_h / $height_step - round($core_h / $height_step)) > 1e-6} {
+    error "floorplan: the core height $core_h um is not a multiple of $height_step um"
+}
 set core_util [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
 
 set report [open $out_dir/floorplan.rpt w]
@@ -62,7 +73,8 @@ foreach handle [list stdout $report] {
     puts $handle [format "Standard cells  %10.1f um2" $cell_area]
     puts $handle [format "Macros          %10.1f um2" $macro_area]
     puts $handle [format "Core target     %10.1f um2 at %.0f%%" $core_target [expr {100 * $utilization}]]
-    puts $handle [format "Die             %8.3f x %8.3f um, ratio %.4f" $die_w $die_h [expr {$die_w / $die_h}]]
+    puts $handle [format "Derived die     %8.3f x %8.3f um from this netlist" $derived_w $derived_h]
+    puts $handle [format "Die (frozen)    %8.3f x %8.3f um, ratio %.4f" $die_w $die_h [expr {$die_w / $die_h}]]
     puts $handle [format "Core            %8.3f x %8.3f um, utilization %.2f%%" $core_w $core_h [expr {100 * $core_util}]]
 }
 

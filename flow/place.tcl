@@ -68,6 +68,14 @@ write_db $out_dir/4_global.odb
 
 repair_design
 step_done "repair"
+write_db $out_dir/4_repaired.odb
+report_worst_slack -max
+
+# Setup repair on ideal clocks: the sizing that the tree stage would do
+# anyway, done once here where the placement can still make room for it.
+# Runs P1 to P5 had no repair here and missed by up to 115 ps before it.
+repair_timing -setup -setup_margin 0 -repair_tns 100
+step_done "setup repair"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -72,6 +72,13 @@ set utilization  0.52
 set aspect       1.6
 set core_margin  2.16
 
+# The outline is fixed from RTL freeze on: derived from 52% utilization at
+# 1.6 : 1 by the rule in floorplan.tcl on the netlist of run P5, and kept
+# so whatever later synthesis gives. floorplan.tcl prints the derivation
+# from the present netlist beside it.
+set die_width    259.200
+set die_height   162.000
+
 # Macro keep-outs, in um
 set macro_halo   2.0
 set pin_channel  7.0

@@ -41,6 +41,16 @@ opt_clean -purge
 # Generic synthesis
 # ======================================================================
 
+# Register arrays become flops word by word, at the RTL's own indices,
+# before synthesis can merge their words into wide ones: a merged word is
+# named after its first address (u_run.entry[0][100], bit 100 of sixteen
+# merged words, in run F1), and the rtl check then pairs wrong registers
+yosys proc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # No adder map and no ABC here, so ABC maps arithmetic once, for delay
 synth -top $design -noabc -run :fine
 synth -top $design -noabc -run fine:check

@@ -28,10 +28,13 @@ C1     P4's placement              2      clock tree        -680      not kept  
 P5     543d806                     2      global placement  -96       -26.4      -9.1       not run   --     17,554      141,195
 F1     P5, a264599                 2      sign-off          -8.9      -0.014     +1.2       0         0      17,554      140,629
 F2     F1 and ECO, 42b9f1d         2      sign-off          +10.1     0          +7.5       0         0      17,554      140,629
+P6     word-wise arrays, frozen    2      placement         -29.6     -6.72      -9.1       not run   --     17,524      140,977
+       outline
 =====  ==========================  =====  ================  ========  =========  =========  ========  =====  ==========  =========
 
 Area is the synthesized standard-cell area. Hold is the worst hold slack
-before any hold repair. P1 and P2 were run on the working tree before the
+before any hold repair. P6's slack is before its setup repair at placement
+(-2.3 ps after it); P6 is the placement of the full pass F3. P1 and P2 were run on the working tree before the
 units were committed, so their source is given as the nearest commit.
 
 2 Bench runs
@@ -80,5 +83,6 @@ differs from M1's in a few places because the RTL changed in between.
    c1_clock_gates
    f1_first_route
    s1_sweep_rtl
+   p6_word_arrays
    m1_mutants
    m2_mutants

@@ -81,6 +81,10 @@ set core_w [snap [expr {$a * $die_h - 2 * $m}] $site_width]
 set die_w  [expr {$core_w + 2 * $m}]
 set derived [list $die_w $die_h $core_w $core_h]
 
+# The outline frozen in the settings; the derivation from this netlist is
+# shown beside it and held only through the utilization below
+set frozen [list $die_width $die_height [expr {$die_width - 2 * $m}] [expr {$die_height - 2 * $m}]]
+
 # ======================================================================
 # Specification figures
 # ======================================================================
@@ -110,14 +114,14 @@ set placed_floorplan [outline $start_block]
 set final [outline $block]
 
 puts "Outline (um)            Die width  Die height  Core width  Core height"
-foreach {label sizes} [list "Derived" $derived "Specification" $specified \
+foreach {label sizes} [list "Derived" $derived "Frozen" $frozen "Specification" $specified \
                             "Floorplan database" $placed_floorplan "Checked database" $final] {
     puts [format "%-22s %10.3f  %10.3f  %10.3f  %11.3f" $label {*}$sizes]
 }
 
 # Sizes agree to one database unit
 set tolerance [expr {1.0 / $dbu}]
-foreach {label sizes} [list "derived" $derived "specified" $specified "floorplan database" $placed_floorplan] {
+foreach {label sizes} [list "frozen" $frozen "specified" $specified "floorplan database" $placed_floorplan] {
     foreach actual $final expected $sizes name {"die width" "die height" "core width" "core height"} {
         if {abs($actual - $expected) > $tolerance} {
             miss [format "checked %s %.3f um, %s %.3f um" $name $actual $label $expected]
