@@ -60,7 +60,7 @@ PLACE_INPUTS     = $(FLOORPLAN) $(SDC_FILE) flow/settings.tcl flow/place.tcl flo
 CTS_INPUTS       = $(PLACE) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/cts.tcl flow/clock_balance.tcl
 GRT_INPUTS       = $(CTS) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/grt.tcl
 ROUTE_INPUTS     = $(GRT) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/drt.tcl
-ECO_INPUTS       = $(ROUTE) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/eco.tcl
+ECO_INPUTS       = $(ROUTE) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/eco.tcl flow/clock_balance.tcl flow/eco_ports.tcl
 
 $(BUILD_DIR)/synth/inputs.sha: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(VT_LIST))

@@ -43,9 +43,55 @@ report_slack before
 global_route -start_incremental
 set block [ord::get_db_block]
 set masters {}
+set places {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
 }
+
+# The pins of each signal net, so that the nets whose pins change are known
+proc signal_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set pins_before {}
+foreach net [signal_nets $block] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Port registers against the extracted clock: late ones quicken by a
+# larger leaf buffer (the bar is 47 ps; the early ones were mended after
+# the tree)
+source flow/clock_balance.tcl
+source flow/eco_ports.tcl
+set port_skew_report $out_dir/port_skew.rpt
+file delete $port_skew_report
+foreach clock {core_clk cfg_clk} {
+    report_port_skew $clock $port_skew_report
+    quicken_late_port_registers $clock 35 [list BUFx8_ASAP7_75t_$vt_first BUFx12f_ASAP7_75t_$vt_first \
+        BUFx16f_ASAP7_75t_$vt_first BUFx24_ASAP7_75t_$vt_first]
+}
+foreach clock {core_clk cfg_clk} {
+    report_port_skew $clock $port_skew_report
+}
+step_done "port registers"
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
@@ -69,23 +115,47 @@ foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
 }
+# The wires of each net whose pins changed, or whose cells changed or
+# moved, are removed; the router routes them again
+set touched 0
+foreach net [signal_nets $block] {
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set inst_name [$inst getName]
+            if {[dict get $masters $inst_name] ne [[$inst getMaster] getName] ||
+                [dict get $places $inst_name] ne [$inst getLocation]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+    }
+}
+puts "ECO nets rerouted: $touched"
 global_route -end_incremental
 step_done "repair"
 
-# The incremental router stopped on a pin without an access point
-# (DRT-1231) on a net that the repair had not touched, beside new cells.
-# Every signal wire is removed and routed again along the kept guides.
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
+# The incremental route can stop on a pin without an access point
+# (DRT-1231) on a net that the repair had not touched, beside new cells
+# (run F1). Then every signal wire is removed and routed again along the
+# kept guides, which is what run F2 did from the start.
+if {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
+    puts "ECO incremental route stopped: $message"
+    step_done "incremental route, stopped"
+    foreach net [signal_nets $block] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 }
-
-detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 step_done "detailed route"
 
 check_placement -verbose
@@ -108,5 +178,8 @@ report_worst_slack -min >> $timing_report
 report_checks -path_delay max -format full_clock_expanded >> $timing_report
 report_checks -path_delay min -format full_clock_expanded -scenes fast >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+foreach clock {core_clk cfg_clk} {
+    report_port_skew $clock $port_skew_report
+}
 report_design_area
 step_done "reports"
