@@ -818,8 +818,8 @@ The ``cfg_clk`` flops form the last chain, so no chain mixes the clock
 domains. ``SCAN_CHAINS`` is 40, so chains 0 to 38 hold the ``core_clk`` flops
 and chain 39 the ``cfg_clk`` flops. No chain may hold more than 500 flops.
 
-The scan figures of run F1 are given below. They follow the synthesized
-netlist and are an estimate until RTL freeze.
+The scan figures are given below. Runs F1 and F3, the latter of the frozen
+RTL, gave the same counts.
 
 =======================================  ==========
 Quantity                                 Value
@@ -1355,9 +1355,19 @@ SRAMs sit one gate level below the root, two on each tile's gate. A gate's
 clock pin is reached before the flops behind it, so each gate's enable has
 less of the period than a flop's D input.
 
+A clock gate that drives one SRAM alone (the two sorter gates) is the
+kit's ICGx4 and stands beside the SRAM's clock pin, since no tree is built
+below it; at ICGx1 in the middle of the sorter its output slew was 401 ps
+(run F2) against the 320 ps limit.
+
 The port budgets of section 11.2 are referred to the mean arrival of each
 clock at its registers once the tree is built, so the registers that face a
-port see its budget whatever their latency.
+port see its budget whatever their latency. Those registers must also be
+clocked within 5% of the period (47.05 ps) of that mean. After the tree, a
+port register clocked more than 30 ps early gets delay buffers before its
+clock pin; in the routed ECO, the leaf buffer of one clocked more than 35
+ps late takes the next size. In run F3 this left two registers at the
+pixel outputs 49.8 ps late at SS by sign-off's measure, which is open.
 
 15.9 Routing and timing
 -----------------------
@@ -1365,8 +1375,9 @@ port see its budget whatever their latency.
 Global routing runs on M2 to M7, with the routing resource cut by 45% on M2,
 35% on M3, 25% on M4 and 20% above. Setup is repaired at SS and hold at SS
 and FF after the tree and after global routing, with a hold margin of 10 ps.
-The routed database then takes a scripted repair stage (``flow/eco.tcl``)
-that reads the routed parasitics and moves only new and resized cells.
+Placement repairs setup once on ideal clocks. The routed database then takes
+a scripted repair stage (``flow/eco.tcl``) that reads the routed parasitics,
+moves only new and resized cells and routes again only the nets they touch.
 
 The slice is one level with no hardened blocks inside, so its sign-off timing
 is its flat timing.
@@ -1476,3 +1487,24 @@ that reason.
 
 Finding 10 (macro orientation and pin sides) and finding R1 (reserved M7
 tracks) are covered by the floorplan check in CI, not by the testbench.
+
+17 RTL freeze
+=============
+
+The RTL is frozen as of commit 83105ce: the files of ``rtl/`` and the
+parameters of ``design.json`` (``LANES`` = 2) do not change from here on, and
+a functional change reopens the whole flow from synthesis. The last change
+before the freeze was the front end's retiming for placed timing (section
+14.5); the sign-off runs since then changed only synthesis and the back end.
+
+The outline is frozen with it: die 259.200 x 162.000 um, core 254.880 x
+157.680 um (section 15.1), set in ``flow/settings.tcl``. The macro places of
+section 15.2 follow from the outline by the floorplan script.
+
+Open at the freeze, and not an RTL matter:
+
+- finding R3 (the crossing heights use the rounded inverse slope), a
+  serious finding left open: the RTL computes what section 8.3 specifies,
+  up to 5/4096 from the exact area over the workload, and the item stays in
+  the open list of sign-off (``lane_area_exact``);
+- whatever the sign-off run of the frozen design still lists as open.

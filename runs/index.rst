@@ -12,7 +12,7 @@ Runs
 Each run below went through the project's Makefile at the SS corner, with
 scan flops, clock gates, 5% derate (10% on the SRAMs) and the clock
 uncertainty in. Slack of the placement runs is from the placed database with
-estimated wire parasitics and ideal clocks. Slack of F1 and F2 is sign-off's, on the
+estimated wire parasitics and ideal clocks. Slack of F1, F2 and F3 is sign-off's, on the
 extracted final layout with the built tree, and its hold figure is the worst
 of the three corners. Overflow is that of global routing, and DRC counts the
 kit deck's judged violations.
@@ -30,6 +30,7 @@ F1     P5, a264599                 2      sign-off          -8.9      -0.014    
 F2     F1 and ECO, 42b9f1d         2      sign-off          +10.1     0          +7.5       0         0      17,554      140,629
 P6     word-wise arrays, frozen    2      placement         -29.6     -6.72      -9.1       not run   --     17,524      140,977
        outline
+F3     P6 and ECO, fa85521         2      sign-off          +7.6      0          -4.1       0         0      17,524      140,408
 =====  ==========================  =====  ================  ========  =========  =========  ========  =====  ==========  =========
 
 Area is the synthesized standard-cell area. Hold is the worst hold slack
@@ -84,5 +85,6 @@ differs from M1's in a few places because the RTL changed in between.
    f1_first_route
    s1_sweep_rtl
    p6_word_arrays
+   f3_frozen_pass
    m1_mutants
    m2_mutants

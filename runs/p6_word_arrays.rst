@@ -2,9 +2,9 @@
 .. p6_word_arrays.rst    Register arrays mapped word by word; placement P6
 .. ======================================================================
 
-===================================================================
+===============================================================
 P6: register arrays mapped word by word, outline frozen, placed
-===================================================================
+===============================================================
 
 Source: the RTL of commit 83105ce, unchanged, with the synthesis, floorplan
 and placement scripts of the commit that records this run. It is the

@@ -10,23 +10,23 @@ and drains the tile as 5-bit doses on a 20-bit AXI4-Stream. It is one flat macro
 ASAP7 kit, with nine SRAMs, clocked at 941 ps, with an 8-bit register ring on a separate
 125 MHz clock.
 
-![Routed slice, run F2](doc/images/layout.png)
+![Routed slice, run F3](doc/images/layout.png)
 
-*Routed slice of run F2 (commit 42b9f1d), 259.2 x 162.0 um: sorter SRAMs at the west
-end, the trapezoid queue on the north edge, the four tile SRAMs at the east end, pins of
-the polygon stream on the west edge and of the pixel stream on the east edge.*
+*Routed slice of run F3, 259.2 x 162.0 um: sorter SRAMs at the west end, the trapezoid
+queue on the north edge, the four tile SRAMs at the east end, pins of the polygon stream
+on the west edge and of the pixel stream on the east edge.*
 
-**Status: not signed off.** The slice has been taken through clock tree, routing, a
-routed ECO, fill and GDS, and whole sign-off runs have been made in modes `func` and
-`shift` (F1 before the ECO, F2 after it). In F2, setup and hold timing at SS, TT and FF,
-DRC, LVS, routing, the power grid, IR drop, power, equivalence, crossings, gate-level
-simulation, coverage, mutants and the throughput goal pass. Three items stay open in
-`signoff/pending`: the skew of two port registers is 2.9 ps over its bound, the two
-sorter SRAM clock gates drive their SRAMs with 401 and 387 ps of slew against 320 ps, and
-the rtl check pairs the wrong flops in eight front-end register arrays, whose names
-synthesis changes. The placed timing is still 96 ps short of the clock before the tree's
-repair, RTL freeze has not been declared, and the inexact area of crossing pieces
-(second-review case R3) is open.
+**Status: not signed off. RTL frozen** (specification, section 17): the RTL of commit
+83105ce, `LANES` = 2, and the outline of 259.200 x 162.000 um. Run F3 took the frozen
+RTL from synthesis through clock tree, routing, a routed ECO, fill and GDS, and a whole
+sign-off run in modes `func` and `shift`. Setup at SS, TT and FF, DRC, LVS, routing, the
+power grid, IR drop, power, equivalence, crossings, gate-level simulation, coverage and
+mutants pass; the SRAM clock gates' slew and the rtl check, open after F2, now pass,
+and placement meets the 47 ps bar before the tree (P6: -29.6 ps). Open in
+`signoff/pending`: hold at FF misses by 4.1 ps at 15 of 40,170 endpoints behind a leaf
+buffer that the ECO resized, and the skew of two port registers is 49.8 ps against
+47.05 ps. The inexact area of crossing pieces (second-review case R3) is open, and the
+locked planned size reads twice the requirements' (row `cells_planned`).
 
 ## Targets and results
 
@@ -35,22 +35,23 @@ with the run and commit that made it (runs are recorded in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | worst slack +10.1 ps (TT +203.3, FF +274.1) | F2, 42b9f1d |
-| Hold | met at SS and FF | +7.5 ps (FF), +17.0 ps (SS) | F2, 42b9f1d |
-| Placed timing, before the tree | within 47 ps | -95.9 ps, TNS -26.4 ns | P5, 543d806 |
-| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.9357 at `LANES` = 2 | T6, 83105ce |
-| Bit-exact against the reference model | every pixel beat | eleven bench runs pass, also on both netlists | F2, 42b9f1d |
-| Standard cells | about 51,000 (ceiling 102,000, synthesis may hold 1.5 times) | 140,629 after synthesis, 149,736 placed | F2, 42b9f1d |
-| Outline | 1.6 : 1 at 52% starting utilization | 259.200 x 162.000 um, 52.06% at the floorplan | P5, 543d806 |
-| Port skew | sign-off bound | 49.9 ps against 47.05 ps, 2 of 429 registers | F2, 42b9f1d |
-| Slew | 320 ps | two SRAM clock-gate outputs at 401 and 387 ps | F2, 42b9f1d |
-| SLVT share | at most 28% of instances | 0.27% | F2, 42b9f1d |
-| Static IR drop | 3% per rail | 1.55% (10.8 mV) | F2, 42b9f1d |
-| DRC, LVS | clean | 0 judged violations, LVS clean | F2, 42b9f1d |
-| Power, workload at TT | reported | 79.6 mW (SRAMs 49.4 mW, estimate) | F2, 42b9f1d |
-| Coverage | 90% of lines and branches | 100%, one saturation excluded | F2, 42b9f1d |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 | F2, 42b9f1d |
-| Scan | chains of at most 500 flops, both domains | 40 chains, longest 496, all flushed | F2, 42b9f1d |
+| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | worst slack +7.6 ps (TT +177.4, FF +242.7) | F3, fa85521 |
+| Hold | met at SS and FF | -4.1 ps at FF, 15 of 40,170 endpoints (open); +18.8 ps at SS | F3, fa85521 |
+| Placed timing, before the tree | within 47 ps | -29.6 ps before the placement's setup repair, -2.3 ps after it | P6, 107a833 |
+| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.9357 at `LANES` = 2 | F3, fa85521 |
+| Bit-exact against the reference model | every pixel beat | eleven bench runs pass, also on both netlists | F3, fa85521 |
+| RTL against the final netlist | matched | every register and SRAM input matched; 24 of 60,100 points by 20,000 random cycles | F3, fa85521 |
+| Standard cells | about 51,000 (ceiling 102,000, synthesis may hold 1.5 times) | 140,977 after synthesis (140,408 by sign-off, without buffers and ties), 149,364 placed | F3, fa85521 |
+| Outline | 1.6 : 1 at 52% starting utilization | 259.200 x 162.000 um (frozen), 51.99% at the floorplan | F3, fa85521 |
+| Port skew | sign-off bound | 49.8 ps against 47.05 ps, 2 of 429 registers (open) | F3, fa85521 |
+| Slew | 320 ps | met; SRAM clock gates at ICGx4 beside their SRAMs | F3, fa85521 |
+| SLVT share | at most 28% of instances | 0.13% | F3, fa85521 |
+| Static IR drop | 3% per rail | 1.55% (10.8 mV) on VDD, 1.35% on VSS | F3, fa85521 |
+| DRC, LVS | clean | 0 judged violations, LVS clean | F3, fa85521 |
+| Power, workload at TT | reported | 79.8 mW (SRAMs by their Liberty, an estimate) | F3, fa85521 |
+| Coverage | 90% of lines and branches | 100%, one saturation excluded | F3, fa85521 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 | F3, fa85521 |
+| Scan | chains of at most 500 flops, both domains | 40 chains, longest 496, all flushed | F3, fa85521 |
 
 Figures that rest on the SRAMs' typical-only views (their timing, power and IR drop) are
 estimates.
@@ -86,9 +87,10 @@ make ci
 It runs `signoff lock`, `signoff run signoff/frac_slice.toml --only
 lock,design,bench,mutants,coverage`, the model's checks and the case-staleness check,
 the flow through global placement, `signoff run --early` on the placed database and the
-floorplan check. CI calls it from `.ci/run`. A clean clone of commit 42b9f1d passed it
-in 2,613 s while other runs shared the machine, well above the 20-minute aim, because
-timing-driven global placement of about 141,000 cells takes about 27 minutes.
+floorplan check. CI calls it from `.ci/run`. CI passed on commit f2cc59a in 3,373 s,
+well above the 20-minute aim, because timing-driven global placement of about 141,000
+cells takes about 30 minutes (31 in run P6); the placement's setup repair added since
+takes under a minute.
 
 ## Build and sign-off
 
@@ -100,4 +102,7 @@ default) and `ROUTE_THREADS` that of detailed routing (10). Detailed routing nee
 (`build/frac_slice/views/`: abstract LEF, Liberty at SS, TT and FF, SPEF, netlist and the
 SDC of each mode), then runs the whole `signoff` and `make checks`, the project's own
 checks of scan shift, reset to known outputs, the SLVT share, the outline and the
-reserved M7 tracks. It takes about three hours and runs outside CI.
+reserved M7 tracks. It runs outside CI. Run F3 took about four and a half hours from
+an empty build folder: placement 41 minutes, tree 9, global route 25, detailed route 72,
+ECO 51, final and GDS 5, and the whole sign-off 60 with the own checks and views beside
+it.
