@@ -1453,7 +1453,9 @@ Run                                  Covers                                     
 ``+test=review``                     The design review's directed cases, bit-exact: polygons over     1, 2, 3, 4, R2
                                      the right and both field edges, edges spanning 2^27
                                      sixteenths, near-horizontal sides, a 256-vertex polygon, a
-                                     line array, the ordering case and the triangle of section 8.3
+                                     line array, the ordering case, the triangle of section 8.3,
+                                     and left and right sides whose pixels lie one or two area
+                                     units from a dose step (section 8.4)
 ``+test=random +seed=1``, ``2``      Random simple polygons over the field and band edges             1
 ``+test=backpressure``               Random gaps on the polygon stream and random runs of 1 to 16
                                      cycles of ``tready`` on the pixel stream

@@ -391,6 +391,22 @@ DOSE_STEP_PAIRS = (
 )
 
 
+# A right side entering from above the band whose q-column product in pixel
+# (0, c) is 129 x 2^37 + 4. The pixel then holds 129/4096, one unit above a
+# dose tie, and the product's carry-save rows are non-zero down to bit 7.
+TIE_SIDE_DX    = 904972
+TIE_SIDE_DY    = 2136747
+TIE_SIDE_RISE  = 140354
+TIE_SIDE_SHIFT = 59448
+
+
+def tie_side(column):
+    """Left side far left of the field, right side 2.6 sixteenths into the column at y = 16."""
+    top = 16 * column - TIE_SIDE_SHIFT
+    bottom = TIE_SIDE_DY - TIE_SIDE_RISE
+    return [(top - 16, -TIE_SIDE_RISE), (top, -TIE_SIDE_RISE), (top + TIE_SIDE_DX, bottom), (top - 16, bottom)]
+
+
 def wide_slices(prefix):
     """Single-group slices, then slices whose right side starts its walk far right."""
     polygons = [rectangle(16 * k + 4, 4, 16 * k + 12, 12) for k in range(prefix)]
@@ -458,6 +474,11 @@ def review_case():
         builder.tile(7 + 3 * prefix, [])
         builder.tile(8 + 3 * prefix, [])
         builder.tile(9 + 3 * prefix, wide_slices(prefix))
+
+    # q-column areas one unit above a dose tie, in a column of each lane
+    builder.segment(10000, 5000)
+    builder.tile(40, [tie_side(20)])
+    builder.tile(41, [tie_side(21)])
     return builder.case
 
 
