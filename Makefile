@@ -60,7 +60,8 @@ PLACE_INPUTS     = $(FLOORPLAN) $(SDC_FILE) flow/settings.tcl flow/place.tcl flo
 CTS_INPUTS       = $(PLACE) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/cts.tcl flow/clock_balance.tcl
 GRT_INPUTS       = $(CTS) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/grt.tcl
 ROUTE_INPUTS     = $(GRT) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/drt.tcl
-ECO_INPUTS       = $(ROUTE) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/eco.tcl flow/clock_balance.tcl flow/eco_ports.tcl
+ECO_INPUTS       = $(ROUTE) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/eco.tcl flow/clock_balance.tcl \
+                   flow/eco_ports.tcl flow/eco_route.tcl
 
 $(BUILD_DIR)/synth/inputs.sha: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(VT_LIST))
@@ -138,10 +139,12 @@ $(ROUTE): $(BUILD_DIR)/route/inputs.sha
 	$(call openroad_step,flow/drt.tcl,route)
 	@head -n 4 $(BUILD_DIR)/route/timing.rpt
 
+# Repair and routing run in sessions of their own
 $(ECO): $(BUILD_DIR)/eco/inputs.sha
 	@mkdir -p $(LOG_DIR)
 	$(call openroad_step,flow/eco.tcl,eco)
-	@grep "^ECO " $(LOG_DIR)/eco.log
+	$(call openroad_step,flow/eco_route.tcl,eco_route)
+	@grep -h "^ECO " $(LOG_DIR)/eco.log $(LOG_DIR)/eco_route.log
 
 # ======================================================================
 # Checks

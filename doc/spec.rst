@@ -1365,9 +1365,14 @@ clock at its registers once the tree is built, so the registers that face a
 port see its budget whatever their latency. Those registers must also be
 clocked within 5% of the period (47.05 ps) of that mean. After the tree, a
 port register clocked more than 30 ps early gets delay buffers before its
-clock pin; in the routed ECO, the leaf buffer of one clocked more than 35
-ps late takes the next size. In run F3 this left two registers at the
-pixel outputs 49.8 ps late at SS by sign-off's measure, which is open.
+clock pin. The routed ECO measures each register's latency as the SDC's
+port budgets do, midway between early and late arrival at each corner. A
+leaf that clocks a port register more than 35 ps after the mean at any
+corner gets a second BUFx8 beside it, on the leaf's own input net, which
+clocks those port registers alone. The late port registers sit where the
+level above the leaves drives long wires, 46 ps to one leaf's input at SS
+in run F3, so no nearby leaf is earlier, and the lightly loaded buffer
+switches earlier than the leaf.
 
 15.9 Routing and timing
 -----------------------
@@ -1378,6 +1383,14 @@ and FF after the tree and after global routing, with a hold margin of 10 ps.
 Placement repairs setup once on ideal clocks. The routed database then takes
 a scripted repair stage (``flow/eco.tcl``) that reads the routed parasitics,
 moves only new and resized cells and routes again only the nets they touch.
+It repairs hold with a 12 ps margin, because its new buffers are routed
+last and not repaired again. The repair times the rerouted nets on their
+parasitics from before the ECO and the new cells on estimates, so the
+routing session extracts the whole layout again and reports from that. The
+ECO of run F3 did not read its new extraction back and reported hold at
++10.0 ps, where sign-off found -4.1 ps at FF. A session of the flow on the
+extracted final layout of F3 reads what sign-off did (setup +7.8 ps, hold
+-4.1 ps).
 
 The slice is one level with no hardened blocks inside, so its sign-off timing
 is its flat timing.

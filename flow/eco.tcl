@@ -75,26 +75,27 @@ foreach net [signal_nets $block] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Port registers against the extracted clock: late ones quicken by a
-# larger leaf buffer (the bar is 47 ps; the early ones were mended after
-# the tree)
+# Port registers clocked late against their clock's mean get a leaf
+# buffer of their own. The sign-off bar is 5% of the period (47 ps).
 source flow/clock_balance.tcl
 source flow/eco_ports.tcl
-set port_skew_report $out_dir/port_skew.rpt
-file delete $port_skew_report
+set port_report $out_dir/port_offsets.rpt
+file delete $port_report
 foreach clock {core_clk cfg_clk} {
-    report_port_skew $clock $port_skew_report
-    quicken_late_port_registers $clock 35 [list BUFx8_ASAP7_75t_$vt_first BUFx12f_ASAP7_75t_$vt_first \
-        BUFx16f_ASAP7_75t_$vt_first BUFx24_ASAP7_75t_$vt_first]
+    report_port_offsets $clock $port_report
+    split_late_port_leaves $clock 35 BUFx8_ASAP7_75t_$vt_first
 }
 foreach clock {core_clk cfg_clk} {
-    report_port_skew $clock $port_skew_report
+    report_port_offsets $clock $port_report
 }
 step_done "port registers"
 
+# Hold is repaired with more margin than at the earlier stages, because
+# the hold buffers are routed last and are not repaired again
+set eco_hold_margin 12
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 
 # Only new and resized cells may move. The others are locked around the
 # legalization and released after it.
@@ -140,46 +141,4 @@ foreach net [signal_nets $block] {
 puts "ECO nets rerouted: $touched"
 global_route -end_incremental
 step_done "repair"
-
-# The incremental route can stop on a pin without an access point
-# (DRT-1231) on a net that the repair had not touched, beside new cells
-# (run F1). Then every signal wire is removed and routed again along the
-# kept guides, which is what run F2 did from the start.
-if {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
-    puts "ECO incremental route stopped: $message"
-    step_done "incremental route, stopped"
-    foreach net [signal_nets $block] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
-}
-step_done "detailed route"
-
-check_placement -verbose
-global_connect
-check_supplies
-check_antennas -report_file $out_dir/antenna.rpt
-write_db $out_dir/6_eco.odb
-
-# ======================================================================
-# Reports
-# ======================================================================
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_slack after
-set timing_report $out_dir/timing.rpt
-report_tns > $timing_report
-report_wns >> $timing_report
-report_worst_slack -max >> $timing_report
-report_worst_slack -min >> $timing_report
-report_checks -path_delay max -format full_clock_expanded >> $timing_report
-report_checks -path_delay min -format full_clock_expanded -scenes fast >> $timing_report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
-foreach clock {core_clk cfg_clk} {
-    report_port_skew $clock $port_skew_report
-}
-report_design_area
-step_done "reports"
+write_db $out_dir/6_eco_placed.odb

@@ -66,6 +66,7 @@ Run    Source      All (bar 26)    Control (bar 14)
 =====  ==========  ==============  ==============
 M1     3a66ca7     23 of 30        15 of 20
 M2     3818ac8     26 of 30        18 of 20
+M3     5360fe6     27 of 30        18 of 20
 =====  ==========  ==============  ==============
 
 M2 ran with the cases and bench checks added after M1, on a draw that
@@ -88,3 +89,4 @@ differs from M1's in a few places because the RTL changed in between.
    f3_frozen_pass
    m1_mutants
    m2_mutants
+   m3_mutants

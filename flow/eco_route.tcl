@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------
+# eco_route.tcl    Routing and reports of the routed ECO
+# ----------------------------------------------------------------------
+
+# A session of its own: the router needs nearly all the memory of the
+# machine, and the timing data of the repair session would add to it
+source flow/backend.tcl
+set out_dir $build_dir/eco
+
+read_db $out_dir/6_eco_placed.odb
+read_repair_cells
+set_thread_count $threads
+set block [ord::get_db_block]
+
+set step_start [clock seconds]
+proc step_done {name} {
+    set now [clock seconds]
+    puts [format "Step %-28s %5d s" $name [expr {$now - $::step_start}]]
+    set ::step_start $now
+}
+
+proc signal_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+
+# ======================================================================
+# Detailed route
+# ======================================================================
+
+# Every net that lost its wires must have guides from the incremental
+# global route, or the router would leave it open
+set unguided 0
+foreach net [signal_nets $block] {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+        [llength [$net getGuides]] == 0} {
+        incr unguided
+        puts "ECO net without guides: [$net getName]"
+    }
+}
+if {$unguided} {
+    error "eco_route: $unguided nets have neither wires nor guides"
+}
+
+# The incremental route can stop on a pin without an access point
+# (DRT-1231) on a net that the repair had not touched, beside new cells
+# (run F1). Then every signal wire is removed and routed again along the
+# kept guides, which is what run F2 did from the start.
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock M4-$signal_layer_top
+if {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
+    puts "ECO incremental route stopped: $message"
+    step_done "incremental route, stopped"
+    foreach net [signal_nets $block] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+}
+step_done "detailed route"
+
+check_placement -verbose
+global_connect
+check_supplies
+check_antennas -report_file $out_dir/antenna.rpt
+write_db $out_dir/6_eco.odb
+
+# ======================================================================
+# Reports
+# ======================================================================
+
+# The repair session timed the rerouted nets on their old parasitics,
+# and its new cells on estimates. Here every net is extracted afresh,
+# after write_db, since extraction drops the router's patches.
+read_corner_libraries
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/6_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/6_eco.spef
+}
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+set tns   [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+puts [format "ECO %-8s setup %8.2f ps  hold %8.2f ps  tns %10.2f ps" after $setup $hold $tns]
+
+set timing_report $out_dir/timing.rpt
+report_tns > $timing_report
+report_wns >> $timing_report
+report_worst_slack -max >> $timing_report
+report_worst_slack -min >> $timing_report
+report_checks -path_delay max -format full_clock_expanded >> $timing_report
+report_checks -path_delay min -format full_clock_expanded -scenes fast >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+
+source flow/clock_balance.tcl
+source flow/eco_ports.tcl
+set port_report $out_dir/port_offsets.rpt
+foreach clock {core_clk cfg_clk} {
+    report_port_offsets $clock $port_report
+}
+report_design_area
+step_done "reports"

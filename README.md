@@ -87,10 +87,9 @@ make ci
 It runs `signoff lock`, `signoff run signoff/frac_slice.toml --only
 lock,design,bench,mutants,coverage`, the model's checks and the case-staleness check,
 the flow through global placement, `signoff run --early` on the placed database and the
-floorplan check. CI calls it from `.ci/run`. CI passed on commit f2cc59a in 3,373 s,
+floorplan check. CI calls it from `.ci/run`. CI passed on commit 8f9df55 in 2,686 s,
 well above the 20-minute aim, because timing-driven global placement of about 141,000
-cells takes about 30 minutes (31 in run P6); the placement's setup repair added since
-takes under a minute.
+cells takes about 30 minutes (31 in run P6).
 
 ## Build and sign-off
 
