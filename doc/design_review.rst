@@ -102,27 +102,27 @@ it. Bench runs are named by their plusargs.
      - An 18-way next-event tree takes 1.1 to 1.3 ns at SS.
      - minor
      - Three-way registered choice from a y-ordered end list.
-     - Placed timing at SS (runs P5 and P6) and sign-off timing (runs F2
-       and F3)
+     - Placed timing at SS (runs P5 and P6) and sign-off timing (runs F2,
+       F3 and F4)
    * - 12
      - About 700 SRAM inputs need hold delay cells for the 55 ps hold of the
        typical-only view at FF.
      - minor
      - Delay cells allowed for in the area budget.
-     - Hold at FF in sign-off, +7.5 ps (run F2). Run F3 misses by up to
-       4.1 ps at 15 flop endpoints, none of them an SRAM input (open)
+     - Hold at FF in sign-off, +3.2 ps (run F4). Run F3 missed by up to
+       4.1 ps at 15 flop endpoints, none of them an SRAM input
    * - 13
      - Only 32 nm M7 straps fit between reserved tracks.
      - minor
      - Strap count and cuts sized for the 3% IR budget.
-     - IR drop in sign-off (runs F1 and F3); reserved-track checks in CI and
+     - IR drop in sign-off (runs F1, F3 and F4); reserved-track checks in CI and
        on the routed layout (``make checks``)
    * - 14
      - A reset synchronizer's second stage must also assert asynchronously,
        and the kit's scan flops have no reset.
      - minor
      - Both stages are non-scan asynchronous-reset flops, listed.
-     - Scan chain report; crossing check in sign-off (runs F1 and F3); scan flush
+     - Scan chain report; crossing check in sign-off (runs F1, F3 and F4); scan flush
        of every chain (``make checks``)
    * - 15
      - After a core reset in mid-traffic the pixel packet ends without

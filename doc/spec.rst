@@ -1372,7 +1372,8 @@ corner gets a second BUFx8 beside it, on the leaf's own input net, which
 clocks those port registers alone. The late port registers sit where the
 level above the leaves drives long wires, 46 ps to one leaf's input at SS
 in run F3, so no nearby leaf is earlier, and the lightly loaded buffer
-switches earlier than the leaf.
+switches earlier than the leaf. In run F4 nine such buffers took 29 port
+registers, and the latest port register stood 38.5 ps after the mean at SS.
 
 15.9 Routing and timing
 -----------------------

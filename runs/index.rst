@@ -12,7 +12,7 @@ Runs
 Each run below went through the project's Makefile at the SS corner, with
 scan flops, clock gates, 5% derate (10% on the SRAMs) and the clock
 uncertainty in. Slack of the placement runs is from the placed database with
-estimated wire parasitics and ideal clocks. Slack of F1, F2 and F3 is sign-off's, on the
+estimated wire parasitics and ideal clocks. Slack of F1 to F4 is sign-off's, on the
 extracted final layout with the built tree, and its hold figure is the worst
 of the three corners. Overflow is that of global routing, and DRC counts the
 kit deck's judged violations.
@@ -31,6 +31,7 @@ F2     F1 and ECO, 42b9f1d         2      sign-off          +10.1     0         
 P6     word-wise arrays, frozen    2      placement         -29.6     -6.72      -9.1       not run   --     17,524      140,977
        outline
 F3     P6 and ECO, fa85521         2      sign-off          +7.6      0          -4.1       0         0      17,524      140,408
+F4     F3's route, ECO of 8597af5  2      sign-off          +7.6      0          +3.2       0         0      17,524      140,408
 =====  ==========================  =====  ================  ========  =========  =========  ========  =====  ==========  =========
 
 Area is the synthesized standard-cell area. Hold is the worst hold slack
@@ -66,7 +67,7 @@ Run    Source      All (bar 26)    Control (bar 14)
 =====  ==========  ==============  ==============
 M1     3a66ca7     23 of 30        15 of 20
 M2     3818ac8     26 of 30        18 of 20
-M3     5360fe6     27 of 30        18 of 20
+M3     d0e0581     27 of 30        18 of 20
 =====  ==========  ==============  ==============
 
 M2 ran with the cases and bench checks added after M1, on a draw that
@@ -87,6 +88,7 @@ differs from M1's in a few places because the RTL changed in between.
    s1_sweep_rtl
    p6_word_arrays
    f3_frozen_pass
+   f4_port_leaves
    m1_mutants
    m2_mutants
    m3_mutants

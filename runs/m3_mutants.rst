@@ -13,7 +13,7 @@ non-zero partial sums down to bit 7, so mutant 3 moves the pixel to the tie
 and the dose to 0. The second tile shifts the shape one column, so the same
 pixel falls in the other lane.
 
-``signoff run --only bench,coverage,mutants -j 3`` on the tree of 5360fe6
+``signoff run --only bench,coverage,mutants -j 3`` on the tree of d0e0581
 caught 27 of 30 mutants over all modules (bar 26) and 18 of 20 in control
 logic (bar 14). Bench and coverage passed, and the eleven runs took 1.7 s
 together.

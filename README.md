@@ -10,23 +10,21 @@ and drains the tile as 5-bit doses on a 20-bit AXI4-Stream. It is one flat macro
 ASAP7 kit, with nine SRAMs, clocked at 941 ps, with an 8-bit register ring on a separate
 125 MHz clock.
 
-![Routed slice, run F3](doc/images/layout.png)
+![Routed slice, run F4](doc/images/layout.png)
 
-*Routed slice of run F3, 259.2 x 162.0 um: sorter SRAMs at the west end, the trapezoid
+*Routed slice of run F4, 259.2 x 162.0 um: sorter SRAMs at the west end, the trapezoid
 queue on the north edge, the four tile SRAMs at the east end, pins of the polygon stream
 on the west edge and of the pixel stream on the east edge.*
 
-**Status: not signed off. RTL frozen** (specification, section 17): the RTL of commit
-83105ce, `LANES` = 2, and the outline of 259.200 x 162.000 um. Run F3 took the frozen
-RTL from synthesis through clock tree, routing, a routed ECO, fill and GDS, and a whole
-sign-off run in modes `func` and `shift`. Setup at SS, TT and FF, DRC, LVS, routing, the
-power grid, IR drop, power, equivalence, crossings, gate-level simulation, coverage and
-mutants pass; the SRAM clock gates' slew and the rtl check, open after F2, now pass,
-and placement meets the 47 ps bar before the tree (P6: -29.6 ps). Open in
-`signoff/pending`: hold at FF misses by 4.1 ps at 15 of 40,170 endpoints behind a leaf
-buffer that the ECO resized, and the skew of two port registers is 49.8 ps against
-47.05 ps. The inexact area of crossing pieces (second-review case R3) is open, and the
-locked planned size reads twice the requirements' (row `cells_planned`).
+**Status: signed off by run F4; RTL frozen** (specification, section 17): the RTL of
+commit 83105ce, `LANES` = 2, and the outline of 259.200 x 162.000 um. Run F3 took the
+frozen RTL from synthesis through clock tree, routing, a routed ECO, fill and GDS. Run F4
+reran the routed ECO on F3's routed database, and its whole sign-off run in modes `func`
+and `shift` ended in SIGNOFF PASS (29 checks passed, 5 not applicable). Setup is met by
++7.6 ps at SS, hold by +3.2 ps at FF, and the port registers sit within 38.5 ps of the
+mean clock arrival (bound 47.05 ps). Two items stay open in `signoff/pending`, outside
+the sign-off command: the inexact area of crossing pieces (second-review case R3), and
+the locked planned size, which reads twice the requirements' (row `cells_planned`).
 
 ## Targets and results
 
@@ -35,23 +33,23 @@ with the run and commit that made it (runs are recorded in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | worst slack +7.6 ps (TT +177.4, FF +242.7) | F3, fa85521 |
-| Hold | met at SS and FF | -4.1 ps at FF, 15 of 40,170 endpoints (open); +18.8 ps at SS | F3, fa85521 |
+| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | worst slack +7.6 ps (TT +178.0, FF +241.8) | F4, 8597af5 |
+| Hold | met at SS and FF | +3.2 ps at FF, +24.4 ps at SS (F3: -4.1 ps at FF) | F4, 8597af5 |
 | Placed timing, before the tree | within 47 ps | -29.6 ps before the placement's setup repair, -2.3 ps after it | P6, 107a833 |
-| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.9357 at `LANES` = 2 | F3, fa85521 |
-| Bit-exact against the reference model | every pixel beat | eleven bench runs pass, also on both netlists | F3, fa85521 |
-| RTL against the final netlist | matched | every register and SRAM input matched; 24 of 60,100 points by 20,000 random cycles | F3, fa85521 |
-| Standard cells | about 51,000 (ceiling 102,000, synthesis may hold 1.5 times) | 140,977 after synthesis (140,408 by sign-off, without buffers and ties), 149,364 placed | F3, fa85521 |
+| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.9357 at `LANES` = 2 | F4, 8597af5 |
+| Bit-exact against the reference model | every pixel beat | eleven bench runs pass, also on both netlists | F4, 8597af5 |
+| RTL against the final netlist | matched | every register and SRAM input matched; 24 of 60,100 points by 20,000 random cycles | F4, 8597af5 |
+| Standard cells | about 51,000 (ceiling 102,000, synthesis may hold 1.5 times) | 140,977 after synthesis; sign-off counts 140,408, and 130,890 with buffers and ties aside; 149,364 placed | F3 and F4 |
 | Outline | 1.6 : 1 at 52% starting utilization | 259.200 x 162.000 um (frozen), 51.99% at the floorplan | F3, fa85521 |
-| Port skew | sign-off bound | 49.8 ps against 47.05 ps, 2 of 429 registers (open) | F3, fa85521 |
-| Slew | 320 ps | met; SRAM clock gates at ICGx4 beside their SRAMs | F3, fa85521 |
-| SLVT share | at most 28% of instances | 0.13% | F3, fa85521 |
-| Static IR drop | 3% per rail | 1.55% (10.8 mV) on VDD, 1.35% on VSS | F3, fa85521 |
-| DRC, LVS | clean | 0 judged violations, LVS clean | F3, fa85521 |
-| Power, workload at TT | reported | 79.8 mW (SRAMs by their Liberty, an estimate) | F3, fa85521 |
-| Coverage | 90% of lines and branches | 100%, one saturation excluded | F3, fa85521 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 | F3, fa85521 |
-| Scan | chains of at most 500 flops, both domains | 40 chains, longest 496, all flushed | F3, fa85521 |
+| Port skew | 5% of the period of the mean | 38.5 ps at SS against 47.05 ps (F3: 49.8 ps) | F4, 8597af5 |
+| Slew | 320 ps | met; SRAM clock gates at ICGx4 beside their SRAMs | F4, 8597af5 |
+| SLVT share | at most 28% of instances | 0.13% | F4, 8597af5 |
+| Static IR drop | 3% per rail | 1.55% (10.8 mV) on VDD, 1.35% on VSS | F4, 8597af5 |
+| DRC, LVS | clean | 0 judged violations, LVS clean | F4, 8597af5 |
+| Power, workload at TT | reported | 79.8 mW (SRAMs by their Liberty, an estimate) | F4, 8597af5 |
+| Coverage | 90% of lines and branches | 100%, one saturation excluded | F4, 8597af5 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 | F4, 8597af5 |
+| Scan | chains of at most 500 flops, both domains | 40 chains, longest 496, all flushed | F4, 8597af5 |
 
 Figures that rest on the SRAMs' typical-only views (their timing, power and IR drop) are
 estimates.
@@ -104,4 +102,5 @@ checks of scan shift, reset to known outputs, the SLVT share, the outline and th
 reserved M7 tracks. It runs outside CI. Run F3 took about four and a half hours from
 an empty build folder: placement 41 minutes, tree 9, global route 25, detailed route 72,
 ECO 51, final and GDS 5, and the whole sign-off 60 with the own checks and views beside
-it.
+it. The ECO of run F4 took 57 minutes: 7 for the repair and 50 for routing and the
+extraction after it.
