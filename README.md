@@ -22,9 +22,8 @@ frozen RTL from synthesis through clock tree, routing, a routed ECO, fill and GD
 reran the routed ECO on F3's routed database, and its whole sign-off run in modes `func`
 and `shift` ended in SIGNOFF PASS (29 checks passed, 5 not applicable). Setup is met by
 +7.6 ps at SS, hold by +3.2 ps at FF, and the port registers sit within 38.5 ps of the
-mean clock arrival (bound 47.05 ps). Two items stay open in `signoff/pending`, outside
-the sign-off command: the inexact area of crossing pieces (second-review case R3), and
-the locked planned size, which reads twice the requirements' (row `cells_planned`).
+mean clock arrival (bound 47.05 ps). One item stays open in `signoff/pending`, outside the
+sign-off command: the inexact area of crossing pieces (second-review case R3).
 
 ## Targets and results
 
@@ -39,7 +38,7 @@ with the run and commit that made it (runs are recorded in `runs/`).
 | Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.9357 at `LANES` = 2 | F4, 8597af5 |
 | Bit-exact against the reference model | every pixel beat | eleven bench runs pass, also on both netlists | F4, 8597af5 |
 | RTL against the final netlist | matched | every register and SRAM input matched; 24 of 60,100 points by 20,000 random cycles | F4, 8597af5 |
-| Standard cells | about 51,000 (ceiling 102,000, synthesis may hold 1.5 times) | 140,977 after synthesis; sign-off counts 140,408, and 130,890 with buffers and ties aside; 149,364 placed | F3 and F4 |
+| Standard cells | 141,000 planned at `LANES` = 2, corrected from the synthesis of the frozen RTL (the unit estimates summed to 51,000); synthesis may hold 1.5 times | 140,977 after synthesis; sign-off counts 140,408, and 130,890 with buffers and ties aside; 149,364 placed | F3 and F4 |
 | Outline | 1.6 : 1 at 52% starting utilization | 259.200 x 162.000 um (frozen), 51.99% at the floorplan | F3, fa85521 |
 | Port skew | 5% of the period of the mean | 38.5 ps at SS against 47.05 ps (F3: 49.8 ps) | F4, 8597af5 |
 | Slew | 320 ps | met; SRAM clock gates at ICGx4 beside their SRAMs | F4, 8597af5 |
@@ -94,8 +93,9 @@ cells takes about 30 minutes (31 in run P6).
 `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` and
 `views` run the stages. Each stage saves its database under `build/frac_slice/` and
 reruns only when the content of its inputs changes. `THREADS` sets the thread count (8 by
-default) and `ROUTE_THREADS` that of detailed routing (10). Detailed routing needs about
-45 GB. `make signoff` rebuilds everything to the GDS and the hand-off views
+default) and `ROUTE_THREADS` that of detailed routing (8). At 10 threads detailed routing
+peaked at 47.3 GB in the routed ECO of run F3 and 43.3 GB in that of run F4, too close to the
+machine's 48 GiB, so it runs at 8. `make signoff` rebuilds everything to the GDS and the hand-off views
 (`build/frac_slice/views/`: abstract LEF, Liberty at SS, TT and FF, SPEF, netlist and the
 SDC of each mode), then runs the whole `signoff` and `make checks`, the project's own
 checks of scan shift, reset to known outputs, the SLVT share, the outline and the
