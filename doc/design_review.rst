@@ -169,11 +169,17 @@ as written. Their status is given below.
        so the triangle (4, 0), (28, 0), (28, 8) gets 383/4096 in pixel 0
        instead of 384/4096, and dose 1 instead of 2.
      - serious
-     - Open. The lane formula still uses the inverse slope for crossing
-       heights (specification, 8.3). Anchoring the heights at the field cut
-       with one exact division brought near-horizontal sides from up to
-       2047/4096 to within 1/4096. The triangle still gives 383.
-     - Model check ``exact_polygons`` measures the deviation; listed as open
+     - Open in the RTL. The reference model now computes exact areas
+       independently of the lane method, and the cases carry them. An exact
+       lane needs a quotient by each crossing side's slope (specification,
+       8.3). The forms worked through did not fit the frozen outline and the
+       rate budget (run record R3 study).
+     - Model check ``lane_method`` (92,121 of 4,137,688 random pixels one
+       unit off); review case tiles 0x32 to 0x37 (triangle in both lanes,
+       whole-unit sloped pixels, dose ties through crossing pieces, two
+       general sides in one column, cut sides); ``+test=review``,
+       ``backpressure`` and ``lanes`` fail at 33 pixels (run record R3
+       before), listed as open
    * - R4
      - After a core reset in mid-tile, the rest of the tile was taken as a
        complete tile with a polygon missing.

@@ -558,12 +558,42 @@ products are formed at full width. The lane uses no division.
 8.3 Exactness
 -------------
 
-Where a side crosses a column boundary inside a slice, ``Yc`` uses the rounded
-inverse slope and a truncation to ``2^-20`` sixteenth, so the result can differ
-from the exact area of the fixed-point edges. The reference model's checks
-measure that difference against exact rational areas (section 16). The
-triangle (4, 0), (28, 0), (28, 8) in sixteenths, whose pixel 0 holds exactly
-384/4096, gives 383 and is one such case.
+A pixel's result must be ``floor(4096 a)``, where ``a`` is the exact area in
+pixels that the slice covers within the pixel. The slice is bounded by the
+fixed-point sides ``x(y) = XA + S (y - ys)`` of section 7.1, by its rows
+``y0 .. y1`` and by the pixel column, and nothing is covered where the
+rounded right side lies left of the left one (section 5.3). The reference
+model computes this area in exact integer arithmetic, independently of the
+lane method (section 16.1), and the testbench cases carry its results.
+
+Where a side crosses a column boundary inside a slice, the present lanes take
+``Yc`` from the rounded inverse slope with a truncation to ``2^-20``
+sixteenth, so their result can differ from ``floor(4096 a)`` by one unit
+either way. The triangle (4, 0), (28, 0), (28, 8) in sixteenths holds exactly
+384/4096 in pixel 0, and the present lanes give 383, dose 1 instead of 2.
+The model's figures for the present lane method are given below.
+
+==========================  ==========  =====================  ======================
+Comparison                  Pixels      Differ by one unit     Doses changed
+==========================  ==========  =====================  ======================
+Random slices (501,000)     4,137,688   92,121                 399
+Sustained workload          49,152      10                     0
+Review case                 39,936      153                    31
+==========================  ==========  =====================  ======================
+
+The random doses count each slice's share of a pixel alone. On the present
+RTL the testbench fails the runs ``review``, ``backpressure`` and ``lanes``
+at 33 pixels, each one dose off, and these are the pixels where the model's
+lane method changes the dose.
+
+An exact result needs, at every column boundary that a side crosses inside
+the slice, a quotient by that side's own 49-bit slope ``S``, and where both
+sides carry a remainder, a comparison of the two remainders across the two
+slopes. The inverse slope ``G`` is rounded from ``DY / |DX|`` and not from
+``S``, so it can only estimate those quotients. The run record of the R3
+study gives the forms worked through and their cost. None of them fits the
+frozen outline and the rate budget as they stand, so the lanes keep the
+method of section 8.2 and R3 stays open.
 
 8.4 Lane cases
 --------------
@@ -1419,6 +1449,14 @@ fixed-point units of this specification, so it is exact by construction, and
 it has one function per step of the data flow. Its clipper reads the packed
 192-bit queue entries, so the entry formats of section 6 are exercised too.
 Lane enables never change a result, and the model ignores them.
+
+The model's lane area is the exact area of section 8.3. For each side it
+integrates ``clamp(x(y), X0, X1)`` over the covered rows through the
+antiderivative of the clamp, which is exact wherever the side meets ``X0`` or
+``X1``, and takes the difference of the two sides over one common
+denominator. It uses no crossing height and no inverse slope. The present
+lane method of sections 7.2 and 8.2 is kept in the model under its own name
+for comparison and feeds no expected result.
 ``model/gen_cases.py`` writes the testbench cases in ``tests/cases``
 deterministically. CI runs the model checks below and regenerates the cases
 with ``--check``, which fails on any difference.
@@ -1427,23 +1465,35 @@ with ``--check``, which fails on any difference.
 -----------------
 
 ``model/check_model.py`` compares the model with exact rational areas from
-``fractions.Fraction`` alone. A pixel's exact area comes from clipping the
-polygon against the pixel, and a slice's from integrating its two sides
-within the field. The checks and their figures on the current model are given
-below.
+``fractions.Fraction`` alone, found by other means than the model's. A
+slice's share of a pixel comes from clipping the polygon of its fixed-point
+sides against the pixel, a slice's whole area from integrating its two sides
+piece by piece, and a true pixel area from clipping the original polygon. The
+checks and their figures on the current model are given below.
 
 =====================  =================================================  ==========================================
 Check                  Comparison                                         Measured
 =====================  =================================================  ==========================================
-``slice_sum``          Sum of a slice's lane areas against the exact      10,842 slices, largest deviation
-                       area of its sides, bound ``n + 1`` units below     8.6/4096, none outside
-                       and 1 above for ``n`` columns
-``near_horizontal``    The same for sides with dy/dx from 2^-8 to 2^-24   None outside, largest pixel deviation
-                       crossing the field inside one slice                1/4096
-``exact_polygons``     Pixels of seven check polygons against the         Largest deviation 1/4096. The triangle
-                       truncated exact area of the true polygon           of section 8.3 gives 383 against 384
-``workload_exact``     Every pixel of the sustained workload against      49,152 pixels, largest deviation 5/4096,
-                       the truncated exact area                           2 dose changes
+``random_exact``       Model area against the clipped fixed-point slice   72,816 pixels of 9,000 random slices,
+                       over random sides                                  none differ
+``cases_exact``        Every lane result of seven cases against its       70,153 lane results, none differ
+                       clipped fixed-point slice
+``slice_sum``          Sum of a slice's lane areas against the exact      11,408 slices, none outside
+                       area of its sides, less than ``n`` units below
+                       and none above for ``n`` columns
+``near_horizontal``    The same for sides with dy/dx from 2^-8 to 2^-24   None outside, every pixel equal to the
+                       crossing the field inside one slice, and each      truncated true area
+                       pixel against the true polygon
+``exact_polygons``     Pixels of nine polygons whose fixed-point edges    All equal, and the triangle of section
+                       are exact must equal the true area, truncated      8.3 in four orientations gives 384. Of
+                       once for each slice. Three others are reported     the others, the star differs from its
+                                                                          fixed-point edges in 2 pixels, by one
+                                                                          unit
+``workload_exact``     Every pixel of the sustained workload against the  49,152 pixels, none differ
+                       clipped fixed-point slices, and against the true
+                       polygons within the truncation bound
+``lane_method``        The present lane method against the exact area     Fails: 92,121 of 4,137,688 pixels
+                       over 501,000 random slices (1,002,000 sides)       differ by one unit, 399 doses
 ``entry_x``            Band entry of 180 edges with ``DY`` from 2^27 to   Largest entry error 2^-21 sixteenth, side
                        2^28 - 1 against the exact x, and the side at      error at most 257 x 2^-21
                        every row of the band
@@ -1452,10 +1502,30 @@ Check                  Comparison                                         Measur
 ``drain``              Clamp, round half to even and overflow count       Exact
 =====================  =================================================  ==========================================
 
-The lane formula therefore deviates from the exact rational area by at most
-5/4096 over the workload and 1/4096 on the check polygons. The option
-``--plant NAME`` breaks one step of the model in memory, and every check
-fails on at least one plant.
+The random slices of ``random_exact`` and ``lane_method`` are pairs of sides
+as a simple polygon gives them. Their slopes are vertical, 45 degrees, steep,
+flat, near-horizontal, exact in 20 fraction bits or general, some from edges
+over 2^26 sixteenths long. Some sides cross the field's edges inside the
+slice, and some pairs meet at a vertex at the top or bottom of the slice,
+where their rounded sides may cross. Both checks use three processes and a
+fixed seed, and the whole script takes about a minute.
+
+The model can differ from the true polygon's area, truncated once, for two
+reasons, both allowed by section 8.3. Each slice's share of a pixel is
+truncated on its own, so a pixel that ``n`` slices cover can lie up to
+``n - 1`` units low, and the fixed-point edges of section 3.2 differ from the
+true ones by up to ``2^-13`` sixteenth. Over the workload 234 pixels differ,
+by up to 5/4096, 199 of them from truncation by slice and 48 from the
+fixed-point edges. Two doses change, both in pixels that hold exactly
+384/4096 of the true ellipse, where the fixed-point edges hold a little less.
+The present lanes give the same 5/4096 and two doses, and differ from the
+exact area in only 10 workload pixels, none with a dose change.
+
+The option ``--plant NAME`` breaks one step of the model in memory, and
+every plant fails at least one check besides ``lane_method``.
+``lane_single_height`` takes each side at its mid height, which is exact
+unless the side meets a column boundary inside the slice, and
+``lane_method`` puts the present lane method in the model's place.
 
 16.3 Testbench runs
 -------------------
@@ -1474,12 +1544,17 @@ Run                                  Covers                                     
                                      bit-exact, printing ``FIGURE pixels_per_lane_cycle``,
                                      ``FIGURE cycles`` and the cycles of each tile, and failing
                                      below 0.8
-``+test=review``                     The design review's directed cases, bit-exact: polygons over     1, 2, 3, 4, R2
-                                     the right and both field edges, edges spanning 2^27
+``+test=review``                     The design review's directed cases, bit-exact: polygons over     1, 2, 3, 4,
+                                     the right and both field edges, edges spanning 2^27              R2, R3
                                      sixteenths, near-horizontal sides, a 256-vertex polygon, a
                                      line array, the ordering case, the triangle of section 8.3,
                                      and left and right sides whose pixels lie one or two area
-                                     units from a dose step (section 8.4)
+                                     units from a dose step (section 8.4). Tiles 50 to 55 hold
+                                     pixels that a side crosses inside the slice: the triangle in
+                                     four places and pixels of the same form in lane 1, sides of
+                                     slope 3, 1/3, 5/3 and 3/5 whose pixels hold whole area units,
+                                     dose ties and one unit either side, two general sides crossing
+                                     one column, and sides cut by the field's left edge
 ``+test=random +seed=1``, ``2``      Random simple polygons over the field and band edges             1
 ``+test=backpressure``               Random gaps on the polygon stream and random runs of 1 to 16
                                      cycles of ``tready`` on the pixel stream
@@ -1530,7 +1605,9 @@ section 15.2 follow from the outline by the floorplan script.
 Open at the freeze, and not an RTL matter:
 
 - finding R3 (the crossing heights use the rounded inverse slope), a
-  serious finding left open: the RTL computes what section 8.3 specifies,
-  up to 5/4096 from the exact area over the workload, and the item stays in
-  the open list of sign-off (``lane_area_exact``);
+  serious finding left open: the lanes compute what section 8.2 specifies,
+  which differs from the exact area of section 8.3 by one unit in 10 pixels
+  of the workload (no dose changes) and fails three testbench runs at 33
+  pixels. It stays in the open lists (``lane_area_exact`` and the testbench
+  rows), and its fix is the one RTL change that the freeze still expects;
 - whatever the sign-off run of the frozen design still lists as open.

@@ -4,7 +4,11 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import multiprocessing
+import os
+import random
 import sys
+import time
 from fractions import Fraction
 
 import frac_model
@@ -17,12 +21,17 @@ from stream import Segment, tile_beats
 # Planted faults
 # ----------------------------------------------------------------------
 
-def planted_lane_single_height(side, column):
-    x0 = frac_model.ROW_HEIGHT * column * F
-    x1 = x0 + frac_model.ROW_HEIGHT * F
-    a = min(max(side.p, x0), x1)
-    b = min(max(side.q, x0), x1)
-    return 2 * side.h * F * (b - x0) - (b - a) * 2 * frac_model.crossing_height(side, a)
+def planted_single_height(start, slope, t_start, t_end, scale, column):
+    """Each side taken at its mid height, which is exact unless it meets X0 or X1."""
+    offset = start - frac_model.ROW_HEIGHT * column * F
+    twice_mid = 2 * offset * scale + slope * (t_start + t_end)
+    width = 2 * frac_model.ROW_HEIGHT * F * scale
+    return (t_end - t_start) * min(max(twice_mid, 0), width), 2 * scale * scale
+
+
+def planted_lane_method(left, right, y0, y1, column):
+    return frac_model.lane_method_area(frac_model.clip_side(left, y0, y1),
+                                       frac_model.clip_side(right, y0, y1), column)
 
 
 def planted_entry_slope(xt, yt, dx, dy):
@@ -51,13 +60,21 @@ def planted_dose_half_up(value):
 
 
 PLANTS = {
-    "lane_single_height": ("side_area",  planted_lane_single_height, "slice_sum"),
-    "saturate_slope":     ("slope",      planted_saturate_slope,     "near_horizontal"),
-    "drop_right_edges":   ("edge_kept",  planted_edge_kept,          "exact_polygons, workload_exact"),
-    "entry_slope":        ("band_entry", planted_entry_slope,        "entry_x"),
-    "order_rounded":      ("right_of",   planted_order_rounded,      "ordering"),
-    "dose_half_up":       ("dose",       planted_dose_half_up,       "drain"),
+    "lane_single_height": ("side_integral", planted_single_height,  "random_exact, exact_polygons, workload_exact"),
+    "lane_method":        ("covered_area",  planted_lane_method,    "random_exact, exact_polygons, workload_exact"),
+    "saturate_slope":     ("slope",         planted_saturate_slope, "near_horizontal"),
+    "drop_right_edges":   ("edge_kept",     planted_edge_kept,      "exact_polygons, workload_exact"),
+    "entry_slope":        ("band_entry",    planted_entry_slope,    "entry_x"),
+    "order_rounded":      ("right_of",      planted_order_rounded,  "ordering"),
+    "dose_half_up":       ("dose",          planted_dose_half_up,   "drain"),
 }
+
+
+def apply_plant(plant):
+    if plant:
+        name, replacement, target = PLANTS[plant]
+        setattr(frac_model, name, replacement)
+
 
 # ----------------------------------------------------------------------
 # Helpers
@@ -68,6 +85,10 @@ def round_half_even(value, step):
     if 2 * remainder > step or (2 * remainder == step and quotient % 2):
         quotient += 1
     return quotient
+
+
+def dose_of(value):
+    return round_half_even(min(value, 4096), 256)
 
 
 def single_tile(polygons, band_top=500, field_origin=3000, tile_index=10):
@@ -84,6 +105,11 @@ def local_polygons(tile_result):
     return [[(x - field_x0, y - band_y0) for x, y in vertices] for vertices in tile.polygons]
 
 
+def slice_rows(entry):
+    y0 = frac_model.ROW_HEIGHT * entry.row + entry.sub_row
+    return y0, y0 + entry.height
+
+
 def slices_with_sides(tile_result):
     """Each slice with the slot definitions in force when it was read."""
     slots = [None] * frac_model.SLOTS
@@ -98,16 +124,80 @@ def slices_with_sides(tile_result):
             yield item, slots[item.entry.left], slots[item.entry.right]
 
 
+# ----------------------------------------------------------------------
+# Independent areas of the fixed-point sides
+# ----------------------------------------------------------------------
+
+def covered_rows(left, right, y0, y1):
+    """Rows of the slice where the rounded right side lies right of the left one."""
+    left_x = [Fraction(frac_model.side_x(left, y), F) for y in (y0, y1)]
+    right_x = [Fraction(frac_model.side_x(right, y), F) for y in (y0, y1)]
+    gaps = [right_x[0] - left_x[0], right_x[1] - left_x[1]]
+    if gaps[0] <= 0 and gaps[1] <= 0:
+        return None
+    if gaps[0] >= 0 and gaps[1] >= 0:
+        return Fraction(y0), Fraction(y1)
+    crossing = y0 + (y1 - y0) * gaps[0] / (gaps[0] - gaps[1])
+    return (Fraction(y0), crossing) if gaps[0] > 0 else (crossing, Fraction(y1))
+
+
+def fixed_point_piece(left, right, y0, y1):
+    """Covered part of a slice as a polygon in sixteenths, or empty."""
+    rows = covered_rows(left, right, y0, y1)
+    if rows is None:
+        return []
+    top, bottom = rows
+    return [(Fraction(frac_model.side_x(left, y0), F) + Fraction(left.s, F) * (y - y0), y)
+            for y in (top, bottom)] + \
+           [(Fraction(frac_model.side_x(right, y0), F) + Fraction(right.s, F) * (y - y0), y)
+            for y in (bottom, top)]
+
+
+def clipped_units(piece, column, y0, y1):
+    """Area of a piece within a pixel column, truncated to 1/4096 pixel."""
+    if not piece:
+        return 0
+    clipped = geometry.clip_rectangle(piece, 16 * column, 16 * column + 16, y0, y1)
+    return int(16 * geometry.area(clipped)) if len(clipped) >= 3 else 0
+
+
 def slice_deviation(item, left, right):
     """Sum of a slice's lane areas minus its exact area, both in 1/4096 pixel."""
-    entry = item.entry
-    y0 = frac_model.ROW_HEIGHT * entry.row + entry.sub_row
-    y1 = y0 + entry.height
-    ends = [(Fraction(frac_model.side_x(side, y0), F), Fraction(frac_model.side_x(side, y1), F))
-            for side in (left, right)]
-    exact = geometry.slice_area(ends[0], ends[1], entry.height, frac_model.FIELD_WIDTH)
+    y0, y1 = slice_rows(item.entry)
+    rows = covered_rows(left, right, y0, y1)
+    exact = 0
+    if rows is not None:
+        top, bottom = rows
+        ends = [(Fraction(frac_model.side_x(side, y0), F) + Fraction(side.s, F) * (top - y0),
+                 Fraction(frac_model.side_x(side, y0), F) + Fraction(side.s, F) * (bottom - y0))
+                for side in (left, right)]
+        exact = geometry.slice_area(ends[0], ends[1], bottom - top, frac_model.FIELD_WIDTH)
     return sum(area for column, area in item.lanes) - 16 * exact
 
+
+def slice_sum_bound(item, deviation):
+    """Lane results are truncated once each, so the sum lies within n units below."""
+    return -len(item.lanes) < deviation <= 0
+
+
+def fixed_point_pixels(tile_result):
+    """Per pixel: the sum of clipped slice pieces, and the lane results that differ."""
+    pixels = [0] * (frac_model.ROWS * frac_model.COLUMNS)
+    lane_misses = []
+    for item, left, right in slices_with_sides(tile_result):
+        y0, y1 = slice_rows(item.entry)
+        piece = fixed_point_piece(left, right, y0, y1)
+        for column, area in item.lanes:
+            units = clipped_units(piece, column, y0, y1)
+            pixels[frac_model.COLUMNS * item.entry.row + column] += units
+            if units != area:
+                lane_misses.append((item.entry, column, area, units))
+    return pixels, lane_misses
+
+
+# ----------------------------------------------------------------------
+# Areas of the original polygons
+# ----------------------------------------------------------------------
 
 def pixel_comparison(tile_result):
     """Per pixel: model sum, exact truncated area and the lane results that touched it."""
@@ -134,12 +224,279 @@ def pixel_bound_misses(pixels):
             if not (truncated - touched <= model <= truncated + 1)]
 
 
+def true_x(edge, y):
+    xt, yt, dx, dy = edge
+    return Fraction(xt * dy + dx * (y - yt), dy)
+
+
+def slices_with_edges(tile_result):
+    """Each slice with the original edges of its two sides."""
+    edges = iter([edge for polygon in tile_result.edges for edge in polygon])
+    slots = [None] * frac_model.SLOTS
+    by_number = {item.entry_number: item for item in tile_result.slices}
+    for number, word in enumerate(tile_result.entries):
+        kind = frac_model.entry_kind(word)
+        if kind == frac_model.KIND_EDGE:
+            slot, definition = frac_model.unpack_edge(word)
+            edge = next(edges)
+            while (edge.ys, edge.ye, edge.xa, edge.s) != \
+                    (definition.ys, definition.ye, definition.xa, definition.s):
+                edge = next(edges)
+            slots[slot] = edge
+        elif kind == frac_model.KIND_SLICE:
+            item = by_number[number]
+            yield item, slots[item.entry.left], slots[item.entry.right]
+
+
+def true_pixels(tile_result):
+    """Per pixel: each slice's area between the original edges, truncated and summed.
+
+    This is what the lanes give when the fixed-point edges equal the true ones.
+    """
+    pixels = [0] * (frac_model.ROWS * frac_model.COLUMNS)
+    for item, left, right in slices_with_edges(tile_result):
+        y0, y1 = slice_rows(item.entry)
+        ends = [(edge.xt, edge.yt, edge.dx, edge.dy) for edge in (left, right)]
+        piece = [(true_x(ends[0], y0), Fraction(y0)), (true_x(ends[0], y1), Fraction(y1)),
+                 (true_x(ends[1], y1), Fraction(y1)), (true_x(ends[1], y0), Fraction(y0))]
+        for column, area in item.lanes:
+            pixels[frac_model.COLUMNS * item.entry.row + column] += clipped_units(piece, column, y0, y1)
+    return pixels
+
+
+def exact_edges(tile_result):
+    """True when every kept edge's slope and band entry are exact in 20 fraction bits."""
+    for edge in (edge for polygon in tile_result.edges for edge in polygon):
+        if edge.s * edge.dy != edge.dx * F:
+            return False
+        if (edge.xa - edge.xt * F) * edge.dy != edge.dx * (edge.ys - edge.yt) * F:
+            return False
+    return True
+
+
+# ----------------------------------------------------------------------
+# Random sides
+# ----------------------------------------------------------------------
+
+SLOPE_KINDS = (("vertical", 1), ("diagonal", 1), ("steep", 3), ("flat", 3), ("near_horizontal", 1),
+               ("general", 3), ("binary", 2), ("long", 1))
+PLACES = (("inside", 6), ("left_edge", 2), ("right_edge", 2))
+PAIRS = (("meet_top", 2), ("meet_bottom", 2), ("narrow", 3), ("wide", 2))
+
+
+def weighted(rng, choices):
+    total = sum(weight for name, weight in choices)
+    pick = rng.randrange(total)
+    for name, weight in choices:
+        if pick < weight:
+            return name
+        pick -= weight
+    raise AssertionError
+
+
+def random_run(rng, kind, height):
+    """DX and DY of an edge of one slope kind, DY at least the slice height."""
+    if kind == "vertical":
+        dy, dx = rng.randint(height, 64), 0
+    elif kind == "diagonal":
+        dy = rng.randint(height, 64)
+        dx = dy
+    elif kind == "steep":
+        dy = rng.randint(max(height, 2), 4096)
+        dx = rng.randint(1, dy - 1)
+    elif kind == "flat":
+        dy = rng.randint(height, 64)
+        dx = rng.randint(dy + 1, 64 * dy)
+    elif kind == "near_horizontal":
+        dy = rng.randint(height, 16)
+        dx = min((dy << rng.randint(8, 22)) + rng.randint(-dy, dy), 1 << 27)
+    elif kind == "general":
+        dy = rng.randint(height, 1 << 20)
+        dx = rng.randint(1, 4 * dy)
+    elif kind == "binary":
+        odd = rng.choice((1, 3, 5))
+        dy = odd << rng.randint(0, 6)
+        while dy < height:
+            dy <<= 1
+        dx = odd * rng.randint(1, 8 * dy // odd)
+    else:
+        dy = rng.randint(1 << 26, (1 << 28) - 1)
+        dx = rng.randint(1, 1 << 27)
+    return (dx if rng.randrange(2) else -dx), dy
+
+
+def random_place(rng, place):
+    if place == "left_edge":
+        return rng.randint(-24, 24)
+    if place == "right_edge":
+        return frac_model.FIELD_WIDTH + rng.randint(-24, 24)
+    return rng.randint(0, frac_model.FIELD_WIDTH - 1)
+
+
+def edge_through(rng, kind, y0, y1, x, y):
+    """Top end, DX and DY of an edge over rows y0 .. y1 passing near (x, y)."""
+    dx, dy = random_run(rng, kind, y1 - y0)
+    yt = rng.randint(max(y1 - dy, -(1 << 27)), y0)
+    xt = x - frac_model.round_away(dx * (y - yt), dy)
+    return xt, yt, dx, dy
+
+
+def edge_from(rng, kind, y0, y1, x, end):
+    """An edge over rows y0 .. y1 with its top end at (x, y0) or its bottom end at (x, y1)."""
+    dx, dy = random_run(rng, kind, y1 - y0)
+    if end == "top":
+        return x, y0, dx, dy
+    return x - dx, y1 - dy, dx, dy
+
+
+def definition_of(xt, yt, dx, dy):
+    return frac_model.SlotDefinition(ys=max(yt, 0), ye=min(yt + dy, 256),
+                                     xa=frac_model.band_entry(xt, yt, dx, dy),
+                                     s=frac_model.slope(dx, dy), g=frac_model.inverse_slope(dx, dy),
+                                     vert=(dx == 0))
+
+
+def random_slice(rng):
+    """Two sides of a span and the slice rows, as a simple polygon would give them.
+
+    The true edges never cross inside the slice. Pairs that meet at the top
+    or bottom of the slice share a vertex there, so their rounded sides may
+    cross by a few units of 2^-20 sixteenth.
+    """
+    while True:
+        row = rng.randrange(16)
+        sub_row = rng.randrange(16)
+        y0 = 16 * row + sub_row
+        y1 = y0 + rng.randint(1, 16 - sub_row)
+        pair = weighted(rng, PAIRS)
+        x = random_place(rng, weighted(rng, PLACES))
+        if pair in ("meet_top", "meet_bottom"):
+            end = "top" if pair == "meet_top" else "bottom"
+            first = edge_from(rng, weighted(rng, SLOPE_KINDS), y0, y1, x, end)
+            second = edge_from(rng, weighted(rng, SLOPE_KINDS), y0, y1, x, end)
+        else:
+            gap = rng.randint(0, 24) if pair == "narrow" else rng.randint(0, 400)
+            first = edge_through(rng, weighted(rng, SLOPE_KINDS), y0, y1, x, rng.randint(y0, y1))
+            second = edge_through(rng, weighted(rng, SLOPE_KINDS), y0, y1, x + gap, rng.randint(y0, y1))
+        gaps = [true_x(second, y) - true_x(first, y) for y in (y0, y1)]
+        if gaps[0] < 0 and gaps[1] <= 0 or gaps[0] <= 0 and gaps[1] < 0:
+            first, second = second, first
+        elif gaps[0] * gaps[1] < 0 or gaps == [0, 0]:
+            continue
+        return definition_of(*first), definition_of(*second), y0, y1
+
+
+def random_pixels(seed, slices):
+    """Each column of random slices' spans as (slice number, left, right, y0, y1, column)."""
+    rng = random.Random(seed)
+    for number in range(slices):
+        left, right, y0, y1 = random_slice(rng)
+        first, last = frac_model.column_span(frac_model.clip_side(left, y0, y1),
+                                             frac_model.clip_side(right, y0, y1))
+        for column in range(first, last + 1):
+            yield number, left, right, y0, y1, column
+
+
+def lane_method_job(arguments):
+    """Lane method against the exact area over one worker's random pixels."""
+    seed, slices, plant = arguments
+    apply_plant(plant)
+    count = 0
+    cut = 0
+    both_cross = 0
+    below = 0
+    above = 0
+    largest = 0
+    dose_changes = 0
+    examples = []
+    field = frac_model.FIELD_WIDTH * F
+    for number, left, right, y0, y1, column in random_pixels(seed, slices):
+        sides = (frac_model.clip_side(left, y0, y1), frac_model.clip_side(right, y0, y1))
+        exact = frac_model.covered_area(left, right, y0, y1, column)
+        lane = frac_model.lane_method_area(sides[0], sides[1], column)
+        count += 1
+
+        # mix of the pixels compared
+        bounds = (16 * column * F, 16 * (column + 1) * F)
+        cut += any(side.lo < 0 < side.hi or side.lo < field < side.hi for side in sides)
+        both_cross += all(any(side.lo < bound < side.hi for bound in bounds) for side in sides)
+
+        if lane != exact:
+            below += lane < exact
+            above += lane > exact
+            largest = max(largest, abs(lane - exact))
+            dose_changes += dose_of(lane) != dose_of(exact)
+            if len(examples) < 2:
+                examples.append((left, right, y0, y1, column, exact, lane))
+    return count, cut, both_cross, below, above, dose_changes, largest, examples
+
+
+def random_exact_job(arguments):
+    """Model area against clipping of the fixed-point slice over random pixels."""
+    seed, slices, plant = arguments
+    apply_plant(plant)
+    count = 0
+    misses = []
+    piece_number = None
+    for number, left, right, y0, y1, column in random_pixels(seed, slices):
+        if number != piece_number:
+            piece = fixed_point_piece(left, right, y0, y1)
+            piece_number = number
+        model = frac_model.covered_area(left, right, y0, y1, column)
+        exact = clipped_units(piece, column, y0, y1)
+        count += 1
+        if model != exact:
+            misses.append((left, right, y0, y1, column, model, exact))
+    return count, len(misses), misses[:2]
+
+
+PROCESSES    = 3
+LANE_SLICES  = 501_000
+EXACT_SLICES = 9_000
+LANE_SEED    = 20
+EXACT_SEED   = 40
+
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
+def check_lane_method(plant):
+    """The present lane method against the exact area over a million random sides."""
+    share = -(-LANE_SLICES // PROCESSES)
+    jobs = [(LANE_SEED + k, share, plant) for k in range(PROCESSES)]
+    with multiprocessing.get_context("fork").Pool(PROCESSES) as pool:
+        results = pool.map(lane_method_job, jobs)
+    totals = [sum(result[k] for result in results) for k in range(6)]
+    count, cut, both_cross, below, above, dose_changes = totals
+    largest = max(result[6] for result in results)
+    detail = (f"{count} pixels of {PROCESSES * share} random slices compared ({cut} with a cut end, "
+              f"{both_cross} with both sides crossing a column boundary), {below + above} differ "
+              f"({below} below, {above} above the exact area, largest {largest}/4096), "
+              f"{dose_changes} single-piece dose changes")
+    for left, right, y0, y1, column, exact, lane in [item for result in results for item in result[7]][:3]:
+        detail += (f"\n      rows {y0}..{y1} column {column}: exact {exact} lane {lane}, "
+                   f"left XA {left.xa} S {left.s} ys {left.ys}, "
+                   f"right XA {right.xa} S {right.s} ys {right.ys}")
+    return below + above == 0, detail
+
+
+def check_random_exact(plant):
+    """Model areas against clipped fixed-point slices, over random sides."""
+    share = -(-EXACT_SLICES // PROCESSES)
+    jobs = [(EXACT_SEED + k, share, plant) for k in range(PROCESSES)]
+    with multiprocessing.get_context("fork").Pool(PROCESSES) as pool:
+        results = pool.map(random_exact_job, jobs)
+    count = sum(result[0] for result in results)
+    misses = sum(result[1] for result in results)
+    detail = f"{count} pixels of {PROCESSES * share} random slices, {misses} differ from the clipped slice"
+    for left, right, y0, y1, column, model, exact in [item for result in results for item in result[2]][:3]:
+        detail += (f"\n      miss: rows {y0}..{y1} column {column} model {model} clipped {exact}, "
+                   f"left XA {left.xa} S {left.s}, right XA {right.xa} S {right.s}")
+    return misses == 0, detail
+
+
 def check_slice_sum(tile_results):
-    """Every slice's lane areas sum to its exact area within n + 1 below and 1 above."""
+    """Every slice's lane areas sum to its exact area, at most one unit a lane below."""
     worst = 0
     misses = []
     count = 0
@@ -148,11 +505,26 @@ def check_slice_sum(tile_results):
             deviation = slice_deviation(item, left, right)
             count += 1
             worst = max(worst, abs(deviation))
-            if not (-(len(item.lanes) + 1) <= deviation <= 1):
+            if not slice_sum_bound(item, deviation):
                 misses.append((case_name, tile_result.tile.index, item.entry, float(deviation)))
     detail = f"{count} slices, largest |deviation| {float(worst):.3f}/4096, {len(misses)} outside"
     for miss in misses[:5]:
         detail += f"\n      miss: case {miss[0]} tile {miss[1]} {miss[2]} deviation {miss[3]:.1f}"
+    return not misses, detail
+
+
+def check_cases_exact(tile_results):
+    """Every lane result of the cases against its clipped fixed-point slice."""
+    count = 0
+    misses = []
+    for case_name, tile_result in tile_results:
+        pixels, lane_misses = fixed_point_pixels(tile_result)
+        count += sum(len(item.lanes) for item in tile_result.slices)
+        misses += [(case_name, tile_result.tile.index) + miss for miss in lane_misses]
+    detail = f"{count} lane results, {len(misses)} differ from the clipped slice"
+    for miss in misses[:5]:
+        detail += (f"\n      miss: case {miss[0]} tile {miss[1]} {miss[2]} column {miss[3]} "
+                   f"model {miss[4]} clipped {miss[5]}")
     return not misses, detail
 
 
@@ -162,76 +534,148 @@ def near_horizontal_tile(tile_result):
 
 def check_near_horizontal(tile_results):
     """Finding 3: near-horizontal sides crossing the field inside a slice."""
-    misses = 0
+    slice_misses = 0
+    pixel_misses = 0
     lines = []
     for case_name, tile_result in tile_results:
         for item, left, right in slices_with_sides(tile_result):
-            deviation = slice_deviation(item, left, right)
-            if not (-(len(item.lanes) + 1) <= deviation <= 1):
-                misses += 1
+            if not slice_sum_bound(item, slice_deviation(item, left, right)):
+                slice_misses += 1
         pixels = pixel_comparison(tile_result)
+        pixel_misses += len(pixel_bound_misses(pixels))
         for k, power in enumerate(gen_cases.NEAR_HORIZONTAL_POWERS):
             rows = range(3 * k, 3 * k + 3)
             worst = max(abs(model - truncated) for (row, column), model, truncated, touched in pixels
                         if row in rows)
             lines.append(f"tile {tile_result.tile.index} dy/dx 2^-{power}: largest pixel deviation {worst}/4096")
-    detail = f"{misses} slices outside the slice-sum bound\n      " + "\n      ".join(lines)
-    return misses == 0, detail
+    detail = (f"{slice_misses} slices outside the slice-sum bound, {pixel_misses} pixels outside "
+              f"the bound of the true polygon\n      " + "\n      ".join(lines))
+    return slice_misses == 0 and pixel_misses == 0, detail
+
+
+EXACT_POLYGONS = {
+    "triangle":           gen_cases.TRIANGLE,
+    "triangle mirrored":  [(28, 0), (4, 0), (4, 8)],
+    "triangle flipped":   [(4, 8), (28, 8), (28, 0)],
+    "triangle turned":    [(4, 0), (4, 8), (28, 8)],
+    "right edge":         gen_cases.rectangle(160, 0, 1600, 64),
+    "both edges":         gen_cases.rectangle(-160, 80, 1600, 144),
+    "slanted right":      [(700, 160), (1500, 160), (1700, 240), (900, 240)],
+    "octagon":            gen_cases.octagon(300, 40, 500, 240, 50),
+    "slopes 4 and 5/2":   [(100, 16), (170, 16), (210, 32), (164, 32)],
+}
+
+OTHER_POLYGONS = {
+    "star":               [(520, 30), (610, 110), (700, 60), (650, 170), (760, 230), (590, 200),
+                           (530, 250), (540, 160), (450, 140)],
+    "ellipse 256":        gen_cases.ellipse(512, 128, 500, 120, 256),
+    "slopes 1/3 and 4/3": [(600, 16), (630, 16), (606, 34)],
+}
+
+
+def legitimate_differences(tile_result, pixels):
+    """Pixels whose model sum differs from the truncated polygon area, by cause.
+
+    Truncation by slice counts pixels where the truncated pieces of the true
+    polygons fall short of the truncated whole. Fixed-point edges counts
+    pixels where the model differs from those truncated true pieces.
+    """
+    true = true_pixels(tile_result)
+    truncation = []
+    fixed_point = []
+    for (row, column), model, truncated, touched in pixels:
+        by_slice = true[frac_model.COLUMNS * row + column]
+        if by_slice != truncated:
+            truncation.append(((row, column), truncated, by_slice))
+        if model != by_slice:
+            fixed_point.append(((row, column), by_slice, model))
+    return truncation, fixed_point
 
 
 def check_exact_polygons():
-    """A few polygons against exact rational pixel areas; the triangle is one unit low."""
-    polygons = {
-        "triangle":       [(4, 0), (28, 0), (28, 8)],
-        "right edge":     gen_cases.rectangle(160, 0, 1600, 64),
-        "both edges":     gen_cases.rectangle(-160, 80, 1600, 144),
-        "slanted right":  [(700, 160), (1500, 160), (1700, 240), (900, 240)],
-        "octagon":        gen_cases.octagon(300, 40, 500, 240, 50),
-        "star":           [(520, 30), (610, 110), (700, 60), (650, 170), (760, 230), (590, 200),
-                           (530, 250), (540, 160), (450, 140)],
-        "ellipse 256":    gen_cases.ellipse(512, 128, 500, 120, 256),
-    }
-    worst = 0
+    """Check polygons against exact rational pixel areas; the triangle must give 384."""
     misses = []
     lines = []
     triangle_pixel = None
-    for name, vertices in polygons.items():
+    for name, vertices in {**EXACT_POLYGONS, **OTHER_POLYGONS}.items():
         tile_result = single_tile([vertices])
         pixels = pixel_comparison(tile_result)
-        deviation = max(abs(model - truncated) for pixel, model, truncated, touched in pixels)
-        worst = max(worst, deviation)
-        lines.append(f"{name}: largest pixel deviation {deviation}/4096")
+        fixed, lane_misses = fixed_point_pixels(tile_result)
+        truncation, fixed_point = legitimate_differences(tile_result, pixels)
+        exact_class = name in EXACT_POLYGONS
+        if exact_class and not exact_edges(tile_result):
+            misses.append((name, "an edge is not exact in 20 fraction bits"))
+        if exact_class:
+            misses += [(name, pixel, "true by slice", by_slice, "model", model)
+                       for pixel, by_slice, model in fixed_point]
+        misses += [(name, "lane", miss) for miss in lane_misses]
         misses += [(name,) + miss for miss in pixel_bound_misses(pixels)]
+        deviation = max(abs(model - truncated) for pixel, model, truncated, touched in pixels)
+        line = (f"{name}: largest deviation {deviation}/4096 from the truncated polygon area, "
+                f"{len(truncation)} pixels from truncation by slice, {len(fixed_point)} from fixed-point edges")
+        for pixel, by_slice, model in fixed_point[:2]:
+            line += f", pixel {pixel} true {by_slice} fixed-point {model}"
+        lines.append(line)
         if name == "triangle":
             triangle_pixel = pixels[0][1:3]
-    passed = not misses and triangle_pixel == (383, 384)
+    passed = not misses and triangle_pixel == (384, 384)
     detail = (f"triangle pixel 0 model {triangle_pixel[0]} exact {triangle_pixel[1]}, "
-              f"largest deviation {worst}/4096, {len(misses)} pixels outside\n      "
-              + "\n      ".join(lines))
+              f"{len(misses)} misses\n      " + "\n      ".join(lines))
     for miss in misses[:5]:
         detail += f"\n      miss: {miss}"
     return passed, detail
 
 
 def check_workload_exact(workload):
-    """Workload pixels against exact areas: deviation and dose changes."""
+    """Workload pixels against exact areas, and what the lane method would change."""
     result = frac_model.run(workload.beats, workload.segments)
-    worst = 0
-    dose_changes = 0
-    misses = []
+    fixed_misses = []
+    bound_misses = []
+    polygon_differ = 0
+    polygon_worst = 0
+    polygon_dose_changes = 0
+    truncation_count = 0
+    fixed_point_count = 0
+    lane_differ = 0
+    lane_worst = 0
+    lane_dose_changes = 0
+    lane_examples = []
     for tile_result in result.tiles:
+        fixed, lane_misses = fixed_point_pixels(tile_result)
+        lane_buffer = frac_model.lane_method_buffer(tile_result)
         pixels = pixel_comparison(tile_result)
-        for pixel, model, truncated, touched in pixels:
-            worst = max(worst, abs(model - truncated))
-            exact_dose = round_half_even(min(truncated, 4096), 256)
-            model_dose = round_half_even(min(model, 4096), 256)
-            dose_changes += model_dose != exact_dose
-        misses += [(tile_result.tile.index,) + miss for miss in pixel_bound_misses(pixels)]
-    detail = (f"{len(result.tiles) * 1024} pixels, largest deviation {worst}/4096, "
-              f"{dose_changes} dose changes, {len(misses)} pixels outside")
-    for miss in misses[:5]:
-        detail += f"\n      miss: tile {miss[0]} pixel {miss[1]} model {miss[2]} exact {miss[3]}"
-    return not misses, detail
+        truncation, fixed_point = legitimate_differences(tile_result, pixels)
+        truncation_count += len(truncation)
+        fixed_point_count += len(fixed_point)
+        for (row, column), model, truncated, touched in pixels:
+            pixel = frac_model.COLUMNS * row + column
+            if model != fixed[pixel]:
+                fixed_misses.append((tile_result.tile.index, (row, column), model, fixed[pixel]))
+            polygon_differ += model != truncated
+            polygon_worst = max(polygon_worst, abs(model - truncated))
+            polygon_dose_changes += dose_of(model) != dose_of(truncated)
+            lane = lane_buffer[pixel]
+            if lane != model:
+                lane_differ += 1
+                lane_worst = max(lane_worst, abs(lane - model))
+                changed = dose_of(lane) != dose_of(model)
+                lane_dose_changes += changed
+                lane_examples.append((tile_result.tile.index, (row, column), model, lane, changed))
+        bound_misses += [(tile_result.tile.index,) + miss for miss in pixel_bound_misses(pixels)]
+    detail = (f"{len(result.tiles) * 1024} pixels, {len(fixed_misses)} differ from the clipped "
+              f"fixed-point slices, {len(bound_misses)} outside the bound of the true polygons"
+              f"\n      against the truncated polygon area: {polygon_differ} pixels differ, largest "
+              f"{polygon_worst}/4096, {polygon_dose_changes} dose changes; {truncation_count} pixels "
+              f"from truncation by slice, {fixed_point_count} from fixed-point edges"
+              f"\n      lane method: {lane_differ} pixels differ, largest {lane_worst}/4096, "
+              f"{lane_dose_changes} dose changes")
+    for tile, pixel, model, lane, changed in lane_examples[:3]:
+        detail += f"\n      lane method: tile {tile} pixel {pixel} exact {model} lane {lane}"
+    for miss in fixed_misses[:5]:
+        detail += f"\n      miss: tile {miss[0]} pixel {miss[1]} model {miss[2]} clipped {miss[3]}"
+    for miss in bound_misses[:5]:
+        detail += f"\n      miss: tile {miss[0]} pixel {miss[1]} model {miss[2]} polygon {miss[3]}"
+    return not fixed_misses and not bound_misses, detail
 
 
 def check_entry_x():
@@ -305,6 +749,23 @@ def check_drain():
 # Command line
 # ----------------------------------------------------------------------
 
+# ----------------------------------------------------------------------
+# Open items
+# ----------------------------------------------------------------------
+
+PENDING_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
+
+# checks that a row of signoff/pending may hold open
+OPEN_ROWS = {
+    "lane_method": "lane_area_exact",
+}
+
+
+def pending_rows(path):
+    with open(path) as handle:
+        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the frac_slice model against exact areas.")
     parser.add_argument("--plant", choices=sorted(PLANTS), help="break one model step in memory")
@@ -312,8 +773,8 @@ def main():
 
     if arguments.plant:
         name, replacement, target = PLANTS[arguments.plant]
-        setattr(frac_model, name, replacement)
         print(f"planted fault {arguments.plant}: frac_model.{name} replaced, aimed at {target}")
+    apply_plant(arguments.plant)
 
     workload = gen_cases.workload_case()
     cases = [workload, gen_cases.review_case(), gen_cases.config_case(), gen_cases.lanes_case()]
@@ -324,22 +785,40 @@ def main():
     ordinary = [item for item in tile_results if not near_horizontal_tile(item[1])]
 
     checks = [
+        ("random_exact",    lambda: check_random_exact(arguments.plant)),
+        ("cases_exact",     lambda: check_cases_exact(tile_results)),
         ("slice_sum",       lambda: check_slice_sum(ordinary)),
         ("near_horizontal", lambda: check_near_horizontal(near_horizontal)),
         ("exact_polygons",  check_exact_polygons),
         ("workload_exact",  lambda: check_workload_exact(workload)),
+        ("lane_method",     lambda: check_lane_method(arguments.plant)),
         ("entry_x",         check_entry_x),
         ("ordering",        check_ordering),
         ("drain",           check_drain),
     ]
+    # A failing check is open, not failed, while signoff/pending lists its
+    # row. A listed check that passes fails, so that the row is removed.
+    listed = pending_rows(PENDING_FILE)
     passed = 0
     failed = 0
+    opened = 0
     for name, check in checks:
+        start = time.time()
         ok, detail = check()
-        print(f"{'PASS' if ok else 'FAIL'} {name:16} {detail}")
+        row = OPEN_ROWS.get(name)
+        if not ok and row in listed:
+            verdict = "OPEN"
+            opened += 1
+        elif ok and row in listed:
+            verdict = "FAIL"
+            detail += f"; passes, so row {row} must leave signoff/pending"
+            ok = False
+        else:
+            verdict = "PASS" if ok else "FAIL"
+        print(f"{verdict} {name:16} {detail}  [{time.time() - start:.1f} s]")
         passed += ok
-        failed += not ok
-    print(f"{passed} passed, {failed} failed")
+        failed += not ok and verdict == "FAIL"
+    print(f"{passed} passed, {opened} open, {failed} failed")
     return 1 if failed else 0
 
 

@@ -399,6 +399,97 @@ def clip_side(definition, y0, y1):
     return Side(lo, hi, p, q, definition.g, y1 - y0)
 
 
+# ----------------------------------------------------------------------
+# Rasterizer
+# ----------------------------------------------------------------------
+
+def column_span(left, right):
+    first = min(COLUMNS - 1, min(left.p, right.p) // (ROW_HEIGHT * F))
+    last_edge = -(-max(left.q, right.q) // (ROW_HEIGHT * F))
+    last = max(first, min(COLUMNS - 1, last_edge - 1))
+    return first, last
+
+
+def side_integral(start, slope, t_start, t_end, scale, column):
+    """Integral of clamp(x(t), X0, X1) - X0 over t_start / scale .. t_end / scale.
+
+    x(t) = start + slope t, with x in units of 2^-20 sixteenth and t in
+    sixteenths from the slice top. The result is (numerator, denominator),
+    with the denominator positive.
+    """
+    offset = start - ROW_HEIGHT * column * F
+    if slope == 0:
+        return (t_end - t_start) * min(max(offset, 0), ROW_HEIGHT * F), scale
+
+    # antiderivative of the clamp, times 2 scale^2, at scale times x - X0
+    width = ROW_HEIGHT * F * scale
+
+    def antiderivative(u):
+        if u <= 0:
+            return 0
+        if u <= width:
+            return u * u
+        return width * (2 * u - width)
+
+    u_start = offset * scale + slope * t_start
+    u_end = offset * scale + slope * t_end
+    numerator = antiderivative(u_end) - antiderivative(u_start)
+    denominator = 2 * scale * scale * slope
+    if denominator < 0:
+        return -numerator, -denominator
+    return numerator, denominator
+
+
+def covered_area(left, right, y0, y1, column):
+    """Exact area of the slice in the pixel, in units of 1/4096, truncated once.
+
+    left and right are slot definitions. The slice is cut to the rows where
+    the right side lies right of the left one, as a span whose rounded sides
+    cross covers nothing beyond the crossing.
+    """
+    height = y1 - y0
+    left_start = side_x(left, y0)
+    right_start = side_x(right, y0)
+    gap_start = right_start - left_start
+    gap_end = gap_start + (right.s - left.s) * height
+
+    # covered rows as t_start / scale .. t_end / scale
+    if gap_start <= 0 and gap_end <= 0:
+        return 0
+    if gap_start >= 0 and gap_end >= 0:
+        t_start, t_end, scale = 0, height, 1
+    elif gap_start > 0:
+        t_start, t_end, scale = 0, gap_start, left.s - right.s
+    else:
+        t_start, t_end, scale = -gap_start, height * (right.s - left.s), right.s - left.s
+
+    right_numerator, right_denominator = side_integral(right_start, right.s, t_start, t_end, scale, column)
+    left_numerator, left_denominator = side_integral(left_start, left.s, t_start, t_end, scale, column)
+    difference = right_numerator * left_denominator - left_numerator * right_denominator
+    area = (16 * difference) // (F * right_denominator * left_denominator)
+    assert 0 <= area <= FULL_COVERAGE, area
+    return area
+
+
+def raster_slice(entry, slots):
+    y0 = ROW_HEIGHT * entry.row + entry.sub_row
+    y1 = y0 + entry.height
+    left = clip_side(slots[entry.left], y0, y1)
+    right = clip_side(slots[entry.right], y0, y1)
+    first, last = column_span(left, right)
+    return [(column, covered_area(slots[entry.left], slots[entry.right], y0, y1, column))
+            for column in range(first, last + 1)]
+
+
+# ----------------------------------------------------------------------
+# Lane method of the present RTL
+# ----------------------------------------------------------------------
+
+# The present lanes take crossing heights from the rounded inverse slope, so
+# their areas can differ from the exact ones by a unit either way. These
+# functions repeat that method for comparison only and feed no expected
+# result.
+
 def crossing_height(side, x):
     """Yc(x) with 20 fraction bits, from the side's end of smallest x."""
     if x == side.p and side.p == side.lo:
@@ -409,17 +500,6 @@ def crossing_height(side, x):
         return side.h * F * (x - side.lo) // (side.hi - side.lo)
     height = crossing_height(side, side.p) + (((x - side.p) * side.g) >> 20)
     return min(height, crossing_height(side, side.q))
-
-
-# ----------------------------------------------------------------------
-# Rasterizer
-# ----------------------------------------------------------------------
-
-def column_span(left, right):
-    first = min(COLUMNS - 1, min(left.p, right.p) // (ROW_HEIGHT * F))
-    last_edge = -(-max(left.q, right.q) // (ROW_HEIGHT * F))
-    last = max(first, min(COLUMNS - 1, last_edge - 1))
-    return first, last
 
 
 def side_area(side, column):
@@ -433,21 +513,36 @@ def side_area(side, column):
     return 2 * side.h * F * (b - x0) - (b - a) * (ya + yb)
 
 
-def lane_area(left, right, column):
-    """Covered area of one pixel in units of 1/4096, truncated once."""
+def lane_method_area(left, right, column):
+    """Pixel area as the present lanes form it, from clipped sides."""
     difference = side_area(right, column) - side_area(left, column)
     if difference <= 0:
         return 0
     return (8 * difference) >> 40
 
 
-def raster_slice(entry, slots):
+def lane_method_slice(entry, slots):
     y0 = ROW_HEIGHT * entry.row + entry.sub_row
     y1 = y0 + entry.height
     left = clip_side(slots[entry.left], y0, y1)
     right = clip_side(slots[entry.right], y0, y1)
     first, last = column_span(left, right)
-    return [(column, lane_area(left, right, column)) for column in range(first, last + 1)]
+    return [(column, lane_method_area(left, right, column)) for column in range(first, last + 1)]
+
+
+def lane_method_buffer(tile_result):
+    """Tile buffer as the present lanes would fill it from the tile's queue entries."""
+    buffer = [0] * (ROWS * COLUMNS)
+    slots = [None] * SLOTS
+    for word in tile_result.entries:
+        if entry_kind(word) == KIND_EDGE:
+            slot, definition = unpack_edge(word)
+            slots[slot] = definition
+        elif entry_kind(word) == KIND_SLICE:
+            entry = unpack_slice(word)
+            for column, area in lane_method_slice(entry, slots):
+                accumulate(buffer, entry.row, column, area)
+    return buffer
 
 
 # ----------------------------------------------------------------------

@@ -11,7 +11,7 @@ import random
 import sys
 import tempfile
 
-from frac_model import run, tile_frame, tile_statistics
+from frac_model import dose, lane_method_buffer, run, tile_frame, tile_statistics
 from geometry import is_simple
 from stream import FLAG_TILE, SLOT_MASK, Beat, Case, Segment, pack_slot, polygon_beats, tile_beats, write_case
 
@@ -379,6 +379,8 @@ def near_horizontal_run(power, rise=8):
     raise ValueError(power)
 
 
+TRIANGLE = [(4, 0), (28, 0), (28, 8)]
+
 NEEDLE_LENGTHS = (1 << 19, 1 << 21, 1 << 23, 1 << 25, (1 << 27) - 2048)
 
 # A rectangle inside the pixel that the left side crosses last brings the sum
@@ -392,8 +394,10 @@ DOSE_STEP_PAIRS = (
 
 
 # A right side entering from above the band whose q-column product in pixel
-# (0, c) is 129 x 2^37 + 4. The pixel then holds 129/4096, one unit above a
-# dose tie, and the product's carry-save rows are non-zero down to bit 7.
+# (0, c) is 129 x 2^37 + 4 in the present lanes, with carry-save rows that are
+# non-zero down to bit 7. The true polygon holds 129.0001/4096 of the pixel,
+# one unit above a dose tie, but the fixed-point side holds 128.9999/4096, so
+# the exact area truncates to the tie itself.
 TIE_SIDE_DX    = 904972
 TIE_SIDE_DY    = 2136747
 TIE_SIDE_RISE  = 140354
@@ -414,12 +418,119 @@ def wide_slices(prefix):
     return polygons
 
 
+# Review finding R3: pixels where a side crosses a column boundary inside the
+# slice, so that crossing heights from the rounded inverse slope can miss the
+# exact area. Shapes are tile-local and start at a row top. The comments give
+# the model's area in column k of the shape's own span, which two lanes
+# compute in lane k mod 2.
+
+# The review triangle heads its span, so it always falls in lane 0. Its
+# column 1 (1152, four and a half doses) falls in lane 1, and a strip of 256
+# units in the rows below brings that pixel to the tie at 1408.
+R3_TRIANGLE_PLACES = ((0, 0), (592, 83), (336, 144), (960, 224))
+R3_LANE1_TRIANGLES = (
+    [TRIANGLE, rectangle(16, 10, 32, 11)],   # column 1: 1408
+    [[(7, 0), (22, 0), (22, 5)]],            # slope 3, column 1: 384
+)
+
+# Sides of slope dx/dy 3, 1/3, 5/3 and 3/5 with vertices on the sixteenth
+# grid, whose pixels hold a whole number of area units in the true polygon.
+# Slopes 1/3, 5/3 and 3/5 are not exact in 20 fraction bits, and where the
+# fixed-point edge falls short the model gives one unit less.
+WHOLE_UNIT_SHAPES = (
+    [(4, 0), (19, 0), (19, 5)],          # 3, column 0: 384
+    [(13, 0), (19, 0), (19, 2)],         # 3, column 0: 24
+    [(15, 0), (15, 6), (17, 6)],         # 1/3, column 0: 71 (true 72)
+    [(14, 0), (14, 15), (19, 15)],       # 1/3, column 0: 383 (true 384)
+    [(0, 0), (5, 0), (0, 3)],            # 5/3, column 1: 119 (true 120)
+    [(11, 0), (11, 6), (21, 6)],         # 5/3, column 0: 360
+    [(6, 0), (6, 15), (31, 15)],         # 5/3, column 0: 1920
+    [(1, 0), (26, 0), (26, 15)],         # 5/3, column 1: 1919 (true 1920)
+    [(13, 0), (13, 10), (19, 10)],       # 3/5, column 0: 360
+)
+
+# Dose ties k * 256 + 128 and one unit either side, each in a pixel that a
+# side crosses inside the slice. Each entry is (x, left dx, top width,
+# right dx, height) of the polygon (x, 0), (x + width, 0),
+# (x + width + right dx, height), (x + left dx, height).
+DOSE_TIE_PIECES = (
+    (2, -32, 6, 0, 1),       # column 2: 127
+    (31, -46, 1, 0, 1),      # column 1: 128
+    (13, -26, 12, -24, 1),   # column 1: 129
+    (13, 18, 10, 24, 1),     # column 1: 129
+    (4, -32, 1, 16, 2),      # column 2: 383
+    (19, -22, 1, 0, 3),      # column 1: 383
+    (11, 26, 27, 0, 3),      # column 1: 383
+    (12, -36, 2, 0, 2),      # column 2: 384
+    (3, -24, 18, -16, 2),    # column 2: 385
+    (11, 16, 18, 24, 2),     # column 1: 385
+    (1, -32, 9, 0, 4),       # column 2: 639
+    (26, -48, 1, 0, 4),      # column 2: 640
+    (1, -32, 13, 0, 4),      # column 2: 895
+    (12, -38, 2, 19, 4),     # column 2: 896
+    (1, -48, 11, 0, 6),      # column 3: 1151
+    (10, -25, 1, 0, 8),      # column 1: 1152
+    (1, -48, 7, 24, 6),      # column 3: 1407
+    (12, -36, 1, 0, 8),      # column 2: 1408
+    (2, -38, 8, 19, 8),      # column 3: 1920
+    (6, -36, 4, 0, 16),      # column 2: 2432
+    (28, -48, 1, 0, 16),     # column 3: 2944
+    (28, -48, 3, 0, 16),     # column 3: 3456
+    (4, -48, 8, 24, 16),     # column 3: 3968
+)
+
+# Two sides of different general slopes crossing the same column boundary
+# inside a slice of height 3, in the form of the ties above.
+CROSSING_PIECES = (
+    (3, -40, 11, -35, 3),    # column 3: 128 (true 129)
+    (23, -40, 8, -25, 3),    # column 2: 384
+    (18, -32, 9, -22, 3),    # column 2: 129
+    (24, -40, 11, -20, 3),   # column 2: 383
+)
+
+# Pieces whose left side leaves the field across its left edge, one a row,
+# so that the cut end sets the walk's start.
+CUT_PIECES = (
+    (3, -40, 11, -35, 3),    # column 0: 128 (true 129)
+    (12, -36, 1, 0, 8),      # column 0: 1408
+    (2, -38, 8, 19, 8),      # column 0: 1920
+    (6, -36, 4, 0, 16),      # column 0: 2432
+)
+
+
+def piece(x, left_dx, width, right_dx, height):
+    return [(x, 0), (x + width, 0), (x + width + right_dx, height), (x + left_dx, height)]
+
+
+def packed(groups):
+    """Groups of shapes moved by whole pixels into rows, a column apart.
+
+    The shapes of a group keep their places relative to each other, and every
+    group starts at a row top.
+    """
+    placed = []
+    cursor = 16
+    row = 0
+    for group in groups:
+        low = min(x for shape in group for x, y in shape)
+        high = max(x for shape in group for x, y in shape)
+        shift = 16 * -(-(cursor - low) // 16)
+        if shift + high > TILE_WIDTH - 16:
+            row += 1
+            cursor = 16
+            shift = 16 * -(-(cursor - low) // 16)
+        assert row < 16, "tile full"
+        placed += [[(x + shift, y + 16 * row) for x, y in shape] for shape in group]
+        cursor = shift + high + 16
+    return placed
+
+
 def review_case():
     builder = Builder("review")
 
     # second review case 3 and findings 1, 4 and 5
     builder.segment(500, 3000)
-    builder.tile(10, [[(4, 0), (28, 0), (28, 8)]])
+    builder.tile(10, [TRIANGLE])
     builder.stripe(11, 2, [rectangle(160, 0, 1600, 64), rectangle(-160, 80, 1600, 144),
                            [(700, 160), (1500, 160), (1700, 240), (900, 240)],
                            [(1100, 170), (1300, 170), (1200, 250)],
@@ -475,10 +586,19 @@ def review_case():
         builder.tile(8 + 3 * prefix, [])
         builder.tile(9 + 3 * prefix, wide_slices(prefix))
 
-    # q-column areas one unit above a dose tie, in a column of each lane
+    # q-column areas just below 129/4096, in a column of each lane
     builder.segment(10000, 5000)
     builder.tile(40, [tie_side(20)])
     builder.tile(41, [tie_side(21)])
+
+    # finding R3, pixels that crossing heights from the inverse slope can miss
+    builder.segment(12000, 7000)
+    builder.tile(50, [[(x + dx, y + dy) for x, y in TRIANGLE] for dx, dy in R3_TRIANGLE_PLACES])
+    builder.tile(51, packed(R3_LANE1_TRIANGLES))
+    builder.tile(52, packed([[shape] for shape in WHOLE_UNIT_SHAPES]))
+    builder.tile(53, packed([[piece(*entry)] for entry in DOSE_TIE_PIECES]))
+    builder.tile(54, packed([[piece(*entry)] for entry in CROSSING_PIECES]))
+    builder.tile(55, [[(x, y + 16 * row) for x, y in piece(*entry)] for row, entry in enumerate(CUT_PIECES)])
     return builder.case
 
 
@@ -655,6 +775,31 @@ def workload_summary(result):
     return rows
 
 
+def lane_method_differences(result):
+    """Pixels where the present lane method would change the expected area."""
+    differences = []
+    for tile_result in result.tiles:
+        lane = lane_method_buffer(tile_result)
+        for pixel, (exact, approximate) in enumerate(zip(tile_result.buffer, lane)):
+            if exact != approximate:
+                differences.append((tile_result.tile.index, divmod(pixel, 64), exact, approximate))
+    return differences
+
+
+def print_lane_method(case, result):
+    differences = lane_method_differences(result)
+    doses = [item for item in differences if dose(item[2]) != dose(item[3])]
+    print(f"  lane method: {len(differences)} pixels differ, {len(doses)} doses")
+    if case.name != "review":
+        return
+    for tile, (row, column), exact, approximate in differences:
+        changed = "same dose"
+        if dose(exact) != dose(approximate):
+            changed = f"dose {dose(exact)} against {dose(approximate)}"
+        print(f"    tile {tile:3} pixel ({row:2}, {column:2}): exact {exact:4} "
+              f"lane method {approximate:4}, {changed}")
+
+
 def generate(folder, quiet=False):
     os.makedirs(folder, exist_ok=True)
     for case in all_cases():
@@ -668,6 +813,8 @@ def generate(folder, quiet=False):
         if not quiet:
             print(f"{case.name:10} {len(case.beats):6} beats {len(case.segments):3} segments "
                   f"{len(result.tiles):4} tiles  errors {result.errors()}")
+        if not quiet:
+            print_lane_method(case, result)
         if case.name == "workload" and not quiet:
             print(f"  {'kind':24} {'tiles':>5} {'polys':>6} {'verts':>6} {'beats':>6} {'edges':>6} "
                   f"{'entries':>7} {'slices':>6} {'columns':>7} {'cyc4':>6} {'cyc2':>6}")

@@ -92,3 +92,4 @@ differs from M1's in a few places because the RTL changed in between.
    m1_mutants
    m2_mutants
    m3_mutants
+   r3_before

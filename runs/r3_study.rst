@@ -1,0 +1,172 @@
+.. ======================================================================
+.. r3_study.rst    Cost of exact lane areas at the lane rate
+.. ======================================================================
+
+=============================================
+R3 study: cost of exact lane areas
+=============================================
+
+Review case R3 asks that every lane result equal ``floor(4096 a)`` for the
+exact area ``a`` of the fixed-point slice within the pixel. The present lanes
+take crossing heights from the rounded inverse slope (section 8.2 of the
+specification) and miss it by one unit in 92,121 of 4,137,688 random pixels
+and in 10 pixels of the sustained workload, with no dose change there (run
+record R3 before). This record gives what an exact lane needs, what it would
+cost in the frozen outline and rate, and the figures behind that. No RTL was
+changed.
+
+1 What an exact lane must compute
+=================================
+
+For a side ``x(y) = XA + S (y - ys)`` over a slice of height ``h`` and a
+column boundary ``X`` inside ``(lo, hi)``, let ``e = hi - X``, ``e = k S + d``
+with ``0 <= d < S``, lengths in units of ``2^-20`` sixteenth. The area of the
+slice right of ``X`` and left of the side is
+
+.. code-block:: text
+
+   (k^2 S + 2 k d) / 2  +  d^2 / (2 S)
+
+A pixel's result is ``floor((A_R - A_L) / 2^16)``, where each side's
+``A`` is the difference of this quantity at the pixel's two boundaries, or a
+dyadic value where a boundary lies outside ``(lo, hi)``. Only ``d^2 / (2 S)``
+is not a multiple of ``2^-20``. Its denominator is the side's own 49-bit
+slope, so an exact result needs, for each side crossing a boundary:
+
+* the quotient and remainder of ``d^2`` by ``2 S``, a division by an
+  arbitrary 49-bit integer whose quotient has up to 32 significant bits above
+  the area unit, and
+* where both sides carry a remainder and the integer parts of the difference
+  land on a multiple of the area unit, the sign of
+  ``r_R S_L - r_L S_R``, two products of 49 by 49 bits.
+
+The estimate from the inverse slope cannot stand in for the division.
+``G`` is rounded from ``DY / |DX|`` and not from ``S``, so its relative
+error against ``F^2 / S`` is up to ``1 / (2 G) + 1 / (2 S)``, which moves a
+crossing height by at least 16 units of ``2^-20`` sixteenth at 45 degrees and
+by ``2^13`` units at a slope of ``2^10``. One multiply-back and compare only
+corrects an estimate that is off by one.
+
+2 Figures
+=========
+
+The counts below come from the reference model on the sustained workload
+(``gen_cases.workload_case``, 48 tiles). A crossing is counted when a side
+crosses a column boundary strictly inside the slice and the crossing height
+is not a multiple of ``2^-20`` sixteenth.
+
+===========================================================  ==========
+Quantity                                                     Workload
+===========================================================  ==========
+Kept edges, of which general (neither vertical nor 45-degree) 3,014 / 1,144
+Slices                                                       5,822
+Slices with such a crossing                                  294
+Crossings                                                    394
+Pixel results touched by a crossing                          715 of 28,849
+Cycles of the 48 tiles (run T6) against 0.8 (30,720)         26,266
+Cycles left before the figure drops below 0.8                4,454
+===========================================================  ==========
+
+The multiplier sizes below come from Yosys and ABC with the flow's area
+script at 941 ps on the RVT SS libraries, each product between two
+registers and unpipelined. The slice's own 25 by 25 product, in three stages,
+takes far fewer cells, so these are upper figures for one cycle.
+
+==================  ========
+Product             Cells
+==================  ========
+25 by 25            5,539
+48 by 48            17,727
+66 by 49            28,241
+==================  ========
+
+3 Ways to exactness
+===================
+
+Three arrangements were worked through against the frozen outline
+(259.200 x 162.000 um, 52% utilization at 141,000 cells) and the rate.
+
+Pipelined in every lane
+   Each lane divides by the slope at each crossing and compares the two
+   sides' remainders every cycle. The comparison alone is two 49 by 49 bit
+   products a lane, and the division at the lane rate needs a reciprocal of
+   ``S`` with about 50 bits that the queue cannot carry beside ``G`` (21 bits
+   are free in an edge entry). At the sizes above this adds tens of thousands
+   of cells a lane to a slice that fills 52% of a frozen outline.
+
+Serial division per crossing
+   The clipper's restoring divider, or two radix-4 dividers, forms each
+   crossing's quotient while the slice waits, as it does now for cut ends.
+   At about 16 radix-4 digits a crossing, two dividers cost about 4,700
+   cycles over the workload, above the 4,454 that the figure of 0.8 leaves,
+   and every such cycle is a cycle a tile and not latency.
+
+Precise inverse slope and a rare exact resolution
+   The edge builder forms ``G`` with 8 more fraction bits, the lanes keep
+   more bits below the area unit, and a serial exact unit settles, while the
+   rasterizer waits, only those pixels whose estimate lies within its error
+   bound of a unit boundary. The bound was estimated at about ``2^-8`` unit
+   a pixel: ``2^-(2+k)`` a crossed column from the rounding of ``G`` with
+   ``k`` more bits, and ``2^-9`` from ``G`` being rounded from
+   ``DY / |DX|`` and not from ``S``. The 8 bits add 4 digit cycles to each of
+   the 1,144 general edges in the edge units, about 1,850 cycles on the
+   workload where the comb tiles are bound by the front end. About 6 of the
+   715 crossing pixels would fall within the bound, at about 300 cycles each
+   for a serial evaluation, plus every exact tie. That is about 3,650 of the
+   4,454 cycles, before the exact ties, and it carries each side's anchor and
+   slope through the lane pipeline for the serial unit.
+
+The first does not fit the frozen outline. The second and third add cycles a
+tile, where the rasterizer must add only latency, and the third would use
+most of the rate margin on estimates that are not yet measured.
+
+4 A smaller exact form
+======================
+
+Working the areas from the side's far end gives a form with one division a
+side for each kind of column, and with no squares wider than 25 bits. With
+``e = hi - X`` and ``N`` over the denominator ``2 S``, the area left of the
+side within column ``[X0, X1]`` is
+
+==============================  =============================================
+Column                          Area, square ``2^-20`` sixteenth units
+==============================  =============================================
+Crossed (``lo <= X0``,          ``16 F (2 hi - X0 - X1) / (2 S)``
+``X1 <= hi``)
+``lo`` inside                   ``16 F h - (X1 - lo)^2 / (2 S)``
+``hi`` inside                   ``(hi - X0)^2 / (2 S)``
+Both inside, empty, full        dyadic, as now
+==============================  =============================================
+
+``X1 - lo`` and ``hi - X0`` are then below ``16 F``, and every quotient is
+below ``2^28``. Across the crossed columns the numerator falls by ``2^49`` a
+column, so with an exact quotient and remainder at the first crossed column
+and the step's own quotient and remainder, the rasterizer can walk them with
+additions and one compare against ``2 S`` a column. A pixel then has each
+side's area as an integer ``I`` and a remainder, and its result is
+``floor((I_R - I_L) / 2^16)``, less one only where ``I_R - I_L`` is a
+multiple of ``2^16`` and the left remainder's fraction is the larger. That
+case needs the products of section 1, but it is rare, and a serial compare
+can serve it while the rasterizer waits.
+
+What this form still needs is an exact quotient of up to 28 bits a side for
+the first crossed column, the ``lo`` column and the ``hi`` column of each
+slice, and the step once an edge. Formed by multiplying with a reciprocal of
+``S`` and correcting by one multiply-back, the reciprocal must hold about 30
+bits, and it must be a reciprocal of the rounded ``S`` and not the inverse
+slope ``G``, which is rounded from ``DY / |DX|``. The edge units could form
+it only after ``S``, at about 16 more digit cycles a general edge, which the
+front end of the comb tiles cannot absorb (about 6,400 cycles on the five
+comb tiles at two edge units). Without that, the divisions fall back to a
+serial divider at up to 294 slices.
+
+This is the form the specification will carry if the rate margin is widened,
+for example by a third edge unit, and it is where R3's fix should start.
+
+5 What was not done
+===================
+
+The cycle figures of the second and third arrangements are estimates from
+the model's counts and the edge units' cycle table (specification section
+14.5), not measured in RTL. The cell figures are of bare products, not of
+whole lanes. No arrangement was written in RTL or synthesized as a unit.
