@@ -150,10 +150,13 @@ $(ECO): $(BUILD_DIR)/eco/inputs.sha
 # Checks
 # ======================================================================
 
-# A miss fails unless signoff/pending lists check_floorplan with its figure
-check-floorplan: $(PLACE)
+# A miss fails unless signoff/pending lists check_floorplan with its figure.
+# CI points PLACED_DB at its own quick placement.
+PLACED_DB ?= $(PLACE)
+
+check-floorplan: $(PLACED_DB)
 	@mkdir -p $(LOG_DIR)
-	@FRAC_MODE=flow $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
+	@PLACED_DB=$(PLACED_DB) FRAC_MODE=flow $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; \
 	    status=$$?; \
 	    grep -E "^(ok|MISS|note|FLOORPLAN)|Error" $(LOG_DIR)/check_floorplan.log; \
 	    if [ $$status -ne 0 ]; then \
@@ -164,23 +167,69 @@ check-floorplan: $(PLACE)
 early: $(PLACE)
 	$(SIGNOFF) run signoff/frac_slice.toml --early $(PLACE)
 
+# ======================================================================
+# CI
+# ======================================================================
+
+# The four parts below run side by side, each on a fixed share of the
+# machine so that runs repeat: 4 threads for the flow, 4 cores for the
+# function group, and one each for the model and case checks, which take
+# seconds.
+CI_DIR     = $(BUILD_DIR)/ci
+CI_PLACE   = $(CI_DIR)/place/4_place.odb
+CI_THREADS = 4
+CI_CORES   = 4
+CI_CHECKS  = lock,design,bench,mutants,coverage
+CI_PARTS   = ci-function ci-model ci-cases ci-flow
+
+.PHONY: ci-place $(CI_PARTS)
+
 # Each step prints its own time, so CI shows where the minutes go
 define timed
 	@echo "==== $(1)"
-	@start=$$(date +%s); $(2); status=$$?; \
-	    echo "==== $(1): $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+	@mkdir -p $(CI_DIR); start=$$(date +%s); $(2); status=$$?; \
+	    line="==== $(1): $$(( $$(date +%s) - start )) s, exit $$status"; \
+	    echo "$$line"; echo "$$line" >> $(CI_DIR)/times; exit $$status
 endef
 
-CI_CHECKS  = lock,design,bench,mutants,coverage
-
+# Every part runs to its end even when another fails. Output is printed a
+# target at a time so that parts never mix lines, and the summary at the
+# end names each failed part.
 ci:
+	@rm -rf $(CI_DIR)
 	$(call timed,signoff lock,$(SIGNOFF) lock)
-	$(call timed,design and bench,$(SIGNOFF) run signoff/frac_slice.toml --only $(CI_CHECKS))
+	@start=$$(date +%s); \
+	    $(MAKE) --no-print-directory -k -j 4 --output-sync=target $(CI_PARTS); status=$$?; \
+	    echo "==== parts side by side: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	    cat $(CI_DIR)/times; \
+	    sed -n 's/^==== \(.*\): [0-9]* s, exit [1-9][0-9]*$$/FAILED: \1/p' $(CI_DIR)/times; \
+	    exit $$status
+
+# Two sign-off runs may overlap, so each has its own folder
+ci-function:
+	$(call timed,design and bench,$(SIGNOFF) run signoff/frac_slice.toml -j $(CI_CORES) --out build/signoff/ci_function --only $(CI_CHECKS))
+
+ci-model:
 	$(call timed,model check,$(PYTHON) model/check_model.py)
+
+ci-cases:
 	$(call timed,case check,$(PYTHON) model/gen_cases.py --check)
-	$(call timed,flow to placement,$(MAKE) --no-print-directory place)
-	$(call timed,early sign-off,$(SIGNOFF) run signoff/frac_slice.toml --early $(PLACE))
-	$(call timed,floorplan check,$(MAKE) --no-print-directory check-floorplan)
+
+# The early checks need the chains stitched and every cell legal, but not
+# a timing-driven placement, which takes over half an hour. CI places
+# quickly into its own folder and leaves the full flow's placement alone.
+ci-place: $(CI_PLACE)
+
+$(CI_PLACE): $(FLOORPLAN) $(SDC_FILE) flow/settings.tcl flow/ci_place.tcl flow/scan_chains.tcl
+	@mkdir -p $(LOG_DIR)
+	$(call openroad_step,flow/ci_place.tcl,ci_place)
+
+ci-flow:
+	$(call timed,synthesis,$(MAKE) --no-print-directory synth THREADS=$(CI_THREADS))
+	$(call timed,floorplan,$(MAKE) --no-print-directory floorplan THREADS=$(CI_THREADS))
+	$(call timed,quick placement,$(MAKE) --no-print-directory ci-place THREADS=$(CI_THREADS))
+	$(call timed,early sign-off,$(SIGNOFF) run signoff/frac_slice.toml -j $(CI_THREADS) --out build/signoff/ci_early --early $(CI_PLACE))
+	$(call timed,floorplan check,$(MAKE) --no-print-directory check-floorplan PLACED_DB=$(CI_PLACE))
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -81,12 +81,47 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 make ci
 ```
 
-It runs `signoff lock`, `signoff run signoff/frac_slice.toml --only
-lock,design,bench,mutants,coverage`, the model's checks and the case-staleness check,
-the flow through global placement, `signoff run --early` on the placed database and the
-floorplan check. CI calls it from `.ci/run`. CI passed on commit 8f9df55 in 2,686 s,
-well above the 20-minute aim, because timing-driven global placement of about 141,000
-cells takes about 30 minutes (31 in run P6).
+It runs `signoff lock` and then four parts side by side, each on a fixed share of
+the machine:
+
+- `signoff run signoff/frac_slice.toml --only lock,design,bench,mutants,coverage` on
+  4 cores, with its own output folder
+- the model's checks
+- the case-staleness check
+- synthesis and floorplan at 4 threads, a quick placement (`make ci-place`), then
+  `signoff run --early` on that placement (4 cores) and the floorplan check on it
+
+The CI placement is a quick legal placement for the early checks. It repeats the full
+flow's first global placement, stitches the scan chains, places the pins, fails on an
+unconstrained endpoint and then legalizes the cells, writing
+`build/frac_slice/ci/place/4_place.odb`. The timing-driven placement, its repair and the
+placed timing run only in the full flow (`make place`, `make signoff`). `make early` and
+`make check-floorplan` stay on the full flow's placement, and
+`make check-floorplan PLACED_DB=file` checks another database.
+
+Every part runs to its end even when another fails. The log gives each step's time, and
+its last lines repeat them and name every part that failed. CI calls it from `.ci/run`.
+
+From an empty build folder, CI passed in 743 s, within the 20-minute aim. The flow part
+set that time, and the function group ended 165 s before it. The run shared the machine
+with a full implementation flow at 8 threads. The time of each step in that run is given
+below.
+
+| Step | Time (s) |
+|---|---|
+| `signoff lock` | 0 |
+| Design, bench, mutants and coverage | 578 |
+| Model checks | 8 |
+| Case-staleness check | 2 |
+| Synthesis | 293 |
+| Floorplan, scan flops and power grid | 150 |
+| Quick placement | 109 |
+| Early sign-off | 183 |
+| Floorplan check | 8 |
+| All of `make ci` | 743 |
+
+With the timing-driven placement in its flow part, CI took 3,001 s, of which that
+placement alone took 2,240 s.
 
 ## Build and sign-off
 
