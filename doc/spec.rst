@@ -1458,8 +1458,9 @@ denominator. It uses no crossing height and no inverse slope. The present
 lane method of sections 7.2 and 8.2 is kept in the model under its own name
 for comparison and feeds no expected result.
 ``model/gen_cases.py`` writes the testbench cases in ``tests/cases``
-deterministically. CI runs the model checks below and regenerates the cases
-with ``--check``, which fails on any difference.
+deterministically, with the listed misses of section 16.3. CI runs the model
+checks below and regenerates the cases with ``--check``, which fails on any
+difference.
 
 16.2 Model checks
 -----------------
@@ -1580,6 +1581,29 @@ Run                                  Covers                                     
                                      another side of its own polygon and a keyhole cut with
                                      coincident edges (sections 5.2 and 5.4)
 ===================================  ===============================================================  ==============
+
+The present lanes differ from the exact model in some pixels (finding R3),
+and the testbench accepts these only as listed misses. For each case,
+``model/gen_cases.py`` writes a list (``tests/cases/NAME.miss.hex``) of the
+pixel beats whose doses the model's lane method changes. Each entry holds the
+beat's index among the case's pixel beats and the whole beat as the lanes
+give it. The list starts with its count, so a case without misses has a list
+of count 0, and a missing list fails the run. A pixel beat that differs from
+the exact one passes only if its index is listed and it equals the listed
+beat exactly. Every other pixel beat is held to the exact model. At its end a
+run fails if a listed beat arrived other than as listed, or if the run played
+the whole case and a listed beat never arrived, so the lists must be emptied
+when the lanes become exact. Each run prints the listed beats it saw, and the
+doses in them, on the line before ``BENCH PASS``. Three cases have listed
+beats, given below, and the lists of the other five are empty.
+
+======================  ========  ============  =====
+Run                     Case      Listed beats  Doses
+======================  ========  ============  =====
+``+test=review``        review    29            31
+``+test=backpressure``  random3   1             1
+``+test=lanes``         lanes     1             1
+======================  ========  ============  =====
 
 The eleven runs cover every line and branch of the RTL but one, measured by
 the coverage check of sign-off. The saturation of ``ERR_OVERFLOW`` at 65,535

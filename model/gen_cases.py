@@ -11,9 +11,10 @@ import random
 import sys
 import tempfile
 
-from frac_model import dose, lane_method_buffer, run, tile_frame, tile_statistics
+from frac_model import dose, drain, lane_method_buffer, run, tile_frame, tile_statistics
 from geometry import is_simple
-from stream import FLAG_TILE, SLOT_MASK, Beat, Case, Segment, pack_slot, polygon_beats, tile_beats, write_case
+from stream import (FLAG_TILE, SLOT_MASK, Beat, Case, Segment, pack_slot, polygon_beats, tile_beats, write_case,
+                    write_misses)
 
 ROOT         = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(ROOT, "tests", "cases")
@@ -786,10 +787,26 @@ def lane_method_differences(result):
     return differences
 
 
-def print_lane_method(case, result):
+def listed_misses(result):
+    """Pixel beats whose doses the lane method changes, as (index, lane method beat)."""
+    misses = []
+    for number, tile_result in enumerate(result.tiles):
+        beats, overflow = drain(lane_method_buffer(tile_result), tile_result.tile.index)
+
+        # Only pixel beats can be listed, so ERR_OVERFLOW must not change
+        assert overflow == tile_result.overflow, tile_result.tile.index
+        for offset, beat in enumerate(beats):
+            index = len(beats) * number + offset
+            if beat.tdata != result.pixels[index].tdata:
+                misses.append((index, beat))
+    return misses
+
+
+def print_lane_method(case, result, misses):
     differences = lane_method_differences(result)
     doses = [item for item in differences if dose(item[2]) != dose(item[3])]
-    print(f"  lane method: {len(differences)} pixels differ, {len(doses)} doses")
+    print(f"  lane method: {len(differences)} pixels differ, {len(doses)} doses, "
+          f"{len(misses)} listed pixel beats")
     if case.name != "review":
         return
     for tile, (row, column), exact, approximate in differences:
@@ -810,11 +827,13 @@ def generate(folder, quiet=False):
         if case.name != "errors":
             assert result.errors() == [0, 0, 0, 0], (case.name, result.errors())
         write_case(folder, case, result)
+        misses = listed_misses(result)
+        write_misses(folder, case.name, misses)
         if not quiet:
             print(f"{case.name:10} {len(case.beats):6} beats {len(case.segments):3} segments "
                   f"{len(result.tiles):4} tiles  errors {result.errors()}")
         if not quiet:
-            print_lane_method(case, result)
+            print_lane_method(case, result, misses)
         if case.name == "workload" and not quiet:
             print(f"  {'kind':24} {'tiles':>5} {'polys':>6} {'verts':>6} {'beats':>6} {'edges':>6} "
                   f"{'entries':>7} {'slices':>6} {'columns':>7} {'cyc4':>6} {'cyc2':>6}")

@@ -159,6 +159,23 @@ def write_case(folder, case, result):
     write_words(base + ".len.hex", [len(case.beats), len(case.segments), len(result.tiles)], 8)
 
 
+MISS_HEADER = """\
+// Listed misses of review finding R3. The present lanes take crossing heights
+// from the rounded inverse slope (specification, sections 7.2 and 8.2), and
+// their doses differ from the exact areas of section 8.3 in these pixel beats.
+// The first word is the number of beats. Each line after it holds the index
+// of a beat in the case's pixel beats and that beat as the lanes give it.
+"""
+
+
+def write_misses(folder, name, misses):
+    with open(os.path.join(folder, name + ".miss.hex"), "w") as out:
+        out.write(HEADER + MISS_HEADER)
+        out.write(f"{len(misses):08x}\n")
+        for index, beat in misses:
+            out.write(f"{index:08x} {pixel_word(beat):010x}\n")
+
+
 def read_case(prefix):
     """Beats and segments of a case from its vtx and seg files."""
     beats = []

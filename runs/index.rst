@@ -68,10 +68,13 @@ Run    Source      All (bar 26)    Control (bar 14)
 M1     3a66ca7     23 of 30        15 of 20
 M2     3818ac8     26 of 30        18 of 20
 M3     d0e0581     27 of 30        18 of 20
+M4     exact cases 27 of 30        18 of 20
 =====  ==========  ==============  ==============
 
 M2 ran with the cases and bench checks added after M1, on a draw that
 differs from M1's in a few places because the RTL changed in between.
+M4 ran the same RTL against the exact-area cases with R3's pixels listed as
+misses (run record R3 before), and the same five mutants survived.
 
 4 Records
 =========

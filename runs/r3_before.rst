@@ -81,10 +81,58 @@ edges (48 pixels). Both dose changes are ellipse pixels holding exactly
 384/4096 of the true polygon, whose fixed-point edges hold a little less.
 The lane method alone changes 10 workload pixels by one unit and no dose.
 
-3 Not run
+3 Listed misses
+===============
+
+The RTL stays as it is, and the failing pixel beats became listed misses
+(specification, section 16.3). ``model/gen_cases.py`` now writes a list for
+every case of the pixel beats whose doses the lane method changes, each with
+the beat as the lanes give it. The testbench passes such a beat only at its
+listed index and only if it equals the listed beat, and it fails a listed
+beat that arrives exact or, in a run of a whole case, never arrives. Every
+other pixel beat is still held to the exact model. The 33 doses lie in 31
+beats, since two beats of the review case hold two doses each.
+
+.. code-block:: text
+
+   python3 model/gen_cases.py
+   signoff run signoff/frac_slice.toml --only lock,design,bench,mutants,coverage -j 3 --out /var/cache/frac_wt_model/fn_listed
+
+All eleven runs then passed. Each printed its count before ``BENCH PASS``,
+and the table below gives the counts of the three runs with misses. The
+other eight printed 0.
+
+======================  ==========  ============  =====
+Run                     Case        Listed beats  Doses
+======================  ==========  ============  =====
+``review``              review      29            31
+``backpressure``        random3     1             1
+``lanes``               lanes       1             1
+======================  ==========  ============  =====
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 95 s
+   PASS  coverage     4 of 4 items passed, 97 s
+   PASS  mutants      2 of 2 items passed, 683 s
+   all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+The survivors are those of run M3 (6, 14, 23, 98 and 109). Mutant 3 is
+still caught by the review run, now at the end of the run, because it gives
+tile 0x28 its exact dose where a miss is listed.
+
+.. code-block:: text
+
+   BENCH FAIL listed miss at pixel beat 7941 of case review arrived 1 times, 0 of them as listed
+
+Each new failure path was seen once on a copy of the cases: a listed beat
+with one dose changed, an extra entry at a beat that arrives exact, an entry
+past the end of the case, and a missing list. ``gen_cases.py --check``
+failed on a changed and on a missing list.
+
+4 Not run
 =========
 
-Coverage, mutants and the gate-level runs were not run. Mutant 3 of run M3
-was caught through tiles 0x28 and 0x29, whose expected dose is now 0 and
-which the present RTL fails, so its detection must be checked again once the
-lanes change.
+The gate-level runs were not run, since they need the synthesized and final
+netlists.

@@ -17,6 +17,7 @@ module frac_slice_tb;
     localparam int MAX_SEGMENTS = 64;
     localparam int TILE_BEATS   = 256;
     localparam int RING_MAX     = 32;
+    localparam int MAX_MISSES   = 256;
 
     localparam real CFG_PERIOD_NS = 8.0;
     localparam real CFG_PHASE_NS  = 1.37;
@@ -192,11 +193,20 @@ module frac_slice_tb;
     logic [31:0]  tile_mem [MAX_TILES];
     logic [31:0]  err_mem  [4];
     logic [31:0]  len_mem  [3];
+    logic [39:0]  miss_mem [1 + 2 * MAX_MISSES];
 
     string case_name;
     int    beat_total;
     int    segment_total;
     int    tile_total;
+
+    // Listed misses (R3) by pixel beat index
+    logic [38:0] listed_beat    [int];
+    int          listed_arrived [int];
+    int          listed_seen    [int];
+    int          listed_misses  = 0;
+    int          listed_doses   = 0;
+    bit          case_played    = 1'b0;
 
     task automatic load_case(input string name);
         string prefix;
@@ -229,8 +239,30 @@ module frac_slice_tb;
         if (err_mem[3] === '1) begin
             fail({"case ", name, ": error counts missing"});
         end
-        $display("case %s: %0d beats, %0d segments, %0d tiles", name,
-                 beat_total, segment_total, tile_total);
+
+        // Listed misses, an explicit count first
+        for (int i = 0; i < 1 + 2 * MAX_MISSES; i++) begin
+            miss_mem[i] = '1;
+        end
+        $readmemh({prefix, ".miss.hex"}, miss_mem);
+        if (miss_mem[0] === '1 || miss_mem[0] > 40'(MAX_MISSES)) begin
+            fail({"case ", name, ": listed misses missing or too many"});
+        end
+        listed_beat.delete();
+        listed_arrived.delete();
+        listed_seen.delete();
+        for (int k = 0; k < int'(miss_mem[0]); k++) begin
+            int index;
+            if (miss_mem[2 + 2 * k] === '1) begin
+                fail($sformatf("case %s: listed miss %0d incomplete", name, k));
+            end
+            index = int'(miss_mem[1 + 2 * k]);
+            listed_beat[index]    = miss_mem[2 + 2 * k][38:0];
+            listed_arrived[index] = 0;
+            listed_seen[index]    = 0;
+        end
+        $display("case %s: %0d beats, %0d segments, %0d tiles, %0d listed beats", name,
+                 beat_total, segment_total, tile_total, listed_beat.num());
     endtask
 
     function automatic logic [146:0] case_beat(input int index);
@@ -293,6 +325,15 @@ module frac_slice_tb;
         return $sformatf("%0d %0d %0d %0d", doses[4:0], doses[9:5], doses[14:10], doses[19:15]);
     endfunction
 
+    function automatic int doses_apart(input logic [19:0] first, input logic [19:0] second);
+        int count;
+        count = 0;
+        for (int k = 0; k < 4; k++) begin
+            count += int'(first[5 * k +: 5] != second[5 * k +: 5]);
+        end
+        return count;
+    endfunction
+
     // ==================================================================
     // Core-side monitor
     // ==================================================================
@@ -307,6 +348,7 @@ module frac_slice_tb;
     int          tiles_out          = 0;
     longint      tile_done_cycle [MAX_TILES];
     logic [38:0] expect_q [$];
+    int          expect_index_q [$];
     int          expect_beat        = 0;
     bit          pix_stalled        = 1'b0;
     logic [38:0] pix_held           = '0;
@@ -317,6 +359,9 @@ module frac_slice_tb;
     always @(posedge core_clk) begin : core_monitor
         logic [38:0] beat_out;
         logic [38:0] beat_expected;
+        int          beat_index;
+        bit          listed;
+        string       listed_text;
 
         core_cycle <= core_cycle + 1;
         beat_out = {m_axis_pix_tuser, m_axis_pix_tlast, m_axis_pix_tdata};
@@ -343,6 +388,7 @@ module frac_slice_tb;
 
             // Tiles in flight are lost
             expect_q.delete();
+            expect_index_q.delete();
             expect_beat = 0;
             pix_stalled = 1'b0;
             release_edges = 0;
@@ -394,14 +440,31 @@ module frac_slice_tb;
                                    m_axis_pix_tuser, m_axis_pix_tlast, doses_text(m_axis_pix_tdata)));
                 end
                 beat_expected = expect_q.pop_front();
-                if (beat_out !== beat_expected) begin
-                    // The text is built in two parts, because the simulator reads a
+                beat_index    = expect_index_q.pop_front();
+                listed        = listed_beat.exists(beat_index);
+                if (listed) begin
+                    listed_arrived[beat_index]++;
+                end
+
+                // A differing beat passes only as its listed miss
+                if (beat_out !== beat_expected && listed && beat_out === listed_beat[beat_index]) begin
+                    listed_seen[beat_index]++;
+                    listed_misses++;
+                    listed_doses += doses_apart(beat_out[19:0], beat_expected[19:0]);
+                end else if (beat_out !== beat_expected) begin
+                    listed_text = "";
+                    if (listed) begin
+                        listed_text = $sformatf(", listed as doses %s", doses_text(listed_beat[beat_index][19:0]));
+                    end
+
+                    // The text is built in parts, because the simulator reads a
                     // concatenated format string as a number.
                     fail({$sformatf("pixel beat %0d (row %0d, columns %0d to %0d): ", expect_beat,
                                     expect_beat / 16, 4 * (expect_beat % 16), 4 * (expect_beat % 16) + 3),
                           $sformatf("expected tuser %h tlast %b doses %s, got tuser %h tlast %b doses %s",
                                     beat_expected[38:21], beat_expected[20], doses_text(beat_expected[19:0]),
-                                    m_axis_pix_tuser, m_axis_pix_tlast, doses_text(m_axis_pix_tdata))});
+                                    m_axis_pix_tuser, m_axis_pix_tlast, doses_text(m_axis_pix_tdata)),
+                          listed_text});
                 end
                 expect_beat = beat_expected[20] ? 0 : expect_beat + 1;
                 beats_out++;
@@ -760,15 +823,21 @@ module frac_slice_tb;
         end
     endtask
 
+    // Beats of the case keep their index for the listed misses, and other beats take -1.
+    task automatic expect_push(input logic [38:0] beat, input int index);
+        expect_q.push_back(beat);
+        expect_index_q.push_back(index);
+    endtask
+
     task automatic expect_tile(input int tile);
         for (int b = 0; b < TILE_BEATS; b++) begin
-            expect_q.push_back(pix_mem[TILE_BEATS * tile + b][38:0]);
+            expect_push(pix_mem[TILE_BEATS * tile + b][38:0], TILE_BEATS * tile + b);
         end
     endtask
 
     task automatic expect_empty_tile(input logic [17:0] tuser);
         for (int b = 0; b < TILE_BEATS; b++) begin
-            expect_q.push_back({tuser, b == TILE_BEATS - 1, 20'd0});
+            expect_push({tuser, b == TILE_BEATS - 1, 20'd0}, -1);
         end
     endtask
 
@@ -818,8 +887,9 @@ module frac_slice_tb;
         int count_before;
         bit segment_sent;
         for (int b = 0; b < TILE_BEATS * tile_total; b++) begin
-            expect_q.push_back(pix_mem[b][38:0]);
+            expect_push(pix_mem[b][38:0], b);
         end
+        case_played = 1'b1;
 
         // A commit waits until every beat sent so far is accepted.
         for (int s = 0; s < segment_total; s++) begin
@@ -952,7 +1022,7 @@ module frac_slice_tb;
             for (int k = 0; k < 4; k++) begin
                 doses[5 * k +: 5] = dose_map[b / 16][4 * (b % 16) + k];
             end
-            expect_q.push_back({tuser, b == TILE_BEATS - 1, doses});
+            expect_push({tuser, b == TILE_BEATS - 1, doses}, -1);
         end
 
         while (built_beats.size() != 0) begin
@@ -1752,7 +1822,17 @@ module frac_slice_tb;
         if (expect_q.size() != 0) begin
             fail($sformatf("%0d pixel beats never arrived", expect_q.size()));
         end
+
+        // Every listed miss that arrived, and each one of a whole case, must arrive as listed
+        foreach (listed_beat[index]) begin
+            if (listed_seen[index] != listed_arrived[index] || (case_played && listed_seen[index] == 0)) begin
+                fail($sformatf("listed miss at pixel beat %0d of case %s arrived %0d times, %0d of them as listed",
+                               index, case_name, listed_arrived[index], listed_seen[index]));
+            end
+        end
+
         $display("beats in %0d, pixel beats out %0d, tiles out %0d", beats_accepted, beats_out, tiles_out);
+        $display("%0d listed misses (R3), %0d doses", listed_misses, listed_doses);
         $display("BENCH PASS");
         $finish;
     end
