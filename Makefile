@@ -90,8 +90,9 @@ $(BUILD_DIR)/eco/inputs.sha: FORCE | $(ROUTE)
 
 # A stage fails on a tool error, and on a constraint that matches nothing.
 # The flow times mode flow of the SDC, with the test inputs free.
+# Arguments: script, log name, and settings of the session if any.
 define openroad_step
-	FRAC_MODE=flow $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(LOG_DIR)/$(2).log 2>&1 \
+	FRAC_MODE=flow $(3) $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(LOG_DIR)/$(2).log 2>&1 \
 	    || { tail -n 40 $(LOG_DIR)/$(2).log; exit 1; }
 	@! grep -E "\[(WARNING|ERROR) STA-[0-9]+\].* not found" $(LOG_DIR)/$(2).log
 endef

@@ -7,6 +7,7 @@ FINAL_DB        ?= $(BUILD_DIR)/final/frac_slice.odb
 FLOORPLAN_DB    ?= $(BUILD_DIR)/floorplan/1_floorplan.odb
 ROUTED_DB       ?= $(FINAL_DB)
 SCAN_NETLIST    ?= $(BUILD_DIR)/final/frac_slice.v
+ABSTRACT_LEF    ?= $(BUILD_DIR)/views/frac_slice.lef
 SCAN_CHAINS_RPT ?= $(BUILD_DIR)/place/scan_chains.rpt
 RESET_NETLIST   ?= $(BUILD_DIR)/synth/frac_slice.v
 IVERILOG        ?= iverilog
@@ -21,7 +22,7 @@ CELL_MODELS     = $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,SIMPLE_RVT_TT_20102
                   $(CELL_MODEL_DIR)/empty.v
 TB_MODELS       = tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
 
-CHECKS = check-scan check-reset-x check-vt check-outline check-m7
+CHECKS = check-scan check-reset-x check-vt check-outline check-m7 check-abstract
 
 .PHONY: checks $(CHECKS) placed-netlist
 
@@ -113,3 +114,7 @@ check-outline:
 
 check-m7:
 	$(call run_openroad,ROUTED_DB=$(ROUTED_DB),scripts/check_m7_tracks.tcl,m7_tracks,M7 TRACK)
+
+# The abstract against the final layout, which it must cover
+check-abstract:
+	$(call run_openroad,ABSTRACT_LEF=$(ABSTRACT_LEF) FINAL_DB=$(FINAL_DB),scripts/check_abstract.tcl,abstract,ABSTRACT)

@@ -22,20 +22,24 @@ KIT_LEFS   = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach macro,$(KIT_MACROS),$(KIT_DIR)/lef/$(macro).lef)
 KIT_GDS    = $(foreach vt,$(CELL_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-VIEW_CORNERS = ss ff tt
+VIEW_CORNERS = ss tt ff
 VIEW_MODES   = func shift
-VIEW_FILES   = $(VIEW_DIR)/frac_slice.lef \
+VIEW_LIBS    = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/frac_slice_$(corner).lib)
+VIEW_FILES   = $(VIEW_DIR)/frac_slice.gds \
+               $(VIEW_DIR)/frac_slice.lef \
                $(VIEW_DIR)/frac_slice.v \
-               $(VIEW_DIR)/frac_slice_ss.spef \
-               $(VIEW_DIR)/frac_slice_ff.spef \
-               $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/frac_slice_$(corner).lib) \
-               $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/frac_slice_$(mode).sdc)
+               $(VIEW_DIR)/frac_slice.spef \
+               $(VIEW_LIBS) \
+               $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/frac_slice_$(mode).sdc) \
+               $(VIEW_DIR)/timing.rpt
 
-.PHONY: final gds views signoff
+.PHONY: final gds views help-views signoff
 
 final: $(FINAL)
 gds: $(FINAL_GDS)
 views: $(VIEW_FILES)
+	@$(MAKE) --no-print-directory check-abstract
+	@cat $(VIEW_DIR)/timing.rpt
 
 # ======================================================================
 # Content stamps
@@ -43,7 +47,7 @@ views: $(VIEW_FILES)
 
 FINAL_INPUTS = $(FINAL_SOURCE) flow/settings.tcl flow/backend.tcl flow/final.tcl flow/picture.py
 GDS_INPUTS   = $(FINAL_DEF) flow/gds.py $(KIT_LEFS) $(KIT_GDS)
-VIEW_INPUTS  = $(FINAL) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/views.tcl
+VIEW_INPUTS  = $(FINAL) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/m7_tracks.tcl flow/views.tcl
 
 $(BUILD_DIR)/final/inputs.sha: FORCE | $(FINAL_SOURCE) $(LIB_STAMP)
 	$(call write_stamp,$(FINAL_INPUTS),$(VT_LIST))
@@ -75,33 +79,49 @@ $(FINAL_GDS): $(BUILD_DIR)/final/gds.sha
 # Hand-off views
 # ======================================================================
 
+# View                         Built by
+# frac_slice.gds               flow/gds.py on the final DEF (make gds), copied
+# frac_slice.lef               flow/views.tcl, VIEW_KIND=abstract
+# frac_slice.spef              flow/views.tcl, VIEW_KIND=abstract
+# frac_slice.v                 flow/final.tcl, copied
+# frac_slice_{ss,tt,ff}.lib    flow/views.tcl, VIEW_KIND=liberty VIEW_CORNER=...
+# frac_slice_{func,shift}.sdc  flow/views.tcl, VIEW_KIND=sdc VIEW_MODE=...
+# timing.rpt                   flow/views_report.py on the Liberty sessions' figures
+# pins.rpt                     flow/views.tcl, VIEW_KIND=abstract
+help-views:
+	@sed -n '/^# View  /,/^# pins.rpt/s/^# //p' flow/finish.mk
+
+$(VIEW_DIR)/frac_slice.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $(FINAL_GDS) $@
+
 # Parasitics and abstract come from one session, and the timing views
 # read those parasitics
-$(VIEW_DIR)/frac_slice.lef $(VIEW_DIR)/frac_slice_ss.spef $(VIEW_DIR)/frac_slice_ff.spef &: $(VIEW_DIR)/inputs.sha
+$(VIEW_DIR)/frac_slice.lef $(VIEW_DIR)/frac_slice.spef $(VIEW_DIR)/pins.rpt &: $(VIEW_DIR)/inputs.sha
 	@mkdir -p $(LOG_DIR)
-	$(call openroad_step,flow/views.tcl,views_abstract)
+	$(call openroad_step,flow/views.tcl,views_abstract,VIEW_KIND=abstract)
 	@grep -E "^Abstract" $(LOG_DIR)/views_abstract.log
 
 $(VIEW_DIR)/frac_slice.v: $(VIEW_DIR)/inputs.sha
 	cp $(BUILD_DIR)/final/frac_slice.v $@
 
 # Timing models are written without the driving cell of the inputs,
-# which write_timing_model would count into every arc
+# which write_timing_model would count into every arc, and without the
+# load of the outputs, which it would count twice into the clock-to-output
+# tables. The Liberty session sets the load again for the flat timing.
 $(MODEL_SDC): $(VIEW_DIR)/inputs.sha
 	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $(SDC_FILE) > $@
+	sed -e '/^set_driving_cell/d' -e '/^set_load/d' $(SDC_FILE) > $@
 
-$(VIEW_DIR)/frac_slice_%.lib: $(VIEW_DIR)/frac_slice_ss.spef $(MODEL_SDC)
-	$(call openroad_step,flow/views.tcl,views_liberty_$*)
+$(VIEW_DIR)/frac_slice_%.lib: $(VIEW_DIR)/frac_slice.spef $(MODEL_SDC)
+	$(call openroad_step,flow/views.tcl,views_liberty_$*,VIEW_KIND=liberty VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC))
+	@grep -E "^(worst slack|Liberty)" $(LOG_DIR)/views_liberty_$*.log
 
-$(VIEW_DIR)/frac_slice_%.sdc: $(VIEW_DIR)/frac_slice_ss.spef
-	$(call openroad_step,flow/views.tcl,views_sdc_$*)
+$(VIEW_DIR)/frac_slice_%.sdc: $(VIEW_DIR)/frac_slice.spef
+	$(call openroad_step,flow/views.tcl,views_sdc_$*,VIEW_KIND=sdc VIEW_MODE=$*)
 
-$(VIEW_DIR)/frac_slice_%.lib: export VIEW_KIND   = liberty
-$(VIEW_DIR)/frac_slice_%.lib: export VIEW_CORNER = $*
-$(VIEW_DIR)/frac_slice_%.lib: export VIEW_SDC    = $(MODEL_SDC)
-$(VIEW_DIR)/frac_slice_%.sdc: export VIEW_KIND   = sdc
-$(VIEW_DIR)/frac_slice_%.sdc: export VIEW_MODE   = $*
+$(VIEW_DIR)/timing.rpt: $(VIEW_LIBS) flow/views_report.py
+	$(PYTHON) flow/views_report.py --model-dir $(dir $(MODEL_SDC)) --corners $(VIEW_CORNERS) --out $@
 
 # ======================================================================
 # Sign-off

@@ -92,6 +92,7 @@ misses (run record R3 before), and the same five mutants survived.
    p6_word_arrays
    f3_frozen_pass
    f4_port_leaves
+   f4_views
    m1_mutants
    m2_mutants
    m3_mutants

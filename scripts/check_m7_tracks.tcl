@@ -19,16 +19,9 @@ set m7    [[ord::get_db_tech] findLayer M7]
 # Reserved tracks
 # ======================================================================
 
-# A reserved track lies at m7_offset + k * m7_pitch with k mod
-# m7_reserve_every equal to m7_reserve_phase, counted from the die origin.
-# A shape covers the track if it overlaps the track's wire width, and
-# comes too near if it is within the layer's spacing of that wire.
-set pitch  [expr {round($m7_pitch * $dbu)}]
-set group  [expr {$m7_reserve_every * $pitch}]
-set first  [expr {round($m7_offset * $dbu) + $m7_reserve_phase * $pitch}]
-set half   [expr {[$m7 getWidth] / 2}]
-set reach  [expr {$half + [$m7 getSpacing]}]
-set tracks [expr {([$die xMax] - $first) / $group + 1}]
+source flow/m7_tracks.tcl
+m7_track_grid $dbu $m7
+set tracks [m7_track_count [$die xMax]]
 
 set shapes  0
 set covered 0
@@ -37,20 +30,19 @@ set reported 0
 
 proc check_span {x0 x1 what} {
     incr ::shapes
-    # First reserved track whose keep-out reaches past x0
-    set k     [expr {int(floor(double($x0 - $::reach - $::first) / $::group)) + 1}]
-    set track [expr {$::first + $k * $::group}]
-    if {$track - $::reach >= $x1} {
+    set conflict [m7_track_conflict $x0 $x1]
+    if {$conflict eq ""} {
         return
     }
+    lassign $conflict kind track
     incr ::near
-    set kind "within spacing of"
-    if {$track - $::half < $x1 && $x0 < $track + $::half} {
+    set text "within spacing of"
+    if {$kind eq "covers"} {
         incr ::covered
-        set kind "covers"
+        set text "covers"
     }
     if {[incr ::reported] <= 20} {
-        puts [format "MISS  %s %s the reserved track at x = %.3f um" $what $kind [expr {double($track) / $::dbu}]]
+        puts [format "MISS  %s %s the reserved track at x = %.3f um" $what $text [expr {double($track) / $::dbu}]]
     }
 }
 

@@ -192,3 +192,10 @@ build   = "openroad -no_init -no_splash -exit tests/faults/m7_reserved_wire.tcl"
 command = "make check-m7 ROUTED_DB=build/frac_slice/place/4_place.odb"
 says    = "M7 TRACK CHECK FAILED"
 needs   = ["build/frac_slice/place/4_place.odb"]
+
+[[fault]]
+name    = "obstructed_reserved_track"
+build   = "openroad -no_init -no_splash -exit tests/faults/obstruct_reserved_track.tcl"
+command = "make check-abstract"
+says    = "ABSTRACT CHECK FAILED"
+needs   = ["build/frac_slice/views/frac_slice.lef", "build/frac_slice/final/frac_slice.odb"]

@@ -57,7 +57,7 @@ estimates.
 
 | Folder | Content |
 |---|---|
-| `doc/` | Specification (`spec.rst`), interface (`interface.rst`), design review (`design_review.rst`) |
+| `doc/` | Specification (`spec.rst`), interface (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | Top-level testbench and the behavioural models of the SRAM macros and the clock gate |
 | `model/` | Bit-exact reference model in Python, its checks, and the generator of `tests/cases/` |
@@ -130,11 +130,14 @@ placement alone took 2,240 s.
 reruns only when the content of its inputs changes. `THREADS` sets the thread count (8 by
 default) and `ROUTE_THREADS` that of detailed routing (8). At 10 threads detailed routing
 peaked at 47.3 GB in the routed ECO of run F3 and 43.3 GB in that of run F4, too close to the
-machine's 48 GiB, so it runs at 8. `make signoff` rebuilds everything to the GDS and the hand-off views
-(`build/frac_slice/views/`: abstract LEF, Liberty at SS, TT and FF, SPEF, netlist and the
-SDC of each mode), then runs the whole `signoff` and `make checks`, the project's own
-checks of scan shift, reset to known outputs, the SLVT share, the outline and the
-reserved M7 tracks. It runs outside CI. Run F3 took about four and a half hours from
+machine's 48 GiB, so it runs at 8. `make signoff` rebuilds everything to the GDS and the
+hand-off views (`build/frac_slice/views/`: GDS, abstract LEF, Liberty at SS, TT and FF,
+one SPEF for every corner, netlist, the SDC of each mode, and the timing and pin reports;
+`make help-views` lists how each is built), then runs the whole `signoff` and
+`make checks`, the project's own checks of scan shift, reset to known outputs, the SLVT
+share, the outline, the reserved M7 tracks and the abstract LEF. The integration notes
+(`doc/integration.rst`) give the figures of the views for the chip's top level. It runs
+outside CI. Run F3 took about four and a half hours from
 an empty build folder: placement 41 minutes, tree 9, global route 25, detailed route 72,
 ECO 51, final and GDS 5, and the whole sign-off 60 with the own checks and views beside
 it. The ECO of run F4 took 57 minutes: 7 for the repair and 50 for routing and the
