@@ -178,8 +178,9 @@ as written. Their status is given below.
        unit off); review case tiles 0x32 to 0x37 (triangle in both lanes,
        whole-unit sloped pixels, dose ties through crossing pieces, two
        general sides in one column, cut sides); ``+test=review``,
-       ``backpressure`` and ``lanes`` fail at 33 pixels (run record R3
-       before), listed as open
+       ``backpressure`` and ``lanes`` differ at 31 pixel beats, held as
+       listed misses so that every other pixel is still compared (run record
+       R3 before)
    * - R4
      - After a core reset in mid-tile, the rest of the tile was taken as a
        complete tile with a polygon missing.
@@ -196,3 +197,80 @@ as written. Their status is given below.
        cycle. Only complete frames execute, and a node leaving reset waits
        for an idle cycle (interface, 5.1).
      - ``+test=ring_reset``
+
+3 Review of the exact-area form
+===============================
+
+A separate review pass, given only the requirements, sections 2, 3.2, 7 and 8
+of the specification and the run record of the R3 study, worked cases through
+the study's smaller exact form with its own exact reference and its own
+integer implementation. Its findings and what was done with them are given
+below. The form is not in the RTL, so no finding has a test there yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - None found: ties at a unit boundary (the triangle gives 384), zero
+       remainders, slopes from ``2^-20`` to ``2^48``, sides crossing every
+       boundary of a lane group or the whole field, cut and outside sides,
+       h of 1 and 16, both orientations, about 6.8 million pixels.
+     - note
+     - None.
+     - The review's worked cases; to become a model check of the form when
+       it is adopted
+   * - E2
+     - Where the two rounded sides cross inside a slice (at a bottom vertex
+       in 5,201 of 11,164 V-shaped slices), section 8.3 counts nothing at
+       each ``y`` where the right side is left of the left one, while the
+       form and the present lanes clamp the pixel's signed area once. The
+       result differed in 3 of 280,881 such columns.
+     - serious
+     - Open: the specification must keep one definition. The reference
+       model follows section 8.3.
+     - Not covered yet; a directed case of sides crossing inside a slice is
+       to come with the decision
+   * - E3
+     - In the ``lo`` column a negative remainder gave 192 where 191 is
+       right (20 of 40,066 such pixels), and ``max(0, .)`` was missing from
+       the form's final rule.
+     - minor
+     - The study states the remainder in ``[0, 2 |S|)`` and the clamp.
+     - Run record R3 study, section 4
+   * - E4
+     - The step's quotient ``floor(2^48 / |S|)`` reaches ``2^48`` at
+       ``|S| = 1``, and the first crossed column's dividend reaches about
+       77 bits and needs ``hi`` in full.
+     - minor
+     - A walk needs ``|S| >= 2 F``, where the step is below ``2^28``; the
+       study gives the dividend's width.
+     - Run record R3 study, section 4
+   * - E5
+     - The remainder compare across two slopes was needed in 179 of 200,000
+       random two-side pixels on the sixteenth grid and 8 of 200,000 with
+       wide slopes.
+     - note
+     - The study gives the rates, and the serial compare adds a few cycles
+       a tile.
+     - Run record R3 study, section 4
+   * - E6
+     - The study's section 1 called the remainder term "not a multiple of
+       ``2^-20``", gave 32 quotient bits and said ``G`` moves heights "by at
+       least" 16 units at 45 degrees.
+     - minor
+     - Corrected to "not dyadic", 47 bits (31 above the unit) and "up to"
+       (none at exactly 45 degrees).
+     - Run record R3 study, section 1
+   * - E7
+     - The cost of the reciprocal did not credit the ``G`` division it would
+       replace, nor the one division that a side crossing one boundary
+       needs, and the budget's lane count was not stated.
+     - minor
+     - Stated in the study.
+     - Run record R3 study, section 4

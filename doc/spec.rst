@@ -595,6 +595,12 @@ study gives the forms worked through and their cost. None of them fits the
 frozen outline and the rate budget as they stand, so the lanes keep the
 method of section 8.2 and R3 stays open.
 
+Where the two rounded sides cross inside a slice, this section counts nothing
+at each ``y`` where the right side lies left of the left one, while the lanes
+clamp the pixel's signed area once (section 8.2). The two differ by a small
+fraction of a unit and rarely change a result. Which of them the
+specification keeps is open (design review, finding E2).
+
 8.4 Lane cases
 --------------
 

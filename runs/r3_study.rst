@@ -20,21 +20,22 @@ changed.
 
 For a side ``x(y) = XA + S (y - ys)`` over a slice of height ``h`` and a
 column boundary ``X`` inside ``(lo, hi)``, let ``e = hi - X``, ``e = k S + d``
-with ``0 <= d < S``, lengths in units of ``2^-20`` sixteenth. The area of the
+with ``0 <= d < |S|``, lengths in units of ``2^-20`` sixteenth and areas in
+``2^-20`` square sixteenth (a pixel is ``2^28`` of them). The area of the
 slice right of ``X`` and left of the side is
 
 .. code-block:: text
 
-   (k^2 S + 2 k d) / 2  +  d^2 / (2 S)
+   (k^2 |S| + 2 k d) / 2  +  d^2 / (2 |S|)
 
 A pixel's result is ``floor((A_R - A_L) / 2^16)``, where each side's
 ``A`` is the difference of this quantity at the pixel's two boundaries, or a
-dyadic value where a boundary lies outside ``(lo, hi)``. Only ``d^2 / (2 S)``
-is not a multiple of ``2^-20``. Its denominator is the side's own 49-bit
+dyadic value where a boundary lies outside ``(lo, hi)``. Only
+``d^2 / (2 |S|)`` is not dyadic. Its denominator is the side's own 49-bit
 slope, so an exact result needs, for each side crossing a boundary:
 
-* the quotient and remainder of ``d^2`` by ``2 S``, a division by an
-  arbitrary 49-bit integer whose quotient has up to 32 significant bits above
+* the quotient and remainder of ``d^2`` by ``2 |S|``, a division by an
+  arbitrary 49-bit integer whose quotient has up to 47 bits, 31 of them above
   the area unit, and
 * where both sides carry a remainder and the integer parts of the difference
   land on a multiple of the area unit, the sign of
@@ -43,8 +44,9 @@ slope, so an exact result needs, for each side crossing a boundary:
 The estimate from the inverse slope cannot stand in for the division.
 ``G`` is rounded from ``DY / |DX|`` and not from ``S``, so its relative
 error against ``F^2 / S`` is up to ``1 / (2 G) + 1 / (2 S)``, which moves a
-crossing height by at least 16 units of ``2^-20`` sixteenth at 45 degrees and
-by ``2^13`` units at a slope of ``2^10``. One multiply-back and compare only
+crossing height by up to 16 units of ``2^-20`` sixteenth near 45 degrees (none
+at exactly 45 degrees, where ``S = G = F``) and by up to ``2^13`` units near
+slopes of ``2^10`` and ``2^-10``. One multiply-back and compare only
 corrects an estimate that is off by one.
 
 2 Figures
@@ -97,7 +99,8 @@ Pipelined in every lane
 Serial division per crossing
    The clipper's restoring divider, or two radix-4 dividers, forms each
    crossing's quotient while the slice waits, as it does now for cut ends.
-   At about 16 radix-4 digits a crossing, two dividers cost about 4,700
+   At about 16 radix-4 digits a crossing (24 where ``|S|`` reaches
+   ``2^48``), two dividers cost about 4,700
    cycles over the workload, above the 4,454 that the figure of 0.8 leaves,
    and every such cycle is a cycle a tile and not latency.
 
@@ -125,40 +128,68 @@ most of the rate margin on estimates that are not yet measured.
 
 Working the areas from the side's far end gives a form with one division a
 side for each kind of column, and with no squares wider than 25 bits. With
-``e = hi - X`` and ``N`` over the denominator ``2 S``, the area left of the
-side within column ``[X0, X1]`` is
+numerators over the denominator ``2 |S|``, the area left of the side within
+column ``[X0, X1]``, in ``2^-20`` square sixteenth, is
 
 ==============================  =============================================
-Column                          Area, square ``2^-20`` sixteenth units
+Column                          Area
 ==============================  =============================================
-Crossed (``lo <= X0``,          ``16 F (2 hi - X0 - X1) / (2 S)``
+Crossed (``lo <= X0``,          ``16 F (2 hi - X0 - X1) / (2 |S|)``
 ``X1 <= hi``)
-``lo`` inside                   ``16 F h - (X1 - lo)^2 / (2 S)``
-``hi`` inside                   ``(hi - X0)^2 / (2 S)``
+``lo`` inside                   ``16 F h - (X1 - lo)^2 / (2 |S|)``
+``hi`` inside                   ``(hi - X0)^2 / (2 |S|)``
 Both inside, empty, full        dyadic, as now
 ==============================  =============================================
 
-``X1 - lo`` and ``hi - X0`` are then below ``16 F``, and every quotient is
-below ``2^28``. Across the crossed columns the numerator falls by ``2^49`` a
-column, so with an exact quotient and remainder at the first crossed column
-and the step's own quotient and remainder, the rasterizer can walk them with
-additions and one compare against ``2 S`` a column. A pixel then has each
-side's area as an integer ``I`` and a remainder, and its result is
-``floor((I_R - I_L) / 2^16)``, less one only where ``I_R - I_L`` is a
-multiple of ``2^16`` and the left remainder's fraction is the larger. That
-case needs the products of section 1, but it is rare, and a serial compare
-can serve it while the rasterizer waits.
+``X1 - lo`` and ``hi - X0`` are then below ``16 F``, and every column's
+quotient is below ``2^28``. The crossed column's dividend reaches about 77
+bits and needs ``hi`` in full (``hi - X1`` up to ``2^52``), not the 31-bit
+``p`` and ``q`` that the clipper hands over now. Across the crossed columns
+the numerator falls by ``2^49`` a column, so with an exact quotient and
+remainder at the first crossed column and the step's own quotient and
+remainder, the rasterizer can walk them with additions and one compare
+against ``2 |S|`` a column (two chained, or a double step, at two lanes). A
+walk needs two crossed columns and so ``|S| >= 2 F``, where the step's
+quotient ``floor(2^48 / |S|)`` is below ``2^28``. Each side's area is then an
+integer ``I`` and a remainder in ``[0, 2 |S|)``. In the ``lo`` column a
+non-zero remainder ``r`` of the subtracted term makes
+``I = 16 F h - q - 1`` and the remainder ``2 |S| - r``. The pixel's result is
+``max(0, floor((I_R - I_L) / 2^16))``, less one only where ``I_R - I_L`` is a
+non-negative multiple of ``2^16`` and the left remainder's fraction is the
+larger. Where both sides have equal ``|S|``, or one side has no remainder,
+that is a plain compare. Otherwise it needs the products of section 1, but a
+fresh review of this form found it in 179 of 200,000 random two-side pixels
+on the sixteenth grid and 8 of 200,000 with wide slopes, so a serial compare
+could serve it while the rasterizer waits, at a few cycles a tile.
 
 What this form still needs is an exact quotient of up to 28 bits a side for
 the first crossed column, the ``lo`` column and the ``hi`` column of each
-slice, and the step once an edge. Formed by multiplying with a reciprocal of
+slice, and the step once an edge. For a side that crosses one boundary, the
+``lo`` column follows from the ``hi`` column's quotient and remainder, so
+that case needs one division. Formed by multiplying with a reciprocal of
 ``S`` and correcting by one multiply-back, the reciprocal must hold about 30
 bits, and it must be a reciprocal of the rounded ``S`` and not the inverse
-slope ``G``, which is rounded from ``DY / |DX|``. The edge units could form
-it only after ``S``, at about 16 more digit cycles a general edge, which the
-front end of the comb tiles cannot absorb (about 6,400 cycles on the five
-comb tiles at two edge units). Without that, the divisions fall back to a
-serial divider at up to 294 slices.
+slope ``G``, which is rounded from ``DY / |DX|``. The form uses neither ``G``
+nor the crossing heights, so ``G``'s 48 bits and the 21 free bits of an edge
+entry could carry it. The edge units could form it only after ``S``, at
+about 16 more digit cycles a general edge, less the cycles of the ``G``
+division it replaces, which the front end of the comb tiles cannot absorb in
+full (up to about 6,400 cycles on the five comb tiles at two edge units).
+Without that, the divisions fall back to a serial divider at up to 294
+slices. The rate figures of this record assume ``LANES`` = 2.
+
+The fresh review worked the form through by its own exact reference and its
+own integer implementation, over about 6.8 million pixels (ties at a unit
+boundary, zero remainders, slopes from ``2^-20`` to ``2^48``, sides crossing
+every boundary of a lane group or the whole field, cut and outside sides, h of
+1 and 16, both orientations), and found no difference once the ``lo`` column
+remainder and the ``max(0, .)`` above were applied. It found one difference
+of definition: where the two rounded sides cross inside a slice, section 8.3
+of the specification counts nothing covered at each ``y`` where the right
+side lies left of the left one, while this form, like the present lanes,
+clamps the pixel's signed area once. The two differ by up to about 35 units
+of ``2^-20`` square sixteenth and changed the result in 3 of 280,881 such
+columns. Which definition the specification keeps is open.
 
 This is the form the specification will carry if the rate margin is widened,
 for example by a third edge unit, and it is where R3's fix should start.
