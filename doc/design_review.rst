@@ -223,8 +223,8 @@ below. The form is not in the RTL, so no finding has a test there yet.
        h of 1 and 16, both orientations, about 6.8 million pixels.
      - note
      - None.
-     - The review's worked cases; to become a model check of the form when
-       it is adopted
+     - The review's worked cases; model check ``exact_form`` (run record
+       R3 study, section 5)
    * - E2
      - Where the two rounded sides cross inside a slice (at a bottom vertex
        in 5,201 of 11,164 V-shaped slices), section 8.3 counts nothing at

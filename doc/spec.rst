@@ -1501,6 +1501,10 @@ Check                  Comparison                                         Measur
                        polygons within the truncation bound
 ``lane_method``        The present lane method against the exact area     Fails: 92,121 of 4,137,688 pixels
                        over 501,000 random slices (1,002,000 sides)       differ by one unit, 399 doses
+``exact_form``         The exact form of the R3 study against the exact   None of 917,286 random and 70,801 case
+                       area over 126,000 random slices and every lane     pixels differ. Pixels of sides crossing
+                       result of eight cases. Pixels whose rounded sides  inside the slice: none of 121,553 and 269
+                       cross inside the slice are counted apart           differ
 ``entry_x``            Band entry of 180 edges with ``DY`` from 2^27 to   Largest entry error 2^-21 sixteenth, side
                        2^28 - 1 against the exact x, and the side at      error at most 257 x 2^-21
                        every row of the band
@@ -1514,8 +1518,9 @@ as a simple polygon gives them. Their slopes are vertical, 45 degrees, steep,
 flat, near-horizontal, exact in 20 fraction bits or general, some from edges
 over 2^26 sixteenths long. Some sides cross the field's edges inside the
 slice, and some pairs meet at a vertex at the top or bottom of the slice,
-where their rounded sides may cross. Both checks use three processes and a
-fixed seed, and the whole script takes about a minute.
+where their rounded sides may cross. The check ``exact_form`` draws its own
+random slices from the same generator. The three checks use three processes
+and fixed seeds, and the whole script takes about a minute.
 
 The model can differ from the true polygon's area, truncated once, for two
 reasons, both allowed by section 8.3. Each slice's share of a pixel is
@@ -1533,6 +1538,9 @@ every plant fails at least one check besides ``lane_method``.
 ``lane_single_height`` takes each side at its mid height, which is exact
 unless the side meets a column boundary inside the slice, and
 ``lane_method`` puts the present lane method in the model's place.
+``lo_without_borrow`` and ``plain_compare`` break the exact form, in its
+``lo`` column remainder and in its remainder compare, and fail only
+``exact_form``.
 
 16.3 Testbench runs
 -------------------

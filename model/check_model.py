@@ -59,6 +59,14 @@ def planted_dose_half_up(value):
     return (min(value, 4096) + 128) // 256
 
 
+def planted_lo_without_borrow(full, quotient, remainder, denominator):
+    return full - quotient, remainder
+
+
+def planted_plain_compare(left, right):
+    return left.remainder > right.remainder
+
+
 PLANTS = {
     "lane_single_height": ("side_integral", planted_single_height,  "random_exact, exact_polygons, workload_exact"),
     "lane_method":        ("covered_area",  planted_lane_method,    "random_exact, exact_polygons, workload_exact"),
@@ -67,6 +75,8 @@ PLANTS = {
     "entry_slope":        ("band_entry",    planted_entry_slope,    "entry_x"),
     "order_rounded":      ("right_of",      planted_order_rounded,  "ordering"),
     "dose_half_up":       ("dose",          planted_dose_half_up,   "drain"),
+    "lo_without_borrow":  ("form_lo_rule",  planted_lo_without_borrow, "exact_form"),
+    "plain_compare":      ("form_left_larger", planted_plain_compare, "exact_form"),
 }
 
 
@@ -450,11 +460,54 @@ def random_exact_job(arguments):
     return count, len(misses), misses[:2]
 
 
+def rounded_sides_cross(left, right, y0, y1):
+    """True where the rounded sides cross strictly inside the slice (design review E2)."""
+    gaps = [frac_model.side_x(right, y) - frac_model.side_x(left, y) for y in (y0, y1)]
+    return gaps[0] * gaps[1] < 0
+
+
+def form_tally(tally, crossing, exact, form):
+    key = "crossing" if crossing else "plain"
+    tally[key] += 1
+    if form != exact:
+        tally[key + "_differ"] += 1
+        tally[key + "_largest"] = max(tally[key + "_largest"], abs(form - exact))
+
+
+def new_form_tally():
+    return {key: 0 for key in ("plain", "plain_differ", "plain_largest", "crossing", "crossing_differ",
+                               "crossing_largest", "crossing_slices", "products")}
+
+
+def exact_form_job(arguments):
+    """Exact form against the exact area over one worker's random pixels."""
+    seed, slices, plant = arguments
+    apply_plant(plant)
+    tally = new_form_tally()
+    examples = []
+    slice_number = None
+    for number, left, right, y0, y1, column in random_pixels(seed, slices):
+        if number != slice_number:
+            crossing = rounded_sides_cross(left, right, y0, y1)
+            tally["crossing_slices"] += crossing
+            slice_number = number
+        exact = frac_model.covered_area(left, right, y0, y1, column)
+        form = frac_model.exact_form_area(left, right, y0, y1, column)
+        form_tally(tally, crossing, exact, form)
+        sides = [frac_model.form_side(definition, y0, y1, column) for definition in (left, right)]
+        tally["products"] += frac_model.form_needs_products(*sides)
+        if form != exact and not crossing and len(examples) < 2:
+            examples.append((left, right, y0, y1, column, exact, form))
+    return tally, examples
+
+
 PROCESSES    = 3
 LANE_SLICES  = 501_000
 EXACT_SLICES = 9_000
+FORM_SLICES  = 126_000
 LANE_SEED    = 20
 EXACT_SEED   = 40
+FORM_SEED    = 60
 
 # ----------------------------------------------------------------------
 # Checks
@@ -478,6 +531,56 @@ def check_lane_method(plant):
                    f"left XA {left.xa} S {left.s} ys {left.ys}, "
                    f"right XA {right.xa} S {right.s} ys {right.ys}")
     return below + above == 0, detail
+
+
+def check_exact_form(plant, tile_results):
+    """The exact form of the R3 study against the exact area, random pixels and every case."""
+    share = -(-FORM_SLICES // PROCESSES)
+    jobs = [(FORM_SEED + k, share, plant) for k in range(PROCESSES)]
+    with multiprocessing.get_context("fork").Pool(PROCESSES) as pool:
+        results = pool.map(exact_form_job, jobs)
+    random_tally = new_form_tally()
+    for tally, examples in results:
+        for key, value in tally.items():
+            random_tally[key] = max(random_tally[key], value) if key.endswith("largest") \
+                else random_tally[key] + value
+    examples = [item for tally, examples in results for item in examples]
+
+    # every lane result of every case
+    case_tally = new_form_tally()
+    case_slices = 0
+    case_examples = []
+    for case_name, tile_result in tile_results:
+        for item, left, right in slices_with_sides(tile_result):
+            y0, y1 = slice_rows(item.entry)
+            crossing = rounded_sides_cross(left, right, y0, y1)
+            case_tally["crossing_slices"] += crossing
+            case_slices += 1
+            for column, area in item.lanes:
+                form = frac_model.exact_form_area(left, right, y0, y1, column)
+                form_tally(case_tally, crossing, area, form)
+                sides = [frac_model.form_side(definition, y0, y1, column) for definition in (left, right)]
+                case_tally["products"] += frac_model.form_needs_products(*sides)
+                if form != area and not crossing and len(case_examples) < 3:
+                    case_examples.append((case_name, tile_result.tile.index, item.entry, column, area, form))
+
+    lines = []
+    for name, tally, slices in (("random", random_tally, PROCESSES * share), ("cases", case_tally, case_slices)):
+        lines.append(f"{name}: {tally['plain'] + tally['crossing']} pixels of {slices} slices, "
+                     f"{tally['plain_differ']} of {tally['plain']} differ where the rounded sides do not cross "
+                     f"(largest {tally['plain_largest']}/4096); sides crossing inside the slice (E2, not "
+                     f"judged): {tally['crossing_differ']} of {tally['crossing']} pixels differ in "
+                     f"{tally['crossing_slices']} slices (largest {tally['crossing_largest']}/4096); "
+                     f"{tally['products']} pixels need the cross-slope products")
+    detail = "only pixels whose rounded sides do not cross inside the slice are judged\n      " + \
+        "\n      ".join(lines)
+    for left, right, y0, y1, column, exact, form in examples[:3]:
+        detail += (f"\n      miss: rows {y0}..{y1} column {column} exact {exact} form {form}, "
+                   f"left XA {left.xa} S {left.s} ys {left.ys}, right XA {right.xa} S {right.s} ys {right.ys}")
+    for case_name, tile, entry, column, area, form in case_examples:
+        detail += f"\n      miss: case {case_name} tile {tile} {entry} column {column} exact {area} form {form}"
+    passed = random_tally["plain_differ"] == 0 and case_tally["plain_differ"] == 0
+    return passed, detail
 
 
 def check_random_exact(plant):
@@ -781,6 +884,9 @@ def main():
     cases += [gen_cases.random_case(seed) for seed in (1, 2, 3)]
     tile_results = [(case.name, tile_result) for case in cases
                     for tile_result in frac_model.run(case.beats, case.segments).tiles]
+    errors = gen_cases.errors_case()
+    form_results = tile_results + [(errors.name, tile_result)
+                                   for tile_result in frac_model.run(errors.beats, errors.segments).tiles]
     near_horizontal = [item for item in tile_results if near_horizontal_tile(item[1])]
     ordinary = [item for item in tile_results if not near_horizontal_tile(item[1])]
 
@@ -792,6 +898,7 @@ def main():
         ("exact_polygons",  check_exact_polygons),
         ("workload_exact",  lambda: check_workload_exact(workload)),
         ("lane_method",     lambda: check_lane_method(arguments.plant)),
+        ("exact_form",      lambda: check_exact_form(arguments.plant, form_results)),
         ("entry_x",         check_entry_x),
         ("ordering",        check_ordering),
         ("drain",           check_drain),

@@ -546,6 +546,154 @@ def lane_method_buffer(tile_result):
 
 
 # ----------------------------------------------------------------------
+# Exact form of the R3 study
+# ----------------------------------------------------------------------
+
+# The smaller exact form of the R3 study, in the integers a lane would use.
+# It is compared with covered_area and feeds no expected result.
+
+COLUMN_WIDTH  = ROW_HEIGHT * F
+WALK_STEP     = 2 * COLUMN_WIDTH * COLUMN_WIDTH
+QUOTIENT_BITS = 28
+
+
+@dataclass
+class FormSide:
+    kind: str
+    whole: int
+    remainder: int
+    denominator: int
+
+
+def form_division(numerator, denominator):
+    """Exact quotient and remainder, as the divider would give them."""
+    quotient, remainder = divmod(numerator, denominator)
+    assert 0 <= quotient < 1 << QUOTIENT_BITS, (numerator, denominator)
+    return quotient, remainder
+
+
+def form_column_kind(lo, hi, column):
+    x0 = COLUMN_WIDTH * column
+    x1 = x0 + COLUMN_WIDTH
+    if hi <= x0:
+        return "empty"
+    if lo >= x1:
+        return "full"
+    if x0 <= lo and hi <= x1:
+        return "within"
+    if lo <= x0 and x1 <= hi:
+        return "crossed"
+    if lo > x0:
+        return "lo"
+    return "hi"
+
+
+def form_first_crossed(lo):
+    return max(0, -(-lo // COLUMN_WIDTH))
+
+
+def form_lo_from_hi(side, column):
+    """True when the lo column follows from the next column's division."""
+    return side.hi < COLUMN_WIDTH * (column + 2) and column + 1 < COLUMNS
+
+
+def form_crossed(side, magnitude, column):
+    denominator = 2 * magnitude
+    first = form_first_crossed(side.lo)
+    x0 = COLUMN_WIDTH * first
+    whole, remainder = form_division(COLUMN_WIDTH * (2 * side.hi - 2 * x0 - COLUMN_WIDTH), denominator)
+
+    # walk from the first crossed column
+    if column > first:
+        assert magnitude >= 2 * F
+        step, step_remainder = form_division(WALK_STEP, denominator)
+        for _ in range(column - first):
+            whole -= step
+            remainder -= step_remainder
+            if remainder < 0:
+                remainder += denominator
+                whole -= 1
+    return whole, remainder
+
+
+def form_hi_term(side, magnitude, column):
+    return form_division((side.hi - COLUMN_WIDTH * column) ** 2, 2 * magnitude)
+
+
+def form_lo_term(side, magnitude, column):
+    """Quotient and remainder of (X1 - lo)^2 by 2 |S|."""
+    x1 = COLUMN_WIDTH * (column + 1)
+    denominator = 2 * magnitude
+    if not form_lo_from_hi(side, column):
+        return form_division((x1 - side.lo) ** 2, denominator)
+
+    # (X1 - lo)^2 = e^2 + |S| m, with e = hi - X1 and m = h ((X1 - lo) - e)
+    quotient, remainder = form_hi_term(side, magnitude, column + 1)
+    m = side.h * ((x1 - side.lo) - (side.hi - x1))
+    quotient += m >> 1
+    remainder += magnitude * (m & 1)
+    if remainder >= denominator:
+        remainder -= denominator
+        quotient += 1
+    return quotient, remainder
+
+
+def form_lo_rule(full, quotient, remainder, denominator):
+    """Area full - (quotient + remainder / denominator), remainder kept non-negative."""
+    if remainder:
+        return full - quotient - 1, denominator - remainder
+    return full - quotient, 0
+
+
+def form_side(definition, y0, y1, column):
+    """Area left of one side in the column, as whole units and a remainder over 2 |S|."""
+    side = clip_side(definition, y0, y1)
+    magnitude = abs(definition.s)
+    denominator = 2 * magnitude if magnitude else 1
+    full = COLUMN_WIDTH * side.h
+    kind = form_column_kind(side.lo, side.hi, column)
+
+    if kind == "empty":
+        return FormSide(kind, 0, 0, denominator)
+    if kind == "full":
+        return FormSide(kind, full, 0, denominator)
+    if kind == "within":
+        twice = side.h * (side.lo + side.hi - 2 * COLUMN_WIDTH * column)
+        return FormSide(kind, twice >> 1, magnitude * (twice & 1), denominator)
+    if kind == "crossed":
+        whole, remainder = form_crossed(side, magnitude, column)
+    elif kind == "hi":
+        whole, remainder = form_hi_term(side, magnitude, column)
+    else:
+        quotient, remainder = form_lo_term(side, magnitude, column)
+        whole, remainder = form_lo_rule(full, quotient, remainder, denominator)
+        if form_lo_from_hi(side, column):
+            kind = "lo_from_hi"
+    return FormSide(kind, whole, remainder, denominator)
+
+
+def form_left_larger(left, right):
+    """Left remainder's fraction above the right one's, by the cross-slope products."""
+    return left.remainder * right.denominator > right.remainder * left.denominator
+
+
+def form_needs_products(left, right):
+    """Both remainders non-zero, different |S|, difference a non-negative multiple of 2^16."""
+    difference = right.whole - left.whole
+    return bool(left.remainder and right.remainder and left.denominator != right.denominator
+                and difference >= 0 and difference % (1 << 16) == 0)
+
+
+def exact_form_area(left, right, y0, y1, column):
+    """Pixel area by the exact form, in units of 1/4096, from slot definitions."""
+    sides = [form_side(definition, y0, y1, column) for definition in (left, right)]
+    units, rest = divmod(sides[1].whole - sides[0].whole, 1 << 16)
+    if rest == 0 and form_left_larger(sides[0], sides[1]):
+        units -= 1
+    return max(0, units)
+
+
+# ----------------------------------------------------------------------
 # Accumulator and drain
 # ----------------------------------------------------------------------
 

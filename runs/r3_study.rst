@@ -57,17 +57,17 @@ The counts below come from the reference model on the sustained workload
 crosses a column boundary strictly inside the slice and the crossing height
 is not a multiple of ``2^-20`` sixteenth.
 
-===========================================================  ==========
-Quantity                                                     Workload
-===========================================================  ==========
-Kept edges, of which general (neither vertical nor 45-degree) 3,014 / 1,144
-Slices                                                       5,822
-Slices with such a crossing                                  294
-Crossings                                                    394
-Pixel results touched by a crossing                          715 of 28,849
-Cycles of the 48 tiles (run T6) against 0.8 (30,720)         26,266
-Cycles left before the figure drops below 0.8                4,454
-===========================================================  ==========
+==============================================================  =============
+Quantity                                                        Workload
+==============================================================  =============
+Kept edges, of which general (neither vertical nor 45-degree)   3,014 / 1,144
+Slices                                                          5,822
+Slices with such a crossing                                     294
+Crossings                                                       394
+Pixel results touched by a crossing                             715 of 28,849
+Cycles of the 48 tiles (run T6) against 0.8 (30,720)            26,266
+Cycles left before the figure drops below 0.8                   4,454
+==============================================================  =============
 
 The multiplier sizes below come from Yosys and ABC with the flow's area
 script at 941 ps on the RVT SS libraries, each product between two
@@ -175,8 +175,9 @@ entry could carry it. The edge units could form it only after ``S``, at
 about 16 more digit cycles a general edge, less the cycles of the ``G``
 division it replaces, which the front end of the comb tiles cannot absorb in
 full (up to about 6,400 cycles on the five comb tiles at two edge units).
-Without that, the divisions fall back to a serial divider at up to 294
-slices. The rate figures of this record assume ``LANES`` = 2.
+Without that, the divisions fall back to a serial divider, in the 298
+slices of the workload that divide by an ``|S|`` that is not a power of two
+(section 5). The rate figures of this record assume ``LANES`` = 2.
 
 The fresh review worked the form through by its own exact reference and its
 own integer implementation, over about 6.8 million pixels (ties at a unit
@@ -194,10 +195,93 @@ columns. Which definition the specification keeps is open.
 This is the form the specification will carry if the rate margin is widened,
 for example by a third edge unit, and it is where R3's fix should start.
 
-5 What was not done
+5 Model of the form
+===================
+
+The form of section 4 is in the reference model (``exact_form_area``), in
+the integers that a lane would use. Each side takes its column kind from
+``lo`` and ``hi``, forms the numerator over ``2 |S|`` and divides it exactly,
+with Python's ``divmod`` in place of the divider. Crossed columns are walked
+from the first crossed column with the quotient and remainder of the
+``2^49`` step, and a side crossing one boundary takes its ``lo`` column from
+the ``hi`` column's quotient and remainder. The final rule compares the two
+remainders by the cross-slope products. The form takes the clipper's sides
+and uses neither the model's exact area nor a crossing height, and every
+division asserts a quotient below ``2^28``.
+
+The model check ``exact_form`` compares it with the model's exact area over
+random slices from the generator of check ``lane_method``, with seeds of
+its own, and with every lane result of the eight cases (workload, review,
+random 1 to 3, config, lanes and errors). Only pixels whose rounded sides do
+not cross inside the slice are judged. Where they cross (design review, E2)
+the pixels are counted and compared apart, and a difference there does not
+fail the check. The figures below were printed by
+``python3 model/check_model.py``.
+
+==========================================  ==================  ==============
+Pixels                                      Random              Cases
+==========================================  ==================  ==============
+Compared, sides not crossing                917,286             70,801
+Of these, differing from the exact area     0                   0
+Sides crossing inside the slice (E2)        121,553             269
+Of these, differing from the exact area     0                   0
+Slices with crossing sides                  15,339 of 126,000   141 of 11,708
+Needing the cross-slope products            190                 10
+==========================================  ==================  ==============
+
+.. code-block:: text
+
+   PASS exact_form       only pixels whose rounded sides do not cross inside the slice are judged
+         random: 1038839 pixels of 126000 slices, 0 of 917286 differ where the rounded sides do not cross ...
+         cases: 71070 pixels of 11708 slices, 0 of 70801 differ where the rounded sides do not cross ...
+
+The random pairs whose sides cross meet at a vertex at the top or bottom of
+the slice and cross by a few units of ``2^-20`` sixteenth, so no E2
+difference showed here or in the cases. The review found one in 3 of 280,881
+such columns, and E2 stays open.
+
+The check was seen to fail on two planted faults. ``lo_without_borrow``
+takes the ``lo`` column's remainder without the borrow of section 4 and
+moved 51 random pixels and 12 case pixels by one unit.
+``plain_compare`` compares the two remainders without their slopes and moved
+5 random pixels and 4 case pixels, all in the review case (three in the
+dose-tie tile, TUSER 0x35, and one in the cut-side tile, 0x37).
+
+The counts below come from ``python3 model/form_counts.py`` on the sustained
+workload, which prints them for each tile as well. A division is counted
+once for each side of a slice with a first crossed column, a ``lo`` column or
+a ``hi`` column within the span, and a walk step once for each edge with two
+crossed columns in some slice. The dense fill, line arrays, contact arrays
+and Manhattan shapes need none.
+
+================================================  ==============  ========  ======
+Quantity                                          45-degree and   Large     Total
+                                                  general         polygons
+================================================  ==============  ========  ======
+Slices                                            813             1,112     5,822
+Slices needing a division                         400             57        457
+Of these, by an ``|S|`` not a power of two        249             49        298
+Divisions at the first crossed column             38              0         38
+Divisions at the ``lo`` column                    36              1         37
+Divisions at the ``hi`` column                    531             82        613
+``lo`` columns from the ``hi`` column's division  495             81        576
+Edges needing the walk step                       6               0         6
+Pixels needing the cross-slope products           0               0         0
+Slices with crossing sides (E2)                   29              0         29
+Pixels of those slices, differing                 51, 0           0, 0      51, 0
+================================================  ==============  ========  ======
+
+The workload thus needs 688 divisions in 457 slices, and the busiest tile
+(tile 34) needs 107 in 67 slices. Divisions by a power of two are shifts, and
+the 298 slices left are close to the 294 slices of section 2. The workload
+needs the cross-slope products in no pixel.
+
+6 What was not done
 ===================
 
 The cycle figures of the second and third arrangements are estimates from
 the model's counts and the edge units' cycle table (specification section
 14.5), not measured in RTL. The cell figures are of bare products, not of
 whole lanes. No arrangement was written in RTL or synthesized as a unit.
+The form of section 5 is modelled only, and no case has crossing sides that
+change a result under it (E2).
