@@ -16,14 +16,23 @@ ASAP7 kit, with nine SRAMs, clocked at 941 ps, with an 8-bit register ring on a 
 queue on the north edge, the four tile SRAMs at the east end, pins of the polygon stream
 on the west edge and of the pixel stream on the east edge.*
 
-**Status: signed off by run F4; RTL frozen** (specification, section 17): the RTL of
-commit 83105ce, `LANES` = 2, and the outline of 259.200 x 162.000 um. Run F3 took the
-frozen RTL from synthesis through clock tree, routing, a routed ECO, fill and GDS. Run F4
-reran the routed ECO on F3's routed database, and its whole sign-off run in modes `func`
-and `shift` ended in SIGNOFF PASS (29 checks passed, 5 not applicable). Setup is met by
-+7.6 ps at SS, hold by +3.2 ps at FF, and the port registers sit within 38.5 ps of the
-mean clock arrival (bound 47.05 ps). One item stays open in `signoff/pending`, outside the
-sign-off command: the inexact area of crossing pieces (second-review case R3).
+**Status: signed off by run F4; RTL frozen; review case R3 open** (specification,
+sections 8.3 and 17). The frozen RTL is that of commit 83105ce, at `LANES` = 2, in the
+outline of 259.200 x 162.000 um. Run F3 took it from synthesis to GDS. Run F4 reran the
+routed ECO on F3's route, and its whole sign-off run in modes `func` and `shift` ended in
+SIGNOFF PASS (29 checks passed, 5 not applicable). Setup is met by +7.6 ps at SS, hold by
++3.2 ps at FF, and the port registers sit within 38.5 ps of the mean clock arrival (bound
+47.05 ps).
+
+The reference model now computes each pixel's exact area, independently of the lanes,
+and the testbench holds every pixel to it. The lanes still take crossing heights from the
+rounded inverse slope, and they miss 31 pixel beats of three bench runs by one dose. The
+testbench takes these beats only as listed misses, and `signoff/pending` holds R3 with its
+figures. An exact lane needs a quotient by each crossing side's slope. The run record of
+the R3 study gives the forms worked through and their cost against the frozen outline and
+the rate, and a smaller exact form in the model matches the exact areas.
+
+@F5_STATUS@
 
 ## Targets and results
 
@@ -102,10 +111,13 @@ placed timing run only in the full flow (`make place`, `make signoff`). `make ea
 Every part runs to its end even when another fails. The log gives each step's time, and
 its last lines repeat them and name every part that failed. CI calls it from `.ci/run`.
 
-From an empty build folder, CI passed in 743 s, within the 20-minute aim. The flow part
-set that time, and the function group ended 165 s before it. The run shared the machine
-with a full implementation flow at 8 threads. The time of each step in that run is given
-below.
+From an empty build folder, CI passed in 743 s, within the 20-minute aim, on the CI of
+commit 488a045 with the cases from before the exact-area model. The flow part set that
+time, and the function group ended 165 s before it. The run shared the machine with a
+full implementation flow at 8 threads. The time of each step in that run is given below.
+The function group with the exact-area cases and their listed misses took 683 s for the
+mutants alone at 3 cores. The flow part passed again in a fresh clone of commit 3851d29,
+and the model and case checks on commit 790e5e3.
 
 | Step | Time (s) |
 |---|---|
