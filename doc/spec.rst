@@ -1427,11 +1427,17 @@ and FF after the tree and after global routing, with a hold margin of 10 ps.
 Placement repairs setup once on ideal clocks. The routed database then takes
 a scripted repair stage (``flow/eco.tcl``) that reads the routed parasitics,
 moves only new and resized cells and routes again only the nets they touch.
-It repairs hold with an 18 ps margin, because its new buffers are routed
-last and not repaired again. In run F4 a 12 ps margin left 3.2 ps at FF
-once they were routed. Hold inside a block has been seen to read 4 to 6 ps
-worse in the chip's flat timing than in the block alone, so the margin is
-set to leave at least 6 ps at FF at sign-off. The repair times the rerouted nets on their
+It repairs hold with a 12 ps margin, because its new buffers are routed
+last and not repaired again. Hold inside a block has been seen to read 4 to
+6 ps worse in the chip's flat timing than in the block alone, so the slice
+must leave at least 6 ps at FF at sign-off. In run F4 the 12 ps margin left
+3.2 ps at FF once the buffers were routed. Run F5 raised the margin to 18 ps,
+which found 9,390 endpoints below it, most of them scan inputs that the
+earlier repairs had left just above their 10 ps margin. Its 9,193 buffers
+left 8,927 nets to route again, and the incremental route stopped on a pin
+without an access point. The margin is therefore back at 12 ps, and the 6 ps
+target is open until a second hold repair on the extracted layout takes the
+few endpoints that routing moves below it. The repair times the rerouted nets on their
 parasitics from before the ECO and the new cells on estimates, so the
 routing session extracts the whole layout again and reports from that. The
 ECO of run F3 did not read its new extraction back and reported hold at

@@ -91,9 +91,9 @@ foreach clock {core_clk cfg_clk} {
 step_done "port registers"
 
 # Hold is repaired with more margin than at the earlier stages, because
-# the hold buffers are routed last and are not repaired again. Routing
-# them cost 8.8 ps at FF in run F4, and the slice must keep 6 ps at FF.
-set eco_hold_margin 18
+# the hold buffers are routed last and are not repaired again. An 18 ps
+# margin took 9,193 buffers in run F5 and its route failed, so 12 ps stays.
+set eco_hold_margin 12
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations

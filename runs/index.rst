@@ -32,9 +32,12 @@ P6     word-wise arrays, frozen    2      placement         -29.6     -6.72     
        outline
 F3     P6 and ECO, fa85521         2      sign-off          +7.6      0          -4.1       0         0      17,524      140,408
 F4     F3's route, ECO of 8597af5  2      sign-off          +7.6      0          +3.2       0         0      17,524      140,408
+F5     empty build, 449ad40        2      ECO route,        +7.8      0          +1.9       0         --     17,524      140,408
+                                          stopped
 =====  ==========================  =====  ================  ========  =========  =========  ========  =====  ==========  =========
 
-Area is the synthesized standard-cell area. Hold is the worst hold slack
+F5's slack is that of its ECO before repair, on the routed layout, which
+equals F3's. Area is the synthesized standard-cell area. Hold is the worst hold slack
 before any hold repair. P6's slack is before its setup repair at placement
 (-2.3 ps after it); P6 is the placement of the full pass F3. P1 and P2 were run on the working tree before the
 units were committed, so their source is given as the nearest commit.
@@ -97,3 +100,5 @@ misses (run record R3 before), and the same five mutants survived.
    m2_mutants
    m3_mutants
    r3_before
+   r3_study
+   f5_clean_pass

@@ -32,7 +32,12 @@ figures. An exact lane needs a quotient by each crossing side's slope. The run r
 the R3 study gives the forms worked through and their cost against the frozen outline and
 the rate, and a smaller exact form in the model matches the exact areas.
 
-@F5_STATUS@
+Run F5 began the whole flow from an empty build folder and repeated run F3 exactly up to
+detailed routing, at 8 routing threads with a peak of 42.1 GB. Its routed ECO, with the
+hold margin raised to 18 ps to leave 6 ps at FF, inserted 9,193 hold buffers, mostly on
+scan paths, and its incremental route stopped on a pin without an access point. The run
+was stopped in the ECO's full reroute and has no sign-off figures (run record F5). The
+ECO's margin is back at 12 ps, and the 6 ps target at FF stays open.
 
 ## Targets and results
 
