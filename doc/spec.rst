@@ -1435,9 +1435,12 @@ must leave at least 6 ps at FF at sign-off. In run F4 the 12 ps margin left
 which found 9,390 endpoints below it, most of them scan inputs that the
 earlier repairs had left just above their 10 ps margin. Its 9,193 buffers
 left 8,927 nets to route again, and the incremental route stopped on a pin
-without an access point. The margin is therefore back at 12 ps, and the 6 ps
-target is open until a second hold repair on the extracted layout takes the
-few endpoints that routing moves below it. The repair times the rerouted nets on their
+without an access point. The margin is therefore back at 12 ps. F4's worst path at FF lost its
+8.8 ps because the port-leaf split hung four new leaves on the input net of
+the path's capture leaf, whose clock arrived 9.9 ps later once the new clock
+wires were routed, while the repair had timed them on estimates (run record
+F5). The 6 ps target is open until the ECO routes and extracts the split's
+clock nets before it repairs hold. The repair times the rerouted nets on their
 parasitics from before the ECO and the new cells on estimates, so the
 routing session extracts the whole layout again and reports from that. The
 ECO of run F3 did not read its new extraction back and reported hold at

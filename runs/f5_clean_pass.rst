@@ -86,13 +86,31 @@ Hold slack below     Scan inputs  Others
 ===================  ===========  ======
 
 Raising the margin from 12 to 18 ps therefore buys about 8,000 buffers, mostly
-on scan paths, to move one functional path. F4's worst hold path at FF
-(``u_raster.g_lane[0].u_lane.stage4_right[1]`` to ``u_raster.pix_area[1]``)
-was at or above 12 ps when the repair ended and read 3.2 ps at sign-off, so
-the 8.8 ps it lost come from the routing and extraction after the repair,
-not from the margin. The next ECO should keep the 12 ps margin for the bulk,
-find what moved that path, and repair the few endpoints below 6 ps a second
-time on the extracted layout, before any global margin is raised again.
+on scan paths, to move one functional path.
+
+That path's loss was then traced on F4's own databases, at FF, in flow
+sessions that read each database with the parasitics it had. F4's worst hold
+path at FF runs from ``u_raster.g_lane[0].u_lane.stage4_right[1]`` to
+``u_raster.pix_area[1]``, which is clocked by ``clkbuf_leaf_275_core_clk_regs``
+below ``clkbuf_5_21_0_core_clk_regs``. The ECO's port-leaf split hung four
+new leaf buffers on the input net of that leaf, which took the tree buffer's
+fanout from 11 to 15. The repair timed the new clock nets on estimates,
+before they had wires, and saw no change. Once they were routed and
+extracted, leaf 275 switched 7.6 ps later and the capture clock arrived
+9.9 ps later.
+
+.. code-block:: text
+
+                                       leaf 275 delay  capture clock  hold slack
+   routed, before the ECO (route SPEF)     56.19 ps       279.09 ps     12.69 ps
+   after the ECO's repair (route SPEF)     56.19 ps       279.09 ps     12.69 ps
+   after the ECO's route (F4 final)        63.77 ps       289.02 ps      3.23 ps
+
+The 8.8 ps lost after the repair therefore come from the port-leaf split's
+new clock wires and not from the margin. The next ECO should route and
+extract the split's clock nets before it repairs hold, or hang the new leaves
+where they do not load a slow tree net, and keep the 12 ps margin for the
+rest.
 
 3 Not run or open
 =================
