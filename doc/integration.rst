@@ -453,13 +453,12 @@ The items below are open at hand-off.
 ==================================  =====================================================================
 Item                                State
 ==================================  =====================================================================
-Review case R3                      The lanes' area is not yet exact: the largest deviation from the exact
-                                    area is 5/4096 over the sustained workload, with 2 dose changes. Its
+Review case R3                      The lanes' area is not yet exact: against the exact area they are one
+                                    unit off in 10 pixels of the sustained workload, with no dose change,
+                                    and in 31 pixel beats of the testbench's cases, one dose each. Its
                                     fix changes the RTL, so every layout figure in these notes will be
                                     refreshed from the closure run.
 Hold at FF                          +3.2 ps against the closure run's target of 6 ps (section 4.4)
-Planned size                        Sign-off reads the locked ceiling of 102,000 cells as the planned
-                                    size and counts 140,408 synthesized cells (F4 sign-off)
 Abstract at the top                 Checked against the layout, not yet read by a top-level router.
                                     The pins lie inside the full M1 to M6 obstructions, as OpenROAD's
                                     own abstracts have them.

@@ -71,7 +71,7 @@ Run    Source      All (bar 26)    Control (bar 14)
 M1     3a66ca7     23 of 30        15 of 20
 M2     3818ac8     26 of 30        18 of 20
 M3     d0e0581     27 of 30        18 of 20
-M4     exact cases 27 of 30        18 of 20
+M4     5e85a98     27 of 30        18 of 20
 =====  ==========  ==============  ==============
 
 M2 ran with the cases and bench checks added after M1, on a draw that
