@@ -314,7 +314,9 @@ FF lies inside the block, from ``u_raster.g_lane[0].u_lane.stage4_right[1]``
 to ``u_raster.pix_area[1]``. Hold inside a block has read 4 to 6 ps worse in
 the chip's flat timing than in the block alone, so F4's margin may read -0.8
 to -2.8 ps in the chip's flat timing. The next closure run targets at least
-6 ps of hold slack at FF at sign-off for that reason.
+6 ps of hold slack at FF at sign-off for that reason. The path's capture leaf
+lost about 10 ps of hold in the routed ECO, when new clock leaves for the
+port registers were hung on its input net (run record F5).
 
 5 Resets
 ========
