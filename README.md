@@ -47,7 +47,7 @@ with the run and commit that made it (runs are recorded in `runs/`).
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | worst slack +7.6 ps (TT +178.0, FF +241.8) | F4, 8597af5 |
-| Hold | met at SS and FF | +3.2 ps at FF, +24.4 ps at SS (F3: -4.1 ps at FF) | F4, 8597af5 |
+| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | +3.2 ps at FF, below the 6 ps target, +24.4 ps at SS (F3: -4.1 ps at FF); F4's loss after the ECO's repair traced to the port-leaf split (run record F5) | F4, 8597af5 |
 | Placed timing, before the tree | within 47 ps | -29.6 ps before the placement's setup repair, -2.3 ps after it | P6, 107a833 |
 | Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.9357 at `LANES` = 2 | F4, 8597af5 |
 | Bit-exact against the reference model | every pixel beat | against the exact-area model, every beat but 31 listed misses (R3, open): `review` 29 beats, `backpressure` and `lanes` 1 each, each one dose off; all eleven runs pass with them listed | R3 before, 388adbe RTL |
