@@ -116,26 +116,23 @@ placed timing run only in the full flow (`make place`, `make signoff`). `make ea
 Every part runs to its end even when another fails. The log gives each step's time, and
 its last lines repeat them and name every part that failed. CI calls it from `.ci/run`.
 
-From an empty build folder, CI passed in 743 s, within the 20-minute aim, on the CI of
-commit 488a045 with the cases from before the exact-area model. The flow part set that
-time, and the function group ended 165 s before it. The run shared the machine with a
-full implementation flow at 8 threads. The time of each step in that run is given below.
-The function group with the exact-area cases and their listed misses took 683 s for the
-mutants alone at 3 cores. The flow part passed again in a fresh clone of commit 3851d29,
-and the model and case checks on commit 790e5e3.
+Through `.ci/run`, in a fresh clone of commit 22b1a8b with an empty HOME and an empty
+build folder, CI passed in 698 s, within the 20-minute aim, with the machine otherwise
+idle. The flow part set that time, and the function group ended 132 s before it. The time
+of each step in that run is given below.
 
 | Step | Time (s) |
 |---|---|
-| `signoff lock` | 0 |
-| Design, bench, mutants and coverage | 578 |
-| Model checks | 8 |
-| Case-staleness check | 2 |
-| Synthesis | 293 |
-| Floorplan, scan flops and power grid | 150 |
-| Quick placement | 109 |
-| Early sign-off | 183 |
-| Floorplan check | 8 |
-| All of `make ci` | 743 |
+| `signoff lock` | 2 |
+| Design, bench, mutants and coverage | 564 |
+| Model checks | 71 |
+| Case-staleness check | 1 |
+| Synthesis | 278 |
+| Floorplan, scan flops and power grid | 151 |
+| Quick placement | 85 |
+| Early sign-off | 175 |
+| Floorplan check | 7 |
+| All of `.ci/run` | 698 |
 
 With the timing-driven placement in its flow part, CI took 3,001 s, of which that
 placement alone took 2,240 s.
