@@ -22,9 +22,11 @@
     "rtl/frac_edge_order.sv",
     "rtl/frac_sweep.sv",
     "rtl/frac_queue.sv",
+    "rtl/frac_height_divider.sv",
     "rtl/frac_clip.sv",
     "rtl/frac_area_product.sv",
     "rtl/frac_lane.sv",
+    "rtl/frac_area_resolve.sv",
     "rtl/frac_raster.sv",
     "rtl/frac_drain.sv",
     "rtl/frac_accum.sv",

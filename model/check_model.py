@@ -29,9 +29,8 @@ def planted_single_height(start, slope, t_start, t_end, scale, column):
     return (t_end - t_start) * min(max(twice_mid, 0), width), 2 * scale * scale
 
 
-def planted_lane_method(left, right, y0, y1, column):
-    return frac_model.lane_method_area(frac_model.clip_side(left, y0, y1),
-                                       frac_model.clip_side(right, y0, y1), column)
+def planted_lane_near(left, right, column):
+    return None
 
 
 def planted_entry_slope(xt, yt, dx, dy):
@@ -69,7 +68,7 @@ def planted_plain_compare(left, right):
 
 PLANTS = {
     "lane_single_height": ("side_integral", planted_single_height,  "random_exact, exact_polygons, workload_exact"),
-    "lane_method":        ("covered_area",  planted_lane_method,    "random_exact, exact_polygons, workload_exact"),
+    "lane_unresolved":    ("lane_near",     planted_lane_near,      "lane_method"),
     "saturate_slope":     ("slope",         planted_saturate_slope, "near_horizontal"),
     "drop_right_edges":   ("edge_kept",     planted_edge_kept,      "exact_polygons, workload_exact"),
     "entry_slope":        ("band_entry",    planted_entry_slope,    "entry_x"),
@@ -362,8 +361,7 @@ def edge_from(rng, kind, y0, y1, x, end):
 def definition_of(xt, yt, dx, dy):
     return frac_model.SlotDefinition(ys=max(yt, 0), ye=min(yt + dy, 256),
                                      xa=frac_model.band_entry(xt, yt, dx, dy),
-                                     s=frac_model.slope(dx, dy), g=frac_model.inverse_slope(dx, dy),
-                                     vert=(dx == 0))
+                                     s=frac_model.slope(dx, dy), vert=(dx == 0))
 
 
 def random_slice(rng):
@@ -408,37 +406,39 @@ def random_pixels(seed, slices):
 
 
 def lane_method_job(arguments):
-    """Lane method against the exact area over one worker's random pixels."""
+    """Lane arithmetic against the exact area over one worker's random pixels."""
     seed, slices, plant = arguments
     apply_plant(plant)
-    count = 0
-    cut = 0
-    both_cross = 0
-    below = 0
-    above = 0
-    largest = 0
-    dose_changes = 0
+    tally = {key: 0 for key in ("count", "cut", "both_cross", "near", "plain", "plain_differ", "crossing",
+                                "crossing_differ", "crossing_largest", "dose_changes")}
     examples = []
     field = frac_model.FIELD_WIDTH * F
+    slice_number = None
     for number, left, right, y0, y1, column in random_pixels(seed, slices):
+        if number != slice_number:
+            crossing = rounded_sides_cross(left, right, y0, y1)
+            slice_number = number
         sides = (frac_model.clip_side(left, y0, y1), frac_model.clip_side(right, y0, y1))
         exact = frac_model.covered_area(left, right, y0, y1, column)
         lane = frac_model.lane_method_area(sides[0], sides[1], column)
-        count += 1
+        tally["count"] += 1
 
         # mix of the pixels compared
         bounds = (16 * column * F, 16 * (column + 1) * F)
-        cut += any(side.lo < 0 < side.hi or side.lo < field < side.hi for side in sides)
-        both_cross += all(any(side.lo < bound < side.hi for bound in bounds) for side in sides)
+        tally["cut"] += any(side.lo < 0 < side.hi or side.lo < field < side.hi for side in sides)
+        tally["both_cross"] += all(any(side.lo < bound < side.hi for bound in bounds) for side in sides)
+        tally["near"] += frac_model.lane_near(sides[0], sides[1], column) is not None
 
+        key = "crossing" if crossing else "plain"
+        tally[key] += 1
         if lane != exact:
-            below += lane < exact
-            above += lane > exact
-            largest = max(largest, abs(lane - exact))
-            dose_changes += dose_of(lane) != dose_of(exact)
-            if len(examples) < 2:
+            tally[key + "_differ"] += 1
+            tally["dose_changes"] += dose_of(lane) != dose_of(exact)
+            if crossing:
+                tally["crossing_largest"] = max(tally["crossing_largest"], abs(lane - exact))
+            elif len(examples) < 2:
                 examples.append((left, right, y0, y1, column, exact, lane))
-    return count, cut, both_cross, below, above, dose_changes, largest, examples
+    return tally, examples
 
 
 def random_exact_job(arguments):
@@ -513,24 +513,70 @@ FORM_SEED    = 60
 # Checks
 # ----------------------------------------------------------------------
 
+LANE_RESULTS = {}
+
+
+def lane_results(plant):
+    if plant not in LANE_RESULTS:
+        share = -(-LANE_SLICES // PROCESSES)
+        jobs = [(LANE_SEED + k, share, plant) for k in range(PROCESSES)]
+        with multiprocessing.get_context("fork").Pool(PROCESSES) as pool:
+            results = pool.map(lane_method_job, jobs)
+        tally = {}
+        for part, examples in results:
+            for key, value in part.items():
+                tally[key] = max(tally.get(key, 0), value) if key.endswith("largest") \
+                    else tally.get(key, 0) + value
+        LANE_RESULTS[plant] = (PROCESSES * share, tally, [item for part, examples in results for item in examples])
+    return LANE_RESULTS[plant]
+
+
 def check_lane_method(plant):
-    """The present lane method against the exact area over a million random sides."""
-    share = -(-LANE_SLICES // PROCESSES)
-    jobs = [(LANE_SEED + k, share, plant) for k in range(PROCESSES)]
-    with multiprocessing.get_context("fork").Pool(PROCESSES) as pool:
-        results = pool.map(lane_method_job, jobs)
-    totals = [sum(result[k] for result in results) for k in range(6)]
-    count, cut, both_cross, below, above, dose_changes = totals
-    largest = max(result[6] for result in results)
-    detail = (f"{count} pixels of {PROCESSES * share} random slices compared ({cut} with a cut end, "
-              f"{both_cross} with both sides crossing a column boundary), {below + above} differ "
-              f"({below} below, {above} above the exact area, largest {largest}/4096), "
-              f"{dose_changes} single-piece dose changes")
-    for left, right, y0, y1, column, exact, lane in [item for result in results for item in result[7]][:3]:
+    """The lane arithmetic against the exact area over a million random sides."""
+    slices, tally, examples = lane_results(plant)
+    detail = (f"{tally['count']} pixels of {slices} random slices compared ({tally['cut']} with a cut end, "
+              f"{tally['both_cross']} with both sides crossing a column boundary, {tally['near']} resolved "
+              f"exactly next to a unit boundary); where the rounded sides do not cross: "
+              f"{tally['plain_differ']} of {tally['plain']} differ")
+    for left, right, y0, y1, column, exact, lane in examples[:3]:
         detail += (f"\n      rows {y0}..{y1} column {column}: exact {exact} lane {lane}, "
                    f"left XA {left.xa} S {left.s} ys {left.ys}, "
                    f"right XA {right.xa} S {right.s} ys {right.ys}")
-    return below + above == 0, detail
+    return tally["plain_differ"] == 0 and tally["plain"] > 0, detail
+
+
+# V bottoms whose rounded sides cross inside the slice, found by a search over
+# pairs of edges that meet at a vertex, as (edge, edge, y0, y1, column) with
+# each edge as (xT, yT, DX, DY)
+E2_PAIRS = (
+    ((455, -1084, 23, 1323), (434, -2211, 44, 2450), 224, 239, 29),
+    ((208, -1819, 170, 1959), (324, -476, 54, 616), 128, 140, 23),
+    ((750, -934, -376, 1171), (537, -279, -163, 516), 224, 237, 23),
+    ((2072, -1555, -1541, 1778), (2621, -2190, -2090, 2413), 208, 223, 33),
+    ((598, -1053, -7, 1308), (598, -1212, -7, 1467), 240, 255, 36),
+    ((1343, -1663, -340, 1822), (1704, -3609, -701, 3768), 144, 159, 62),
+)
+
+
+def check_lane_crossing(plant):
+    """Design review E2: pixels whose rounded sides cross inside the slice."""
+    slices, tally, examples = lane_results(plant)
+    directed = 0
+    lines = []
+    for first, second, y0, y1, column in E2_PAIRS:
+        left, right = definition_of(*first), definition_of(*second)
+        if frac_model.side_x(right, y0) < frac_model.side_x(left, y0):
+            left, right = right, left
+        exact = frac_model.covered_area(left, right, y0, y1, column)
+        lane = frac_model.lane_method_area(frac_model.clip_side(left, y0, y1),
+                                           frac_model.clip_side(right, y0, y1), column)
+        directed += exact != lane
+        lines.append(f"rows {y0}..{y1} column {column}: section 8.3 {exact}, lanes {lane}")
+    detail = (f"{tally['crossing_differ']} of {tally['crossing']} random pixels whose rounded sides cross "
+              f"inside the slice differ from section 8.3 (largest {tally['crossing_largest']}/4096, "
+              f"{tally['dose_changes']} single-piece dose changes); {directed} of {len(E2_PAIRS)} "
+              f"directed V bottoms differ\n      " + "\n      ".join(lines))
+    return tally["crossing_differ"] == 0 and directed == 0 and tally["crossing"] > 0, detail
 
 
 def check_exact_form(plant, tile_results):
@@ -860,7 +906,7 @@ PENDING_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "s
 
 # checks that a row of signoff/pending may hold open
 OPEN_ROWS = {
-    "lane_method": "lane_area_exact",
+    "lane_crossing": "lane_crossing_sides",
 }
 
 
@@ -898,6 +944,7 @@ def main():
         ("exact_polygons",  check_exact_polygons),
         ("workload_exact",  lambda: check_workload_exact(workload)),
         ("lane_method",     lambda: check_lane_method(arguments.plant)),
+        ("lane_crossing",   lambda: check_lane_crossing(arguments.plant)),
         ("exact_form",      lambda: check_exact_form(arguments.plant, form_results)),
         ("entry_x",         check_entry_x),
         ("ordering",        check_ordering),

@@ -170,7 +170,6 @@ class Edge:
     ye: int
     xa: int
     s: int
-    g: int
     vert: bool
 
 
@@ -186,10 +185,6 @@ def edge_kept(top, bottom):
 
 def slope(dx, dy):
     return sign(dx) * round_away(abs(dx) * F, dy)
-
-
-def inverse_slope(dx, dy):
-    return round_away(dy * F, abs(dx)) if dx else 0
 
 
 def band_entry(xt, yt, dx, dy):
@@ -213,7 +208,7 @@ def build_edges(vertices, band_y0, field_x0):
         edges.append(Edge(index=index, xt=xt, yt=yt, dx=dx, dy=dy,
                           ys=max(yt, 0), ye=min(bottom[1], BAND_HEIGHT),
                           xa=band_entry(xt, yt, dx, dy), s=slope(dx, dy),
-                          g=inverse_slope(dx, dy), vert=(dx == 0)))
+                          vert=(dx == 0)))
     edges.sort(key=lambda edge: (edge.ys, edge.index))
     return edges
 
@@ -233,7 +228,6 @@ class SlotDefinition:
     ye: int
     xa: int
     s: int
-    g: int
     vert: bool
 
 
@@ -257,7 +251,7 @@ def pack_slice(entry):
 def pack_edge(slot, edge):
     return ((KIND_EDGE << 190) | (slot << 186) | (edge.ys << 177) | (edge.ye << 168)
             | (to_unsigned(edge.xa, 49) << 119) | (to_unsigned(edge.s, 49) << 70)
-            | (edge.g << 22) | (int(edge.vert) << 21))
+            | (int(edge.vert) << 21))
 
 
 def pack_end_tile(tile_index):
@@ -279,7 +273,6 @@ def unpack_edge(word):
     return slot, SlotDefinition(ys=(word >> 177) & 0x1FF, ye=(word >> 168) & 0x1FF,
                                 xa=to_signed((word >> 119) & ((1 << 49) - 1), 49),
                                 s=to_signed((word >> 70) & ((1 << 49) - 1), 49),
-                                g=(word >> 22) & ((1 << 48) - 1),
                                 vert=bool((word >> 21) & 1))
 
 
@@ -377,7 +370,7 @@ class Side:
     hi: int
     p: int
     q: int
-    g: int
+    magnitude: int
     h: int
 
 
@@ -396,7 +389,7 @@ def clip_side(definition, y0, y1):
         lo = hi = FIELD_WIDTH * F
     p = max(lo, 0)
     q = min(hi, FIELD_WIDTH * F)
-    return Side(lo, hi, p, q, definition.g, y1 - y0)
+    return Side(lo, hi, p, q, abs(definition.s), y1 - y0)
 
 
 # ----------------------------------------------------------------------
@@ -482,43 +475,73 @@ def raster_slice(entry, slots):
 
 
 # ----------------------------------------------------------------------
-# Lane method of the present RTL
+# Lane arithmetic
 # ----------------------------------------------------------------------
 
-# The present lanes take crossing heights from the rounded inverse slope, so
-# their areas can differ from the exact ones by a unit either way. These
-# functions repeat that method for comparison only and feed no expected
-# result.
+# The lanes' own integers: exact crossing heights as quotient and remainder
+# over |S|, twice each side's area as a whole part less weight * excess /
+# |S|, and the exact compare where the whole parts lie within 2^25 of a unit
+# boundary. Used by the model's checks, never for an expected result.
 
-def crossing_height(side, x):
-    """Yc(x) with 20 fraction bits, from the side's end of smallest x."""
-    if x == side.p and side.p == side.lo:
-        return 0
-    if x == side.q and side.q == side.hi:
-        return side.h * F
-    if x == side.p or x == side.q:
-        return side.h * F * (x - side.lo) // (side.hi - side.lo)
-    height = crossing_height(side, side.p) + (((x - side.p) * side.g) >> 20)
-    return min(height, crossing_height(side, side.q))
+UNIT_BITS   = 37
+NEAR_WINDOW = 1 << 25
 
 
-def side_area(side, column):
-    """Twice the area left of the side in the column, in units of 2^-40."""
+def walk_height(side, x):
+    """Crossing height at boundary x as (quotient, remainder), in 2^-20 sixteenth over |S|."""
+    if side.magnitude == 0:
+        return 0, 0
+    return divmod((x - side.lo) * F, side.magnitude)
+
+
+def lane_side(side, column):
+    """Twice the area left of the side as (whole, weight, excess), whole - weight excess / |S|."""
     x0 = ROW_HEIGHT * column * F
     x1 = x0 + ROW_HEIGHT * F
-    a = min(max(side.p, x0), x1)
-    b = min(max(side.q, x0), x1)
-    ya = crossing_height(side, a)
-    yb = crossing_height(side, b)
-    return 2 * side.h * F * (b - x0) - (b - a) * (ya + yb)
+    full = side.h << 45
+    if side.q <= x0:
+        return 0, 0, 0
+    if side.p >= x1:
+        return full, 0, 0
+    if side.p <= x0 and side.q >= x1:
+        qa, ra = walk_height(side, x0)
+        qb, rb = walk_height(side, x1)
+        return (side.h * 2 * F - qa - qb) << 24, 1 << 24, ra + rb
+    if side.p > x0 and side.q >= x1:
+        qb, rb = walk_height(side, x1)
+        return full - (x1 - side.p) * qb, x1 - side.p, rb
+    if side.p <= x0:
+        qa, ra = walk_height(side, x0)
+        return (side.q - x0) * (side.h * F - qa), side.q - x0, ra
+    return side.h * F * (side.p + side.q - 2 * x0), 0, 0
+
+
+def lane_near(left, right, column):
+    """Which resolution a lane result needs: None, "low" or "high"."""
+    whole = [lane_side(side, column)[0] for side in (left, right)]
+    units, rest = divmod(whole[1] - whole[0], 1 << UNIT_BITS)
+    if rest < NEAR_WINDOW and lane_side(right, column)[2] and units >= 1:
+        return "low"
+    if rest >= (1 << UNIT_BITS) - NEAR_WINDOW and lane_side(left, column)[2] and units >= 0:
+        return "high"
+    return None
 
 
 def lane_method_area(left, right, column):
-    """Pixel area as the present lanes form it, from clipped sides."""
-    difference = side_area(right, column) - side_area(left, column)
-    if difference <= 0:
-        return 0
-    return (8 * difference) >> 40
+    """Pixel area as the lanes form it, from clipped sides, clamped once per pixel."""
+    terms = [lane_side(side, column) for side in (left, right)]
+    units, rest = divmod(terms[1][0] - terms[0][0], 1 << UNIT_BITS)
+    near = lane_near(left, right, column)
+    if near:
+        # gap against the excess of each side, over both |S|, as the resolver
+        divisors = [max(side.magnitude, 1) for side in (left, right)]
+        excess = [weight * remainder for whole, weight, remainder in terms]
+        if near == "low":
+            units -= excess[1] * divisors[0] - excess[0] * divisors[1] > rest * divisors[0] * divisors[1]
+        else:
+            gap = (1 << UNIT_BITS) - rest
+            units += excess[0] * divisors[1] - excess[1] * divisors[0] >= gap * divisors[0] * divisors[1]
+    return max(0, units)
 
 
 def lane_method_slice(entry, slots):
@@ -531,7 +554,7 @@ def lane_method_slice(entry, slots):
 
 
 def lane_method_buffer(tile_result):
-    """Tile buffer as the present lanes would fill it from the tile's queue entries."""
+    """Tile buffer as the lanes would fill it from the tile's queue entries."""
     buffer = [0] * (ROWS * COLUMNS)
     slots = [None] * SLOTS
     for word in tile_result.entries:
@@ -829,7 +852,7 @@ def tile_statistics(result):
 # ----------------------------------------------------------------------
 
 EDGE_FIELDS = (("kind", 2, False), ("index", 8, False), ("ys", 9, False), ("ye", 9, False),
-               ("xa", 49, True), ("s", 49, True), ("g", 48, False), ("vert", 1, False),
+               ("xa", 49, True), ("s", 49, True), ("vert", 1, False),
                ("xt", 29, True), ("yt", 29, True), ("dx", 29, True), ("dy", 28, False),
                ("tile", 18, False))
 
@@ -841,7 +864,7 @@ def edge_record(kind, tile_index, edge=None):
     values["tile"] = tile_index
     if edge is not None:
         values.update(index=edge.index, ys=edge.ys, ye=edge.ye, xa=edge.xa, s=edge.s,
-                      g=edge.g, vert=int(edge.vert), xt=edge.xt, yt=edge.yt,
+                      vert=int(edge.vert), xt=edge.xt, yt=edge.yt,
                       dx=edge.dx, dy=edge.dy)
     word = 0
     for name, width, signed in EDGE_FIELDS:
@@ -865,7 +888,7 @@ def dump(result, folder):
             records.append(edge_record(2, tile_result.tile.index))
             for word, values in records:
                 text.write(" ".join(f"{values[name]:>16}" for name in names) + "\n")
-                words.write(f"{word:077x}\n")
+                words.write(f"{word:065x}\n")
 
     with open(os.path.join(folder, "queue.hex"), "w") as words:
         for tile_result in result.tiles:

@@ -419,6 +419,13 @@ def wide_slices(prefix):
     return polygons
 
 
+# Review finding E2: two edges that meet at (478, 239), both entering from
+# above the band, whose rounded sides cross inside the slice 224 to 239.
+# Section 8.3 gives 1 in pixel (14, 29), the lanes' once-per-pixel clamp 0,
+# and the filler's 128 units make that dose 1 against 0.
+E2_SLIVER = [(455, -1084), (478, 239), (434, -2211)]
+E2_FILLER = [(466, 226), (468, 226), (468, 230), (466, 230)]
+
 # Review finding R3: pixels where a side crosses a column boundary inside the
 # slice, so that crossing heights from the rounded inverse slope can miss the
 # exact area. Shapes are tile-local and start at a row top. The comments give
@@ -600,6 +607,9 @@ def review_case():
     builder.tile(53, packed([[piece(*entry)] for entry in DOSE_TIE_PIECES]))
     builder.tile(54, packed([[piece(*entry)] for entry in CROSSING_PIECES]))
     builder.tile(55, [[(x, y + 16 * row) for x, y in piece(*entry)] for row, entry in enumerate(CUT_PIECES)])
+
+    # finding E2, rounded sides that cross at a V bottom inside the slice
+    builder.tile(56, [E2_SLIVER, E2_FILLER])
     return builder.case
 
 
@@ -777,7 +787,7 @@ def workload_summary(result):
 
 
 def lane_method_differences(result):
-    """Pixels where the present lane method would change the expected area."""
+    """Pixels where the lane arithmetic would change the expected area."""
     differences = []
     for tile_result in result.tiles:
         lane = lane_method_buffer(tile_result)
@@ -788,7 +798,7 @@ def lane_method_differences(result):
 
 
 def listed_misses(result):
-    """Pixel beats whose doses the lane method changes, as (index, lane method beat)."""
+    """Pixel beats whose doses the lane arithmetic changes, as (index, lane beat)."""
     misses = []
     for number, tile_result in enumerate(result.tiles):
         beats, overflow = drain(lane_method_buffer(tile_result), tile_result.tile.index)

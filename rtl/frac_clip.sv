@@ -20,11 +20,10 @@ module frac_clip (
     output logic [5:0]        span_last,
     output logic [1:0][30:0]  span_p,
     output logic [1:0][30:0]  span_q,
-    output logic [1:0][24:0]  span_limit,
+    output logic [1:0][48:0]  span_divisor,
     output logic [1:0][6:0]   span_lag,
-    output logic [1:0][24:0]  span_start,
-    output logic [1:0][24:0]  span_step,
-    output logic [1:0][24:0]  span_step3
+    output logic [1:0][73:0]  span_start,
+    output logic [1:0][4:1][73:0] span_step
 );
 
     // ==================================================================
@@ -36,7 +35,7 @@ module frac_clip (
     localparam logic [1:0]  KIND_END     = 2'd2;
 
     localparam logic [30:0] FIELD_END    = 31'h4000_0000;
-    localparam logic [24:0] HEIGHT_MAX   = 25'h100_0000;
+    localparam logic [48:0] UNIT_SLOPE   = 49'h10_0000;
 
     // ==================================================================
     // Entry registers
@@ -126,16 +125,11 @@ module frac_clip (
     wire  [15:0][7:0]   slot_start;
     wire  [15:0][48:0]  slot_anchor;
     wire  [15:0][48:0]  slot_slope;
-    wire  [15:0][41:0]  slot_inverse;
 
     logic           slot_write;
-    logic [41:0]    inverse_limited;
 
+    // The G field of an edge entry is not kept.
     assign slot_write = entry_valid & (entry[191:190] == KIND_EDGE);
-
-    // The inverse slope only matters for a side with a nonzero slope, where it
-    // is at most 2^41, so larger values are clamped to 42 bits.
-    assign inverse_limited = (|entry[69:64]) ? '1 : entry[63:22];
 
     for (genvar slot = 0; slot < 16; slot++) begin : g_slot
         logic        slot_load;
@@ -143,7 +137,6 @@ module frac_clip (
         logic [7:0]  start;
         logic [48:0] anchor;
         logic [48:0] slope;
-        logic [41:0] inverse;
 
         assign slot_load = slot_write & (entry[189:186] == 4'(slot));
 
@@ -158,13 +151,11 @@ module frac_clip (
             start   <= entry[184:177];
             anchor  <= entry[167:119];
             slope   <= entry[118:70];
-            inverse <= inverse_limited;
         end
 
         assign slot_start[slot]   = start;
         assign slot_anchor[slot]  = anchor;
         assign slot_slope[slot]   = slope;
-        assign slot_inverse[slot] = inverse;
     end
 
     // ==================================================================
@@ -212,7 +203,6 @@ module frac_clip (
 
     logic [1:0][48:0]   stage1_anchor;
     logic [1:0][48:0]   stage1_slope;
-    logic [1:0][41:0]   stage1_inverse;
     logic [1:0][7:0]    stage1_offset;
     logic [4:0]         stage1_height;
     logic [17:0]        stage1_tag;
@@ -224,25 +214,21 @@ module frac_clip (
         logic [7:0]  start;
         logic [48:0] anchor;
         logic [48:0] slope;
-        logic [41:0] inverse;
 
         always_comb begin
-            start   = '0;
-            anchor  = '0;
-            slope   = '0;
-            inverse = '0;
+            start  = '0;
+            anchor = '0;
+            slope  = '0;
             for (int slot = 0; slot < 16; slot++) begin
-                start   = start   | ({8{entry_slot[side][slot]}}  & slot_start[slot]);
-                anchor  = anchor  | ({49{entry_slot[side][slot]}} & slot_anchor[slot]);
-                slope   = slope   | ({49{entry_slot[side][slot]}} & slot_slope[slot]);
-                inverse = inverse | ({42{entry_slot[side][slot]}} & slot_inverse[slot]);
+                start  = start  | ({8{entry_slot[side][slot]}}  & slot_start[slot]);
+                anchor = anchor | ({49{entry_slot[side][slot]}} & slot_anchor[slot]);
+                slope  = slope  | ({49{entry_slot[side][slot]}} & slot_slope[slot]);
             end
         end
 
         always_ff @(posedge stage_clk[1]) begin
             stage1_anchor[side]  <= anchor;
             stage1_slope[side]   <= slope;
-            stage1_inverse[side] <= inverse;
             stage1_offset[side]  <= slice_top - start;
         end
     end
@@ -261,7 +247,6 @@ module frac_clip (
     logic [1:0][52:0]   stage2_far;
     logic [1:0][53:0]   stage2_rise;
     logic [1:0][48:0]   stage2_slope;
-    logic [1:0][41:0]   stage2_inverse;
     logic [4:0]         stage2_height;
     logic [17:0]        stage2_tag;
     logic               stage2_eot;
@@ -280,7 +265,6 @@ module frac_clip (
             stage2_far[side]     <= far_product;
             stage2_rise[side]    <= rise_product;
             stage2_slope[side]   <= stage1_slope[side];
-            stage2_inverse[side] <= stage1_inverse[side];
         end
     end
 
@@ -297,7 +281,6 @@ module frac_clip (
     logic [1:0][57:0]   stage3_low;
     logic [1:0][57:0]   stage3_high;
     logic [1:0][48:0]   stage3_divisor;
-    logic [1:0][41:0]   stage3_inverse;
     logic [4:0]         stage3_height;
     logic [17:0]        stage3_tag;
     logic               stage3_eot;
@@ -321,7 +304,6 @@ module frac_clip (
             stage3_low[side]     <= falling ? x_bottom : x_top;
             stage3_high[side]    <= falling ? x_top : x_bottom;
             stage3_divisor[side] <= falling ? -stage2_slope[side] : stage2_slope[side];
-            stage3_inverse[side] <= stage2_inverse[side];
         end
     end
 
@@ -332,7 +314,7 @@ module frac_clip (
     end
 
     // ==================================================================
-    // Stage 4: field cut and crossing product operands
+    // Stage 4: field cut and walk start
     // ==================================================================
 
     // The cut is registered, so that a pending division stalls the pipeline
@@ -340,15 +322,12 @@ module frac_clip (
 
     logic [1:0][30:0]   stage4_p;
     logic [1:0][30:0]   stage4_q;
-    logic [1:0]         stage4_p_cut;
-    logic [1:0]         stage4_q_cut;
     logic [1:0][52:0]   stage4_low;
     logic [1:0][48:0]   stage4_divisor;
     logic [1:0][6:0]    stage4_walk;
-    logic [1:0][21:0]   stage4_factor_a;
-    logic [1:0][41:0]   stage4_factor_b;
-    logic [1:0]         stage4_overflow;
-    logic [1:0][24:0]   stage4_step;
+    logic [1:0]         stage4_start_need;
+    logic [1:0]         stage4_step_need;
+    logic [1:0]         stage4_unit;
     logic [4:0]         stage4_height;
     logic [17:0]        stage4_tag;
     logic               stage4_eot;
@@ -364,9 +343,7 @@ module frac_clip (
         logic        q_cut;
         logic [30:0] cut_p;
         logic [30:0] cut_q;
-        logic [41:0] inverse;
-        logic [24:0] distance;
-        logic        small_inverse;
+        logic [6:0]  walk;
 
         assign low  = stage3_low[side];
         assign high = stage3_high[side];
@@ -404,31 +381,21 @@ module frac_clip (
             end
         end
 
-        assign inverse = stage3_inverse[side];
-
-        // With p = lo the walk starts at the next column boundary right of
-        // p, which is at most 16 sixteenths away. Every other p is on a
-        // boundary. The subtract works on lo directly, in parallel with the
-        // cut.
-        assign distance = (left_of_field | right_of_field | !low_inside) ? HEIGHT_MAX
-                                                                         : 25'h100_0000 - {1'b0, low[23:0]};
-
-        // A product below 2^44 has one operand of at most 22 bits, so the
-        // narrower operand goes to the 22-bit port.
-        assign small_inverse = inverse[41:22] == '0;
+        // The walk starts at the first column boundary right of p, or at p
+        // itself where the field cuts the side. Its height needs a division
+        // when that boundary lies before q, or at a cut q. The step needs
+        // one when the walk reaches a second boundary.
+        assign walk = p_cut ? 7'd0 : cut_p[30:24] + 7'd1;
 
         always_ff @(posedge stage_clk[4]) begin
-            stage4_p[side]        <= cut_p;
-            stage4_q[side]        <= cut_q;
-            stage4_p_cut[side]    <= p_cut;
-            stage4_q_cut[side]    <= q_cut;
-            stage4_low[side]      <= low[52:0];
-            stage4_divisor[side]  <= stage3_divisor[side];
-            stage4_walk[side]     <= p_cut ? 7'd0 : cut_p[30:24] + 7'd1;
-            stage4_factor_a[side] <= small_inverse ? inverse[21:0] : distance[21:0];
-            stage4_factor_b[side] <= small_inverse ? {17'd0, distance} : inverse;
-            stage4_overflow[side] <= !small_inverse & (|distance[24:22]);
-            stage4_step[side]     <= (|inverse[41:20]) ? HEIGHT_MAX : {1'b0, inverse[19:0], 4'd0};
+            stage4_p[side]          <= cut_p;
+            stage4_q[side]          <= cut_q;
+            stage4_low[side]        <= low[52:0];
+            stage4_divisor[side]    <= stage3_divisor[side];
+            stage4_walk[side]       <= walk;
+            stage4_start_need[side] <= p_cut | q_cut | ({walk, 24'd0} < cut_q);
+            stage4_step_need[side]  <= (p_cut | q_cut | ({walk, 24'd0} < cut_q)) & ({walk + 7'd1, 24'd0} <= cut_q);
+            stage4_unit[side]       <= stage3_divisor[side] == UNIT_SLOPE;
         end
     end
 
@@ -439,111 +406,115 @@ module frac_clip (
     end
 
     // ==================================================================
-    // Crossing heights at cut field edges
+    // Walk heights by division
     // ==================================================================
 
-    // Yc = floor(2^20 h (X - lo) / (hi - lo)) at X = 0 or 1024 F. Because
-    // hi - lo = |S| h exactly, this is floor(2^20 (X - lo) / |S|), below
-    // 2^24. One restoring divider takes the slice's divisions in turn (left
-    // p, left q, right p, right q) while stage 4 holds it, 27 cycles each:
-    // one to choose, one to load and 25 quotient bits.
+    // The height at a column boundary X is (X - lo) 2^20 / |S| exactly,
+    // because hi - lo = |S| h. Each side has its own divider, which forms
+    // the walk start and then, where needed, the step 2^44 / |S| while
+    // stage 4 holds the slice. A slope of exactly one sixteenth per
+    // sixteenth needs neither.
 
-    logic [3:0]         division_need;
-    logic [3:0]         division_done;
-    logic [3:0]         division_pending;
-    logic [1:0]         job;
-    logic [1:0]         job_running;
-    logic               choosing;
-    logic               running;
-    logic [4:0]         count;
-    logic [49:0]        remainder;
-    logic [4:0]         numerator_low;
-    logic [23:0]        quotient;
-    logic [3:0][24:0]   division_result;
+    logic [1:0]         side_pending;
+    logic [1:0][52:0]   walk_distance;
+    logic [1:0][73:0]   start_height;
+    logic [1:0][73:0]   step_height;
 
-    logic [52:0]        numerator;
-    logic [48:0]        divisor;
-    logic               numerator_bit;
-    logic [50:0]        trial;
+    for (genvar side = 0; side < 2; side++) begin : g_divide
+        logic        start_wanted;
+        logic        step_wanted;
+        logic        start_done;
+        logic        step_done;
+        logic        running;
+        logic        launch;
+        logic        busy;
+        logic        done;
+        logic [24:0] quotient;
+        logic [48:0] remainder;
 
-    assign division_need    = {stage4_q_cut[1], stage4_p_cut[1], stage4_q_cut[0], stage4_p_cut[0]}
-                            & {4{stage_valid[4] & !stage4_eot}};
-    assign division_pending = division_need & ~division_done;
-    assign dividing         = |division_pending;
+        assign walk_distance[side] = 53'({stage4_walk[side], 24'd0}) - stage4_low[side];
 
-    always_comb begin
-        job = 2'd0;
-        for (int index = 3; index >= 0; index--) begin
-            if (division_pending[index]) begin
-                job = 2'(index);
+        assign start_wanted = stage_valid[4] & !stage4_eot & stage4_start_need[side] & !stage4_unit[side];
+        assign step_wanted  = stage_valid[4] & !stage4_eot & stage4_step_need[side] & !stage4_unit[side];
+        assign launch       = !running & ((start_wanted & !start_done) | (step_wanted & start_done & !step_done));
+
+        assign side_pending[side] = (start_wanted & !start_done) | (step_wanted & !step_done);
+
+        frac_height_divider u_divider (
+            .clk       (clk),
+            .rst_n     (rst_n),
+            .start     (launch),
+            .distance  (start_done ? 53'h100_0000 : walk_distance[side]),
+            .divisor   (stage4_divisor[side]),
+            .busy      (busy),
+            .done      (done),
+            .quotient  (quotient),
+            .remainder (remainder)
+        );
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                running    <= 1'b0;
+                start_done <= 1'b0;
+                step_done  <= 1'b0;
+            end else if (advance) begin
+                running    <= 1'b0;
+                start_done <= 1'b0;
+                step_done  <= 1'b0;
+            end else begin
+                if (launch) begin
+                    running <= 1'b1;
+                end else if (done) begin
+                    running <= 1'b0;
+                end
+                if (done & !start_done) begin
+                    start_done <= 1'b1;
+                end
+                if (done & start_done) begin
+                    step_done <= 1'b1;
+                end
             end
         end
-    end
 
-    // X - lo is below 16 |S| < 2^53. The dividend (X - lo) 2^20 has only
-    // zeros below its 20th bit, so the initial remainder takes all of X - lo
-    // but its five low bits.
-    assign numerator     = (job_running[0] ? 53'(FIELD_END) : 53'd0) - stage4_low[job_running[1]];
-    assign divisor       = stage4_divisor[job_running[1]];
-    assign numerator_bit = (count > 5'd20) ? numerator_low[3'(count - 5'd21)] : 1'b0;
-    assign trial         = {remainder, numerator_bit} - {2'b00, divisor};
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            choosing      <= 1'b0;
-            running       <= 1'b0;
-            division_done <= '0;
-        end else if (advance) begin
-            choosing      <= 1'b0;
-            running       <= 1'b0;
-            division_done <= '0;
-        end else if (running) begin
-            running <= count != 5'd1;
-            if (count == 5'd1) begin
-                division_done[job_running] <= 1'b1;
+        always_ff @(posedge clk) begin
+            if (done & !start_done) begin
+                start_height[side] <= {quotient, remainder};
             end
-        end else if (choosing) begin
-            choosing <= 1'b0;
-            running  <= 1'b1;
-        end else if (dividing) begin
-            choosing <= 1'b1;
         end
+
+        assign step_height[side] = {quotient, remainder};
     end
 
-    always_ff @(posedge clk) begin
-        if (running) begin
-            count     <= count - 5'd1;
-            remainder <= trial[50] ? {remainder[48:0], numerator_bit} : trial[49:0];
-            quotient  <= {quotient[22:0], !trial[50]};
-            if (count == 5'd1) begin
-                division_result[job_running] <= {quotient, !trial[50]};
-            end
-        end else if (choosing) begin
-            count         <= 5'd25;
-            remainder     <= {2'b00, numerator[52:5]};
-            numerator_low <= numerator[4:0];
-        end else if (dividing) begin
-            job_running <= job;
-        end
-    end
+    assign dividing = |side_pending;
 
     // ==================================================================
-    // Stage 5: crossing partial products and column span
+    // Stage 5: walk start, step and column span
     // ==================================================================
 
-    logic [1:0][47:0]   stage5_product0;
-    logic [1:0][47:0]   stage5_product1;
-    logic [1:0][46:0]   stage5_product2;
-    logic [1:0][46:0]   stage5_product3;
-    logic [1:0]         stage5_overflow;
-    logic [1:0]         stage5_cut;
-    logic [1:0][24:0]   stage5_cut_height;
+    // q + r / |S| sums with r below |S|, quotient in 73:49
+    function automatic logic [73:0] height_sum(
+        input logic [73:0] a,
+        input logic [73:0] b,
+        input logic [48:0] divisor
+    );
+        logic [49:0] sum;
+        logic [50:0] over;
+
+        sum  = {1'b0, a[48:0]} + {1'b0, b[48:0]};
+        over = {1'b0, sum} - {2'b00, divisor};
+        if (!over[50]) begin
+            return {a[73:49] + b[73:49] + 25'd1, over[48:0]};
+        end
+        return {a[73:49] + b[73:49], sum[48:0]};
+    endfunction
+
     logic [1:0][30:0]   stage5_p;
     logic [1:0][30:0]   stage5_q;
-    logic [1:0][24:0]   stage5_limit;
+    logic [1:0][48:0]   stage5_divisor;
     logic [1:0][6:0]    stage5_lag;
-    logic [1:0][24:0]   stage5_step;
-    logic [1:0][24:0]   stage5_step3;
+    logic [1:0][73:0]   stage5_start;
+    logic [1:0][73:0]   stage5_step;
+    logic [1:0][73:0]   stage5_step2;
     logic [5:0]         stage5_first;
     logic [5:0]         stage5_last;
     logic [4:0]         stage5_height;
@@ -577,29 +548,32 @@ module frac_clip (
         end
     end
 
-    // Heights gained over one and three columns (16 G and 48 G) let the
-    // rasterizer step a group of up to four columns with adds alone. The
-    // 22-bit product operand is taken in four parts of at most six bits, so
-    // no partial product has more than six rows.
+    // Without a division the start boundary can only be q = hi, at height
+    // h. With a unit slope the height is the distance itself.
     for (genvar side = 0; side < 2; side++) begin : g_stage5
-        logic [26:0] triple;
+        logic [73:0] start;
+        logic [73:0] step;
 
-        assign triple = {2'b00, stage4_step[side]} + {1'b0, stage4_step[side], 1'b0};
+        always_comb begin
+            if (!stage4_start_need[side]) begin
+                start = {stage4_height, 20'd0, 49'd0};
+            end else if (stage4_unit[side]) begin
+                start = {walk_distance[side][24:0], 49'd0};
+            end else begin
+                start = start_height[side];
+            end
+        end
+
+        assign step = stage4_unit[side] ? {25'h100_0000, 49'd0} : step_height[side];
 
         always_ff @(posedge stage_clk[5]) begin
-            stage5_product0[side]   <= stage4_factor_b[side] * stage4_factor_a[side][5:0];
-            stage5_product1[side]   <= stage4_factor_b[side] * stage4_factor_a[side][11:6];
-            stage5_product2[side]   <= stage4_factor_b[side] * stage4_factor_a[side][16:12];
-            stage5_product3[side]   <= stage4_factor_b[side] * stage4_factor_a[side][21:17];
-            stage5_overflow[side]   <= stage4_overflow[side];
-            stage5_cut[side]        <= stage4_p_cut[side];
-            stage5_cut_height[side] <= division_result[2 * side];
-            stage5_p[side]          <= stage4_p[side];
-            stage5_q[side]          <= stage4_q[side];
-            stage5_limit[side]      <= stage4_q_cut[side] ? division_result[2 * side + 1] : {stage4_height, 20'd0};
-            stage5_lag[side]        <= (stage4_walk[side] > {1'b0, first}) ? stage4_walk[side] - {1'b0, first} : 7'd0;
-            stage5_step[side]       <= stage4_step[side];
-            stage5_step3[side]      <= (triple > 27'(HEIGHT_MAX)) ? HEIGHT_MAX : triple[24:0];
+            stage5_p[side]       <= stage4_p[side];
+            stage5_q[side]       <= stage4_q[side];
+            stage5_divisor[side] <= stage4_divisor[side];
+            stage5_lag[side]     <= (stage4_walk[side] > {1'b0, first}) ? stage4_walk[side] - {1'b0, first} : 7'd0;
+            stage5_start[side]   <= start;
+            stage5_step[side]    <= step;
+            stage5_step2[side]   <= height_sum(step, step, stage4_divisor[side]);
         end
     end
 
@@ -612,36 +586,20 @@ module frac_clip (
     end
 
     // ==================================================================
-    // Stage 6: crossing height at the walk start, slice held for the lanes
+    // Stage 6: step multiples, slice held for the lanes
     // ==================================================================
 
     for (genvar side = 0; side < 2; side++) begin : g_stage6
-        logic [63:0] product;
-        logic [24:0] start;
-
-        assign product = {16'd0, stage5_product0[side]}
-                       + {10'd0, stage5_product1[side], 6'd0}
-                       + {5'd0, stage5_product2[side], 12'd0}
-                       + {stage5_product3[side], 17'd0};
-
-        always_comb begin
-            if (stage5_cut[side]) begin
-                start = stage5_cut_height[side];
-            end else if (stage5_overflow[side] | (|product[63:44])) begin
-                start = HEIGHT_MAX;
-            end else begin
-                start = {1'b0, product[43:20]};
-            end
-        end
-
         always_ff @(posedge stage_clk[6]) begin
-            span_start[side] <= start;
-            span_p[side]     <= stage5_p[side];
-            span_q[side]     <= stage5_q[side];
-            span_limit[side] <= stage5_limit[side];
-            span_lag[side]   <= stage5_lag[side];
-            span_step[side]  <= stage5_step[side];
-            span_step3[side] <= stage5_step3[side];
+            span_start[side]   <= stage5_start[side];
+            span_step[side][1] <= stage5_step[side];
+            span_step[side][2] <= stage5_step2[side];
+            span_step[side][3] <= height_sum(stage5_step2[side], stage5_step[side], stage5_divisor[side]);
+            span_step[side][4] <= height_sum(stage5_step2[side], stage5_step2[side], stage5_divisor[side]);
+            span_divisor[side] <= stage5_divisor[side];
+            span_p[side]       <= stage5_p[side];
+            span_q[side]       <= stage5_q[side];
+            span_lag[side]     <= stage5_lag[side];
         end
     end
 

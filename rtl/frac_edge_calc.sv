@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// frac_edge_calc.sv    Edge slope, inverse slope and band entry
+// frac_edge_calc.sv    Edge slope and band entry
 // ----------------------------------------------------------------------
 
 module frac_edge_calc (
@@ -18,7 +18,6 @@ module frac_edge_calc (
     output logic [8:0]   edge_ye,
     output logic [48:0]  edge_xa,
     output logic [48:0]  edge_s,
-    output logic [47:0]  edge_g,
     output logic         edge_vert,
     output logic [28:0]  edge_xt,
     output logic [28:0]  edge_yt,
@@ -100,8 +99,7 @@ module frac_edge_calc (
     // ==================================================================
 
     // The edge is registered with everything its divisions start from, so
-    // a unit starts them in the cycle that it takes the edge. S and G
-    // divide the same two values, so one bit length of each serves both.
+    // a unit starts them in the cycle that it takes the edge.
     logic [28:0] y_top;
     logic [27:0] y_bottom;
     logic [4:0]  dy_length;
@@ -149,10 +147,8 @@ module frac_edge_calc (
     logic [27:0] staged_dy;
     logic [27:0] staged_adx;
     logic [29:0] staged_dy3;
-    logic [29:0] staged_adx3;
     logic [4:0]  staged_dy_length;
     logic [3:0]  staged_slope_digits;
-    logic [3:0]  staged_inverse_digits;
     logic [27:0] staged_depth;
     logic [8:0]  staged_start_y;
     logic [8:0]  staged_end_y;
@@ -184,10 +180,8 @@ module frac_edge_calc (
             staged_dy             <= ends_dy;
             staged_adx            <= ends_adx;
             staged_dy3            <= {2'd0, ends_dy} + {1'b0, ends_dy, 1'b0};
-            staged_adx3           <= {2'd0, ends_adx} + {1'b0, ends_adx, 1'b0};
             staged_dy_length      <= dy_length;
             staged_slope_digits   <= integer_digits(adx_length, dy_length);
-            staged_inverse_digits <= integer_digits(dy_length, adx_length);
             staged_depth          <= 28'(29'd0 - y_top);
             staged_start_y        <= y_top[28] ? 9'd0 : y_top[8:0];
             staged_end_y          <= (|y_bottom[27:8]) ? 9'd256 : y_bottom[8:0];
@@ -226,7 +220,6 @@ module frac_edge_calc (
     logic [1:0]  u_vert;
     logic [48:0] u_slope [2];
     logic [48:0] u_anchor [2];
-    logic [47:0] u_inverse [2];
 
     assign drain_now   = done[drain_unit] & ~skid_valid;
     assign staged_take = staged_valid & (~held[fill_unit] | release_edge[fill_unit]);
@@ -265,10 +258,8 @@ module frac_edge_calc (
             .in_dy             (staged_dy),
             .in_adx            (staged_adx),
             .in_dy3            (staged_dy3),
-            .in_adx3           (staged_adx3),
             .in_dy_length      (staged_dy_length),
             .in_slope_digits   (staged_slope_digits),
-            .in_inverse_digits (staged_inverse_digits),
             .in_depth          (staged_depth),
             .in_start_y        (staged_start_y),
             .in_end_y          (staged_end_y),
@@ -290,8 +281,7 @@ module frac_edge_calc (
             .end_y             (u_end_y[u]),
             .vert              (u_vert[u]),
             .slope             (u_slope[u]),
-            .anchor            (u_anchor[u]),
-            .inverse           (u_inverse[u])
+            .anchor            (u_anchor[u])
         );
     end
 
@@ -309,7 +299,6 @@ module frac_edge_calc (
     logic [8:0]  skid_ye;
     logic [48:0] skid_xa;
     logic [48:0] skid_s;
-    logic [47:0] skid_g;
     logic        skid_vert;
     logic [28:0] skid_xt;
     logic [28:0] skid_yt;
@@ -339,7 +328,6 @@ module frac_edge_calc (
             skid_ye    <= u_end_y[drain_unit];
             skid_xa    <= u_anchor[drain_unit];
             skid_s     <= u_slope[drain_unit];
-            skid_g     <= u_inverse[drain_unit];
             skid_vert  <= u_vert[drain_unit];
             skid_xt    <= u_x_top[drain_unit];
             skid_yt    <= u_y_top[drain_unit];
@@ -359,7 +347,6 @@ module frac_edge_calc (
             edge_ye    <= 9'd0;
             edge_xa    <= 49'd0;
             edge_s     <= 49'd0;
-            edge_g     <= 48'd0;
             edge_vert  <= 1'b0;
             edge_xt    <= 29'd0;
             edge_yt    <= 29'd0;
@@ -373,7 +360,6 @@ module frac_edge_calc (
             edge_ye    <= skid_valid ? skid_ye    : u_end_y[drain_unit];
             edge_xa    <= skid_valid ? skid_xa    : u_anchor[drain_unit];
             edge_s     <= skid_valid ? skid_s     : u_slope[drain_unit];
-            edge_g     <= skid_valid ? skid_g     : u_inverse[drain_unit];
             edge_vert  <= skid_valid ? skid_vert  : u_vert[drain_unit];
             edge_xt    <= skid_valid ? skid_xt    : u_x_top[drain_unit];
             edge_yt    <= skid_valid ? skid_yt    : u_y_top[drain_unit];

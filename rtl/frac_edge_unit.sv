@@ -17,10 +17,8 @@ module frac_edge_unit (
     input  logic [27:0] in_dy,
     input  logic [27:0] in_adx,
     input  logic [29:0] in_dy3,
-    input  logic [29:0] in_adx3,
     input  logic [4:0]  in_dy_length,
     input  logic [3:0]  in_slope_digits,
-    input  logic [3:0]  in_inverse_digits,
     input  logic [27:0] in_depth,
     input  logic [8:0]  in_start_y,
     input  logic [8:0]  in_end_y,
@@ -43,8 +41,7 @@ module frac_edge_unit (
     output logic [8:0]  end_y,
     output logic        vert,
     output logic [48:0] slope,
-    output logic [48:0] anchor,
-    output logic [47:0] inverse
+    output logic [48:0] anchor
 );
 
     // ==================================================================
@@ -100,15 +97,13 @@ module frac_edge_unit (
     logic        product_ready;
     logic [3:0]  entry_digits;
     logic        slope_busy;
-    logic        inverse_busy;
     logic [48:0] slope_result;
-    logic [48:0] inverse_result;
     logic [48:0] slope_saved;
 
     assign work_start  = load & in_general;
     assign entry_start = held & entry_pending & product_ready & ~multiply_busy & ~slope_busy;
 
-    assign done = held & ~entry_pending & ~multiply_busy & ~slope_busy & ~inverse_busy;
+    assign done = held & ~entry_pending & ~multiply_busy & ~slope_busy;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -197,29 +192,12 @@ module frac_edge_unit (
         .result         (slope_result)
     );
 
-    // DY * F / |DX|
-    frac_divider u_inverse (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .divisor_load   (work_start),
-        .divisor        (in_adx),
-        .divisor3       (in_adx3),
-        .prime          (fill_target & in_general),
-        .start          (work_start),
-        .remainder_init (28'd0),
-        .dividend_low   (in_dy),
-        .digits         (in_inverse_digits),
-        .negate         (1'b0),
-        .busy           (inverse_busy),
-        .result         (inverse_result)
-    );
-
     // ==================================================================
     // Signed results
     // ==================================================================
 
-    // Vertical and 45-degree edges take their S and G here, so the output
-    // only selects between the two units
+    // Vertical and 45-degree edges take their S here, so the output only
+    // selects between the two units
     localparam logic [47:0] ONE       = 48'h000000100000;
     localparam logic [48:0] MINUS_ONE = 49'h1fffffff00000;
 
@@ -231,14 +209,11 @@ module frac_edge_unit (
 
     always_comb begin
         if (vert) begin
-            slope   = 49'd0;
-            inverse = 48'd0;
+            slope = 49'd0;
         end else if (diag) begin
-            slope   = negative ? MINUS_ONE : {1'b0, ONE};
-            inverse = ONE;
+            slope = negative ? MINUS_ONE : {1'b0, ONE};
         end else begin
-            slope   = slope_value;
-            inverse = inverse_result[47:0];
+            slope = slope_value;
         end
     end
 

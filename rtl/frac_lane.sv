@@ -8,17 +8,24 @@ module frac_lane (
     input  logic              enable,
 
     input  logic [1:0][3:0]   choice,
-    input  logic [1:0]        q_at_next,
-    input  logic [1:0][24:0]  y0,
-    input  logic [1:0][24:0]  y1,
-    input  logic [1:0][24:0]  limit,
+    input  logic [1:0][73:0]  y0,
+    input  logic [1:0][73:0]  y1,
 
     input  logic [4:0]        height,
     input  logic [4:0]        final_height,
     input  logic [1:0][49:0]  p_area,
     input  logic [1:0][49:0]  q_area,
+    input  logic [1:0][48:0]  p_remainder,
+    input  logic [1:0][48:0]  q_remainder,
+    input  logic [1:0][24:0]  p_width,
+    input  logic [1:0][24:0]  q_width,
 
-    output logic [12:0]       area
+    output logic [12:0]       area,
+    output logic              near_low,
+    output logic              near_high,
+    output logic [25:0]       gap,
+    output logic [1:0][24:0]  weight,
+    output logic [1:0][49:0]  excess
 );
 
     logic lane_clk;
@@ -36,25 +43,27 @@ module frac_lane (
 
     logic [1:0][3:0]    stage1_choice;
     logic [1:0][25:0]   stage1_crossed;
+    logic [1:0][49:0]   stage1_excess;
     logic [1:0][3:0]    stage2_choice;
     logic [1:0][25:0]   stage2_crossed;
+    logic [1:0][49:0]   stage2_excess;
     logic [1:0][3:0]    stage3_choice;
     logic [1:0][25:0]   stage3_crossed;
+    logic [1:0][49:0]   stage3_excess;
 
-    // A crossed column holds 16 (2 h - Ya - Yb), scaled later. The heights
-    // come limited to Yc(q), and X1 = q takes Yc(q) itself.
+    // A crossed column holds 16 (2 h - Ya - Yb), scaled later, less the
+    // two remainders over |S|.
     for (genvar side = 0; side < 2; side++) begin : g_crossed
-        logic [24:0] y_b;
-
-        assign y_b = q_at_next[side] ? limit[side] : y1[side];
-
         always_ff @(posedge lane_clk) begin
             stage1_choice[side]  <= choice[side];
-            stage1_crossed[side] <= {height, 21'd0} - {1'b0, y0[side]} - {1'b0, y_b};
+            stage1_crossed[side] <= {height, 21'd0} - {1'b0, y0[side][73:49]} - {1'b0, y1[side][73:49]};
+            stage1_excess[side]  <= {1'b0, y0[side][48:0]} + {1'b0, y1[side][48:0]};
             stage2_choice[side]  <= stage1_choice[side];
             stage2_crossed[side] <= stage1_crossed[side];
+            stage2_excess[side]  <= stage1_excess[side];
             stage3_choice[side]  <= stage2_choice[side];
             stage3_crossed[side] <= stage2_crossed[side];
+            stage3_excess[side]  <= stage2_excess[side];
         end
     end
 
@@ -62,31 +71,46 @@ module frac_lane (
     // Stage 4: areas left of each side
     // ==================================================================
 
-    // Twice the area left of each side, in units of 2^-40 square sixteenths,
-    // from the full, crossed, p column and q column cases
+    // Twice the area left of each side is side_area - weight excess / |S|,
+    // in units of 2^-40 square sixteenths, where the second term is below
+    // 2^25.
     logic [1:0][49:0]   side_area;
-    logic [12:0]        stage4_right;
-    logic [12:0]        stage4_left;
-    logic               stage4_borrow;
+    logic [1:0][24:0]   side_weight;
+    logic [1:0][49:0]   side_excess;
 
     for (genvar side = 0; side < 2; side++) begin : g_area
         assign side_area[side] = ({50{stage3_choice[side][0]}} & {final_height, 45'd0})
                                | ({50{stage3_choice[side][1]}} & {stage3_crossed[side], 24'd0})
                                | ({50{stage3_choice[side][2]}} & p_area[side])
                                | ({50{stage3_choice[side][3]}} & q_area[side]);
+
+        assign side_weight[side] = ({25{stage3_choice[side][1]}} & 25'h100_0000)
+                                 | ({25{stage3_choice[side][2]}} & p_width[side])
+                                 | ({25{stage3_choice[side][3]}} & q_width[side]);
+
+        assign side_excess[side] = ({50{stage3_choice[side][1]}} & stage3_excess[side])
+                                 | ({50{stage3_choice[side][2]}} & {1'b0, p_remainder[side]})
+                                 | ({50{stage3_choice[side][3]}} & {1'b0, q_remainder[side]});
     end
 
-    // Only bits 49:37 of the difference are kept, so the low bits are
-    // reduced to their borrow here and the short subtract follows.
+    // The unit is 2^37. A difference whose low 37 bits lie within 2^25 of
+    // a unit boundary can be carried across it by the remainders, and is
+    // flagged for exact resolution on the side that could do so.
+    logic [50:0] difference;
+    logic [13:0] units;
+    logic [36:0] rest;
+
+    assign difference = {1'b0, side_area[1]} - {1'b0, side_area[0]};
+    assign units      = difference[50:37];
+    assign rest       = difference[36:0];
+
     always_ff @(posedge lane_clk) begin
-        stage4_right  <= side_area[1][49:37];
-        stage4_left   <= side_area[0][49:37];
-        stage4_borrow <= side_area[1][36:0] < side_area[0][36:0];
+        area      <= units[13] ? 13'd0 : units[12:0];
+        near_low  <= (rest[36:25] == '0) & (|side_excess[1]) & !units[13] & (|units[12:0]);
+        near_high <= (&rest[36:25]) & (|side_excess[0]) & !units[13];
+        gap       <= (rest[36:25] == '0) ? rest[25:0] : 26'(-rest[25:0]);
+        weight    <= side_weight;
+        excess    <= side_excess;
     end
-
-    logic [13:0] difference;
-
-    assign difference = {1'b0, stage4_right} - {1'b0, stage4_left} - 14'(stage4_borrow);
-    assign area       = difference[13] ? 13'd0 : difference[12:0];
 
 endmodule

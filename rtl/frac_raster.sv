@@ -21,11 +21,10 @@ module frac_raster #(
     input  logic [5:0]        span_last,
     input  logic [1:0][30:0]  span_p,
     input  logic [1:0][30:0]  span_q,
-    input  logic [1:0][24:0]  span_limit,
+    input  logic [1:0][48:0]  span_divisor,
     input  logic [1:0][6:0]   span_lag,
-    input  logic [1:0][24:0]  span_start,
-    input  logic [1:0][24:0]  span_step,
-    input  logic [1:0][24:0]  span_step3,
+    input  logic [1:0][73:0]  span_start,
+    input  logic [1:0][4:1][73:0] span_step,
 
     output logic              pix_valid,
     input  logic              pix_ready,
@@ -37,7 +36,23 @@ module frac_raster #(
     output logic [51:0]       pix_area
 );
 
-    localparam logic [24:0] HEIGHT_MAX = 25'h100_0000;
+    // Crossing heights are exact, as a quotient in 73:49 in units of
+    // 2^-20 sixteenth and a remainder in 48:0 over the side's |S|.
+    function automatic logic [73:0] height_sum(
+        input logic [73:0] a,
+        input logic [73:0] b,
+        input logic [48:0] divisor
+    );
+        logic [49:0] sum;
+        logic [50:0] over;
+
+        sum  = {1'b0, a[48:0]} + {1'b0, b[48:0]};
+        over = {1'b0, sum} - {2'b00, divisor};
+        if (!over[50]) begin
+            return {a[73:49] + b[73:49] + 25'd1, over[48:0]};
+        end
+        return {a[73:49] + b[73:49], sum[48:0]};
+    endfunction
 
     // ==================================================================
     // Lane enables
@@ -89,17 +104,16 @@ module frac_raster #(
     logic                   walk_last;
     logic [5:0]             first_remaining;
     logic [1:0][6:0]        walk_lag;
-    logic [1:0][24:0]       walk_height;
-    logic [1:0][24:0]       walk_step;
+    logic [1:0][73:0]       walk_height;
+    logic [1:0][73:0]       walk_step;
 
     logic [5:0]             column;
     logic [5:0]             remaining;
     logic [3:0]             mask;
     logic [1:0][6:0]        lag;
-    logic [1:0][24:0]       base;
-    logic [1:0][25:0]       room;
+    logic [1:0][73:0]       base;
     logic [1:0][LANES:0]    below;
-    logic [1:0][LANES:1][24:0] increment;
+    logic [1:0][LANES:1][73:0] increment;
 
     assign column          = first_group ? span_first : walk_column;
     assign remaining       = span_last - column;
@@ -122,31 +136,22 @@ module frac_raster #(
     // Boundaries left of the walk start are 0, and boundary j at or right of
     // it adds j - lag steps to the base height. The walk keeps the height at
     // the next group's first boundary and the step that the issue after it
-    // adds, so its own loop is one add. Heights saturate at 16 sixteenths.
+    // adds, so its own loop is one add. Heights past q are never used, so
+    // they may wrap.
     for (genvar side = 0; side < 2; side++) begin : g_walk
-        logic [24:0] double_step;
-        logic [24:0] quad_step;
-        logic [24:0] multiple [LANES+1];
-        logic [24:0] first_step;
-        logic [24:0] next_step;
-        logic [24:0] stride;
+        logic [73:0] multiple [LANES+1];
+        logic [73:0] first_step;
+        logic [73:0] next_step;
+        logic [73:0] stride;
         logic [6:0]  next_lag;
-        logic [24:0] sum;
 
-        assign lag[side]   = first_group ? span_lag[side] : walk_lag[side];
-        assign base[side]  = first_group ? span_start[side] : walk_height[side];
-        assign double_step = (|span_step[side][24:23]) ? HEIGHT_MAX : {span_step[side][23:0], 1'b0};
-        assign quad_step   = (|span_step[side][24:22]) ? HEIGHT_MAX : {span_step[side][22:0], 2'b00};
+        assign lag[side]  = first_group ? span_lag[side] : walk_lag[side];
+        assign base[side] = first_group ? span_start[side] : walk_height[side];
 
         always_comb begin
             multiple[0] = '0;
             for (int t = 1; t <= LANES; t++) begin
-                case (t)
-                    1:       multiple[t] = span_step[side];
-                    2:       multiple[t] = double_step;
-                    3:       multiple[t] = span_step3[side];
-                    default: multiple[t] = quad_step;
-                endcase
+                multiple[t] = span_step[side][t];
             end
         end
 
@@ -182,16 +187,10 @@ module frac_raster #(
         assign next_lag = (lag[side] > 7'(lane_count)) ? lag[side] - 7'(lane_count) : 7'd0;
         assign stride   = first_group ? first_step : walk_step[side];
 
-        // Both terms are at most 2^24, so the sum saturates when either is
-        // 2^24 or the low 24 bits carry out.
-        assign sum = {1'b0, base[side][23:0]} + {1'b0, stride[23:0]};
-
-        assign room[side] = {1'b0, span_limit[side]} - {1'b0, base[side]};
-
         always_ff @(posedge clk) begin
             if (issue) begin
                 walk_lag[side]    <= next_lag;
-                walk_height[side] <= (base[side][24] | stride[24] | sum[24]) ? HEIGHT_MAX : {1'b0, sum[23:0]};
+                walk_height[side] <= height_sum(base[side], stride, span_divisor[side]);
                 walk_step[side]   <= next_step;
             end
         end
@@ -247,15 +246,14 @@ module frac_raster #(
     logic [5:0]             group_column;
     logic [3:0]             group_mask;
     logic [4:0]             group_height;
-    logic [1:0][24:0]       group_limit;
+    logic [1:0][48:0]       group_divisor;
     logic [1:0][6:0]        group_p_column;
     logic [1:0][23:0]       group_p_fraction;
     logic [1:0][6:0]        group_q_column;
     logic [1:0][23:0]       group_q_fraction;
-    logic [1:0][24:0]       group_base;
-    logic [1:0][25:0]       group_room;
+    logic [1:0][73:0]       group_base;
     logic [1:0][LANES:0]    group_below;
-    logic [1:0][LANES:1][24:0] group_increment;
+    logic [1:0][LANES:1][73:0] group_increment;
 
     always_ff @(posedge group_clk) begin
         group_eot       <= span_eot;
@@ -263,9 +261,8 @@ module frac_raster #(
         group_column    <= column;
         group_mask      <= mask;
         group_height    <= span_height;
-        group_limit     <= span_limit;
+        group_divisor   <= span_divisor;
         group_base      <= base;
-        group_room      <= room;
         group_below     <= below;
         group_increment <= increment;
     end
@@ -288,14 +285,12 @@ module frac_raster #(
     logic [5:0]             bound_column;
     logic [3:0]             bound_mask;
     logic [4:0]             bound_height;
-    logic [1:0][24:0]       bound_limit;
-    logic [1:0][LANES:0][24:0] bound_boundary;
+    logic [1:0][48:0]       bound_divisor;
+    logic [1:0][LANES:0][73:0] bound_boundary;
     logic [1:0][LANES-1:0][3:0] bound_choice;
-    logic [1:0][LANES-1:0]  bound_q_at_next;
     logic [1:0][LANES:0]    bound_p_select;
     logic [1:0][LANES:0]    bound_q_select;
     logic [1:0]             bound_single;
-    logic [1:0]             bound_q_at_p_edge;
     logic [1:0][24:0]       bound_p_width;
     logic [1:0][24:0]       bound_q_width;
 
@@ -306,30 +301,17 @@ module frac_raster #(
         logic              q_inside;
         logic              single;
 
-        // Every use of a crossing height limits it to Yc(q), so the heights
-        // are limited here once, which also covers their saturation. The
-        // limit is reached where the steps reach limit - base, and below it
-        // the sum fits in 25 bits.
         for (genvar index = 0; index <= LANES; index++) begin : g_height
-            logic [24:0] sum;
-            logic        reached;
+            logic [73:0] sum;
 
             if (index == 0) begin : g_base
-                assign sum     = group_base[side];
-                assign reached = $signed(group_room[side]) <= 0;
+                assign sum = group_base[side];
             end else begin : g_step
-                assign sum     = group_base[side] + group_increment[side][index];
-                assign reached = $signed({2'b00, group_increment[side][index]}) >= $signed({group_room[side][25], group_room[side]});
+                assign sum = height_sum(group_base[side], group_increment[side][index], group_divisor[side]);
             end
 
             always_ff @(posedge group_clk) begin
-                if (group_below[side][index]) begin
-                    bound_boundary[side][index] <= '0;
-                end else if (reached) begin
-                    bound_boundary[side][index] <= group_limit[side];
-                end else begin
-                    bound_boundary[side][index] <= sum;
-                end
+                bound_boundary[side][index] <= group_below[side][index] ? '0 : sum;
             end
         end
 
@@ -367,7 +349,6 @@ module frac_raster #(
                 end else begin
                     bound_choice[side][rank] <= 4'b0010;
                 end
-                bound_q_at_next[side][rank] <= !q_inside & (q_offset == rank + 1);
             end
         end
 
@@ -379,21 +360,20 @@ module frac_raster #(
                 bound_p_select[side][index] <= p_offset == 8'(index - 1);
                 bound_q_select[side][index] <= q_offset == 8'(index);
             end
-            bound_single[side]      <= single;
-            bound_q_at_p_edge[side] <= !q_inside & (group_q_column[side] == group_p_column[side] + 7'd1);
-            bound_p_width[side]     <= 25'h100_0000 - {1'b0, group_p_fraction[side]};
-            bound_q_width[side]     <= single ? {1'b0, group_p_fraction[side]} + {1'b0, group_q_fraction[side]}
-                                              : {1'b0, group_q_fraction[side]};
+            bound_single[side]  <= single;
+            bound_p_width[side] <= 25'h100_0000 - {1'b0, group_p_fraction[side]};
+            bound_q_width[side] <= single ? {1'b0, group_p_fraction[side]} + {1'b0, group_q_fraction[side]}
+                                          : {1'b0, group_q_fraction[side]};
         end
     end
 
     always_ff @(posedge group_clk) begin
-        bound_eot    <= group_eot;
-        bound_tag    <= group_tag;
-        bound_column <= group_column;
-        bound_mask   <= group_mask;
-        bound_height <= group_height;
-        bound_limit  <= group_limit;
+        bound_eot     <= group_eot;
+        bound_tag     <= group_tag;
+        bound_column  <= group_column;
+        bound_mask    <= group_mask;
+        bound_height  <= group_height;
+        bound_divisor <= group_divisor;
     end
 
     // ==================================================================
@@ -405,46 +385,52 @@ module frac_raster #(
     logic [4:1][5:0]        delay_column;
     logic [4:1][3:0]        delay_mask;
     logic [3:1][4:0]        delay_height;
+    logic [4:1][1:0][48:0]  delay_divisor;
 
     always_ff @(posedge group_clk) begin
-        delay_eot    <= {delay_eot[3:1], bound_eot};
-        delay_tag    <= {delay_tag[3:1], bound_tag};
-        delay_column <= {delay_column[3:1], bound_column};
-        delay_mask   <= {delay_mask[3:1], bound_mask};
-        delay_height <= {delay_height[2:1], bound_height};
+        delay_eot     <= {delay_eot[3:1], bound_eot};
+        delay_tag     <= {delay_tag[3:1], bound_tag};
+        delay_column  <= {delay_column[3:1], bound_column};
+        delay_mask    <= {delay_mask[3:1], bound_mask};
+        delay_height  <= {delay_height[2:1], bound_height};
+        delay_divisor <= {delay_divisor[3:1], bound_divisor};
     end
 
     // Only the columns holding p or q need a product, and a side has at most
     // one of each in a group. Each side's two products serve whichever lanes
-    // hold those columns, so the lanes themselves only add and select.
+    // hold those columns, so the lanes themselves only add and select. The
+    // remainders and widths beside them are only needed where a result lies
+    // next to a unit boundary.
 
     logic [1:0][49:0]       p_area;
     logic [1:0][49:0]       q_area;
+    logic [3:1][1:0][48:0]  p_remainder;
+    logic [3:1][1:0][48:0]  q_remainder;
+    logic [3:1][1:0][24:0]  p_width;
+    logic [3:1][1:0][24:0]  q_width;
 
     for (genvar side = 0; side < 2; side++) begin : g_product
-        logic [24:0] p_boundary;
-        logic [24:0] q_boundary;
-        logic [24:0] p_height;
+        logic [73:0] p_boundary;
+        logic [73:0] q_boundary;
         logic [24:0] q_height;
 
         always_comb begin
             p_boundary = '0;
             q_boundary = '0;
             for (int index = 0; index <= LANES; index++) begin
-                p_boundary = p_boundary | ({25{bound_p_select[side][index]}} & bound_boundary[side][index]);
-                q_boundary = q_boundary | ({25{bound_q_select[side][index]}} & bound_boundary[side][index]);
+                p_boundary = p_boundary | ({74{bound_p_select[side][index]}} & bound_boundary[side][index]);
+                q_boundary = q_boundary | ({74{bound_q_select[side][index]}} & bound_boundary[side][index]);
             end
         end
 
-        // A q strictly inside a column is hi, so there Yc(q) = h.
-        assign p_height = bound_q_at_p_edge[side] ? bound_limit[side] : p_boundary;
-        assign q_height = bound_single[side] ? bound_limit[side] : bound_limit[side] - q_boundary;
+        // A q strictly inside a column is hi, where the height is h.
+        assign q_height = bound_single[side] ? {bound_height, 20'd0} : {bound_height, 20'd0} - q_boundary[73:49];
 
         // h 2^45 - (X1 - p) Yb and (q - X0) (h 2^20 - Ya)
         frac_area_product u_p_product (
             .clk          (group_clk),
             .multiplicand (bound_p_width[side]),
-            .multiplier   (p_height),
+            .multiplier   (p_boundary[73:49]),
             .negate       (1'b1),
             .offset       (bound_height),
             .result       (p_area[side])
@@ -458,13 +444,32 @@ module frac_raster #(
             .offset       (5'd0),
             .result       (q_area[side])
         );
+
+        always_ff @(posedge group_clk) begin
+            p_remainder[1][side] <= p_boundary[48:0];
+            q_remainder[1][side] <= bound_single[side] ? '0 : q_boundary[48:0];
+            p_width[1][side]     <= bound_p_width[side];
+            q_width[1][side]     <= bound_q_width[side];
+        end
+    end
+
+    always_ff @(posedge group_clk) begin
+        p_remainder[3:2] <= p_remainder[2:1];
+        q_remainder[3:2] <= q_remainder[2:1];
+        p_width[3:2]     <= p_width[2:1];
+        q_width[3:2]     <= q_width[2:1];
     end
 
     // ==================================================================
     // Lanes
     // ==================================================================
 
-    logic [LANES-1:0][12:0] lane_area;
+    logic [LANES-1:0][12:0]       lane_area;
+    logic [LANES-1:0]             lane_low;
+    logic [LANES-1:0]             lane_high;
+    logic [LANES-1:0][25:0]       lane_gap;
+    logic [LANES-1:0][1:0][24:0]  lane_weight;
+    logic [LANES-1:0][1:0][49:0]  lane_excess;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         frac_lane u_lane (
@@ -472,22 +477,102 @@ module frac_raster #(
             .test_en      (test_en),
             .enable       (tick & lane_on[lane]),
             .choice       ({bound_choice[1][lane_rank[lane]], bound_choice[0][lane_rank[lane]]}),
-            .q_at_next    ({bound_q_at_next[1][lane_rank[lane]], bound_q_at_next[0][lane_rank[lane]]}),
             .y0           ({bound_boundary[1][lane_rank[lane]], bound_boundary[0][lane_rank[lane]]}),
             .y1           ({bound_boundary[1][{1'b0, lane_rank[lane]} + 3'd1], bound_boundary[0][{1'b0, lane_rank[lane]} + 3'd1]}),
-            .limit        (bound_limit),
             .height       (bound_height),
             .final_height (delay_height[3]),
             .p_area       (p_area),
             .q_area       (q_area),
-            .area         (lane_area[lane])
+            .p_remainder  (p_remainder[3]),
+            .q_remainder  (q_remainder[3]),
+            .p_width      (p_width[3]),
+            .q_width      (q_width[3]),
+            .area         (lane_area[lane]),
+            .near_low     (lane_low[lane]),
+            .near_high    (lane_high[lane]),
+            .gap          (lane_gap[lane]),
+            .weight       (lane_weight[lane]),
+            .excess       (lane_excess[lane])
         );
+    end
+
+    // ==================================================================
+    // Exact resolution next to a unit boundary
+    // ==================================================================
+
+    // A lane result within 2^-12 unit of a unit boundary, where a remainder
+    // could carry it across, holds the pipeline while the resolver compares
+    // the two sides' remainders exactly, about 80 cycles a pixel.
+
+    logic [LANES-1:0]       near;
+    logic [LANES-1:0]       resolved;
+    logic [LANES-1:0]       adjust;
+    logic [LANES-1:0]       pending;
+    logic                   resolving;
+    localparam int JOB_BITS = (LANES > 2) ? 2 : 1;
+
+    logic [JOB_BITS-1:0]    job;
+    logic                   job_low;
+    logic                   resolve_start;
+    logic                   resolve_done;
+    logic                   resolve_decision;
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_near
+        assign near[lane]    = (lane_low[lane] | lane_high[lane]) & lane_on[lane] & delay_mask[4][lane_rank[lane]];
+        assign pending[lane] = valid[5] & near[lane] & !resolved[lane];
+    end
+
+    always_comb begin
+        job = '0;
+        for (int lane = LANES - 1; lane >= 0; lane--) begin
+            if (pending[lane]) begin
+                job = JOB_BITS'(lane);
+            end
+        end
+    end
+
+    assign job_low       = lane_low[job];
+    assign resolve_start = !resolving & (|pending);
+
+    // The lower unit applies where the right side's excess passes the gap,
+    // the upper where the left side's reaches it.
+    frac_area_resolve u_resolve (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .start     (resolve_start),
+        .strict    (job_low),
+        .gap       (lane_gap[job]),
+        .weight_a  (job_low ? lane_weight[job][1] : lane_weight[job][0]),
+        .excess_a  (job_low ? lane_excess[job][1] : lane_excess[job][0]),
+        .divisor_a (job_low ? delay_divisor[4][1] : delay_divisor[4][0]),
+        .weight_b  (job_low ? lane_weight[job][0] : lane_weight[job][1]),
+        .excess_b  (job_low ? lane_excess[job][0] : lane_excess[job][1]),
+        .divisor_b (job_low ? delay_divisor[4][0] : delay_divisor[4][1]),
+        .done      (resolve_done),
+        .decision  (resolve_decision)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            resolving <= 1'b0;
+            resolved  <= '0;
+        end else if (advance) begin
+            resolving <= 1'b0;
+            resolved  <= '0;
+        end else if (resolve_start) begin
+            resolving <= 1'b1;
+        end else if (resolve_done) begin
+            resolving     <= 1'b0;
+            resolved[job] <= 1'b1;
+            adjust[job]   <= resolve_decision;
+        end
     end
 
     // ==================================================================
     // Pixel order and output skid
     // ==================================================================
 
+    logic [LANES-1:0][12:0] final_area;
     logic [51:0]            ordered_area;
     logic                   hold_valid;
     logic                   hold_eot;
@@ -499,19 +584,31 @@ module frac_raster #(
     logic                   deliver;
     logic                   arrive;
 
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_final
+        always_comb begin
+            if (!(resolved[lane] & adjust[lane])) begin
+                final_area[lane] = lane_area[lane];
+            end else if (lane_low[lane]) begin
+                final_area[lane] = lane_area[lane] - 13'd1;
+            end else begin
+                final_area[lane] = lane_area[lane] + 13'd1;
+            end
+        end
+    end
+
     // pixel k from the k-th enabled lane
     always_comb begin
         ordered_area = '0;
         for (int k = 0; k < LANES; k++) begin
             for (int lane = 0; lane < LANES; lane++) begin
                 if (lane_on[lane] && lane_rank[lane] == 2'(k)) begin
-                    ordered_area[13*k +: 13] = lane_area[lane];
+                    ordered_area[13*k +: 13] = final_area[lane];
                 end
             end
         end
     end
 
-    assign advance = !hold_valid;
+    assign advance = !hold_valid & !(|pending);
     assign arrive  = valid[5] & advance;
     assign deliver = !pix_valid | pix_ready;
 

@@ -85,7 +85,6 @@ module frac_slice #(
     logic [8:0]   edge_ye;
     logic [48:0]  edge_xa;
     logic [48:0]  edge_s;
-    logic [47:0]  edge_g;
     logic         edge_vert;
     logic [28:0]  edge_xt;
     logic [28:0]  edge_yt;
@@ -113,7 +112,6 @@ module frac_slice #(
         .edge_ye           (edge_ye),
         .edge_xa           (edge_xa),
         .edge_s            (edge_s),
-        .edge_g            (edge_g),
         .edge_vert         (edge_vert),
         .edge_xt           (edge_xt),
         .edge_yt           (edge_yt),
@@ -147,7 +145,6 @@ module frac_slice #(
         .edge_ye    (edge_ye),
         .edge_xa    (edge_xa),
         .edge_s     (edge_s),
-        .edge_g     (edge_g),
         .edge_vert  (edge_vert),
         .edge_xt    (edge_xt),
         .edge_yt    (edge_yt),
@@ -185,11 +182,10 @@ module frac_slice #(
     logic [5:0]       span_last;
     logic [1:0][30:0] span_p;
     logic [1:0][30:0] span_q;
-    logic [1:0][24:0] span_limit;
+    logic [1:0][48:0] span_divisor;
     logic [1:0][6:0]  span_lag;
-    logic [1:0][24:0] span_start;
-    logic [1:0][24:0] span_step;
-    logic [1:0][24:0] span_step3;
+    logic [1:0][73:0] span_start;
+    logic [1:0][4:1][73:0] span_step;
 
     frac_clip u_clip (
         .clk         (core_clk),
@@ -207,11 +203,10 @@ module frac_slice #(
         .span_last   (span_last),
         .span_p      (span_p),
         .span_q      (span_q),
-        .span_limit  (span_limit),
+        .span_divisor (span_divisor),
         .span_lag    (span_lag),
         .span_start  (span_start),
-        .span_step   (span_step),
-        .span_step3  (span_step3)
+        .span_step   (span_step)
     );
 
     logic         pix_valid;
@@ -240,11 +235,10 @@ module frac_slice #(
         .span_last    (span_last),
         .span_p       (span_p),
         .span_q       (span_q),
-        .span_limit   (span_limit),
+        .span_divisor (span_divisor),
         .span_lag     (span_lag),
         .span_start   (span_start),
         .span_step    (span_step),
-        .span_step3   (span_step3),
         .pix_valid    (pix_valid),
         .pix_ready    (pix_ready),
         .pix_eot      (pix_eot),

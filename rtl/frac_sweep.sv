@@ -16,7 +16,6 @@ module frac_sweep (
     input  logic [8:0]   edge_ye,
     input  logic [48:0]  edge_xa,
     input  logic [48:0]  edge_s,
-    input  logic [47:0]  edge_g,
     input  logic         edge_vert,
     input  logic [28:0]  edge_xt,
     input  logic [28:0]  edge_yt,
@@ -838,7 +837,7 @@ module frac_sweep (
     assign height     = 5'(y_to - y);
     assign last_slice = edges_done && second_ye <= y_to && last_pair;
 
-    assign edge_entry  = {2'b01, alloc_slot, edge_ys, edge_ye, edge_xa, edge_s, edge_g, edge_vert, 21'd0};
+    assign edge_entry  = {2'b01, alloc_slot, edge_ys, edge_ye, edge_xa, edge_s, 48'd0, edge_vert, 21'd0};
     assign slice_entry = {2'b00, y[7:4], y[3:0], height, order_slot[{pair, 1'b0}], order_slot[{pair, 1'b1}], last_slice, 168'd0};
     assign tile_entry  = {2'b10, edge_tile, 172'd0};
 

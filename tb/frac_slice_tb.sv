@@ -200,7 +200,7 @@ module frac_slice_tb;
     int    segment_total;
     int    tile_total;
 
-    // Listed misses (R3) by pixel beat index
+    // Listed misses by pixel beat index
     logic [38:0] listed_beat    [int];
     int          listed_arrived [int];
     int          listed_seen    [int];
@@ -1832,7 +1832,7 @@ module frac_slice_tb;
         end
 
         $display("beats in %0d, pixel beats out %0d, tiles out %0d", beats_accepted, beats_out, tiles_out);
-        $display("%0d listed misses (R3), %0d doses", listed_misses, listed_doses);
+        $display("%0d listed misses, %0d doses", listed_misses, listed_doses);
         $display("BENCH PASS");
         $finish;
     end
