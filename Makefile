@@ -58,7 +58,8 @@ SYNTH_INPUTS     = $(RTL_FILES) flow/settings.tcl flow/synth.tcl
 FLOORPLAN_INPUTS = $(SYNTH) $(SDC_FILE) flow/settings.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(FLOORPLAN) $(SDC_FILE) flow/settings.tcl flow/place.tcl flow/scan_chains.tcl
 CTS_INPUTS       = $(PLACE) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/cts.tcl flow/clock_balance.tcl
-GRT_INPUTS       = $(CTS) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/grt.tcl
+GRT_INPUTS       = $(CTS) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/grt.tcl flow/clock_balance.tcl \
+                   flow/eco_ports.tcl
 ROUTE_INPUTS     = $(GRT) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/drt.tcl
 ECO_INPUTS       = $(ROUTE) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/eco.tcl flow/clock_balance.tcl \
                    flow/eco_ports.tcl flow/eco_route.tcl

@@ -137,8 +137,7 @@ lassign [macro_size u_queue.u_queue_ram0.u_macro] queue_w
 lassign [macro_size u_accum.u_tile0_even.u_macro] tile_w
 set column(west)      $core_x0
 set column(queue0)    [snap [expr {$core_x0 + $queue_x_fraction * $core_w}] $site_width]
-set column(queue1)    [expr {$column(queue0) + $queue_w}]
-set column(queue2)    [expr {$column(queue1) + $queue_w + $queue_gap}]
+set column(queue1)    [expr {$column(queue0) + $queue_w + $queue_gap}]
 set column(tile_east) [expr {$core_x1 - $tile_w}]
 set column(tile_west) [expr {$column(tile_east) - $accum_gap - $tile_w}]
 

@@ -50,6 +50,30 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_design.rpt
 step_done "design repair"
 
+# Port registers clocked late against their clock's mean get a leaf buffer
+# of their own here, timed on global-route parasitics, so that the new
+# clock wires are routed with the rest and the routed ECO times them on
+# extracted parasitics. The routed ECO repeats the split at 35 ps for any
+# that routing leaves late; a split there is timed on estimates, which
+# cost 9.5 ps of hold at FF in run F4, so this stage splits from 30 ps.
+estimate_parasitics -global_routing
+source flow/clock_balance.tcl
+source flow/eco_ports.tcl
+set port_report $out_dir/port_offsets.rpt
+file delete $port_report
+global_route -start_incremental
+foreach clock {core_clk cfg_clk} {
+    report_port_offsets $clock $port_report
+    split_late_port_leaves $clock 30 BUFx8_ASAP7_75t_$vt_first
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_ports.rpt
+estimate_parasitics -global_routing
+foreach clock {core_clk cfg_clk} {
+    report_port_offsets $clock $port_report
+}
+step_done "port registers"
+
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

@@ -92,9 +92,8 @@ set min_row_run  14.0
 set macro_plan {
     u_front.u_sort_ram0.u_macro    MY  north  west
     u_front.u_sort_ram1.u_macro    MY  south  west
-    u_queue.u_queue_ram0.u_macro   R0  north  queue0
-    u_queue.u_queue_ram1.u_macro   MY  north  queue1
-    u_queue.u_queue_ram2.u_macro   R0  north  queue2
+    u_queue.u_queue_ram0.u_macro   MY  north  queue0
+    u_queue.u_queue_ram1.u_macro   R0  north  queue1
     u_accum.u_tile0_even.u_macro   MY  north  tile_west
     u_accum.u_tile1_even.u_macro   R0  north  tile_east
     u_accum.u_tile0_odd.u_macro    MY  south  tile_west
@@ -224,7 +223,7 @@ proc place_block_pins {{report ""}} {
                 set high(south) [expr {min($high(south), $x0)}]
             }
         } else {
-            if {$place eq "queue2"} {
+            if {$place eq "queue1"} {
                 set low(north) [expr {max($low(north), $x1)}]
             } elseif {$place eq "tile_west"} {
                 set high(north) [expr {min($high(north), $x0)}]

@@ -361,7 +361,7 @@ def edge_from(rng, kind, y0, y1, x, end):
 def definition_of(xt, yt, dx, dy):
     return frac_model.SlotDefinition(ys=max(yt, 0), ye=min(yt + dy, 256),
                                      xa=frac_model.band_entry(xt, yt, dx, dy),
-                                     s=frac_model.slope(dx, dy), vert=(dx == 0))
+                                     s=frac_model.slope(dx, dy))
 
 
 def random_slice(rng):
@@ -840,8 +840,7 @@ def check_entry_x():
                 xt = 100
                 xa = frac_model.band_entry(xt, yt, dx, dy)
                 worst_entry = max(worst_entry, abs(Fraction(xa, F) - (xt + Fraction(dx * -yt, dy))))
-                definition = frac_model.SlotDefinition(0, min(yt + dy, 256), xa,
-                                                       frac_model.slope(dx, dy), 0, dx == 0)
+                definition = frac_model.SlotDefinition(0, min(yt + dy, 256), xa, frac_model.slope(dx, dy))
                 for y in range(0, min(yt + dy, 256) + 1):
                     exact = xt + Fraction(dx * (y - yt), dy)
                     worst_side = max(worst_side, abs(Fraction(frac_model.side_x(definition, y), F) - exact))

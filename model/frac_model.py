@@ -228,7 +228,6 @@ class SlotDefinition:
     ye: int
     xa: int
     s: int
-    vert: bool
 
 
 @dataclass
@@ -250,8 +249,7 @@ def pack_slice(entry):
 
 def pack_edge(slot, edge):
     return ((KIND_EDGE << 190) | (slot << 186) | (edge.ys << 177) | (edge.ye << 168)
-            | (to_unsigned(edge.xa, 49) << 119) | (to_unsigned(edge.s, 49) << 70)
-            | (int(edge.vert) << 21))
+            | (to_unsigned(edge.xa, 49) << 119) | (to_unsigned(edge.s, 49) << 70))
 
 
 def pack_end_tile(tile_index):
@@ -272,8 +270,7 @@ def unpack_edge(word):
     slot = (word >> 186) & 0xF
     return slot, SlotDefinition(ys=(word >> 177) & 0x1FF, ye=(word >> 168) & 0x1FF,
                                 xa=to_signed((word >> 119) & ((1 << 49) - 1), 49),
-                                s=to_signed((word >> 70) & ((1 << 49) - 1), 49),
-                                vert=bool((word >> 21) & 1))
+                                s=to_signed((word >> 70) & ((1 << 49) - 1), 49))
 
 
 # ----------------------------------------------------------------------

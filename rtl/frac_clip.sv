@@ -9,7 +9,7 @@ module frac_clip (
 
     input  logic              q_rd_valid,
     output logic              q_rd_ready,
-    input  logic [191:0]      q_rd_data,
+    input  logic [191:64]     q_rd_data,
 
     output logic              span_valid,
     input  logic              span_ready,
@@ -46,11 +46,11 @@ module frac_clip (
     // queue's read in the same cycle.
 
     logic           entry_valid;
-    logic [191:22]  entry;
+    logic [191:64]  entry;
     logic [1:0][15:0] entry_slot;
-    logic [191:22]  next_entry;
+    logic [191:64]  next_entry;
     logic           spare_valid;
-    logic [191:22]  spare;
+    logic [191:64]  spare;
     logic           accept;
     logic           entry_free;
     logic           entry_pass;
@@ -92,7 +92,7 @@ module frac_clip (
 
     // The slot reads of stage 1 take one-hot selects, so that no select
     // line drives every bit of a 16-way mux.
-    assign next_entry = spare_valid ? spare : q_rd_data[191:22];
+    assign next_entry = spare_valid ? spare : q_rd_data;
 
     always_ff @(posedge entry_clk) begin
         entry <= next_entry;
@@ -103,7 +103,7 @@ module frac_clip (
     end
 
     always_ff @(posedge spare_clk) begin
-        spare <= q_rd_data[191:22];
+        spare <= q_rd_data;
     end
 
     always_ff @(posedge clk) begin

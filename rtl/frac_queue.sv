@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// frac_queue.sv    Trapezoid queue over three register files
+// frac_queue.sv    Trapezoid queue over two register files
 // ----------------------------------------------------------------------
 
 module frac_queue (
@@ -10,12 +10,12 @@ module frac_queue (
     // write side, from the sweep
     input  logic         q_wr_valid,
     output logic         q_wr_ready,
-    input  logic [191:0] q_wr_data,
+    input  logic [191:64] q_wr_data,
 
     // read side, to the clipper
     output logic         q_rd_valid,
     input  logic         q_rd_ready,
-    output logic [191:0] q_rd_data
+    output logic [191:64] q_rd_data
 );
 
     // ------------------------------------------------------------------
@@ -65,7 +65,7 @@ module frac_queue (
     // ------------------------------------------------------------------
 
     logic         macro_clk;
-    logic [191:0] read_data;
+    logic [191:64] read_data;
 
     // The macros are clocked only in cycles that read or write them
     frac_icg u_queue_icg (
@@ -75,18 +75,8 @@ module frac_queue (
         .gated_clk   (macro_clk)
     );
 
+    // Bits 63:0 of an entry are zero in every format, so they are not kept
     frac_sram_tp128x64 u_queue_ram0 (
-        .clk        (macro_clk),
-        .read       (read_fire),
-        .read_addr  (read_address),
-        .rdata      (read_data[63:0]),
-        .write      (write_fire),
-        .write_addr (write_address),
-        .wdata      (q_wr_data[63:0]),
-        .wmask      ({64{1'b1}})
-    );
-
-    frac_sram_tp128x64 u_queue_ram1 (
         .clk        (macro_clk),
         .read       (read_fire),
         .read_addr  (read_address),
@@ -97,7 +87,7 @@ module frac_queue (
         .wmask      ({64{1'b1}})
     );
 
-    frac_sram_tp128x64 u_queue_ram2 (
+    frac_sram_tp128x64 u_queue_ram1 (
         .clk        (macro_clk),
         .read       (read_fire),
         .read_addr  (read_address),
@@ -112,8 +102,8 @@ module frac_queue (
     // Output registers
     // ------------------------------------------------------------------
 
-    logic [191:0] head_data;
-    logic [191:0] spare_data;
+    logic [191:64] head_data;
+    logic [191:64] spare_data;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

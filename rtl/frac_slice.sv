@@ -128,10 +128,10 @@ module frac_slice #(
 
     logic         q_wr_valid;
     logic         q_wr_ready;
-    logic [191:0] q_wr_data;
+    logic [191:64] q_wr_data;
     logic         q_rd_valid;
     logic         q_rd_ready;
-    logic [191:0] q_rd_data;
+    logic [191:64] q_rd_data;
 
     frac_sweep u_sweep (
         .clk        (core_clk),

@@ -26,7 +26,7 @@ module frac_sweep (
     // queue write side
     output logic         q_wr_valid,
     input  logic         q_wr_ready,
-    output logic [191:0] q_wr_data,
+    output logic [191:64] q_wr_data,
 
     output logic         err_edges
 );
@@ -827,9 +827,9 @@ module frac_sweep (
     // Queue entries
     // ------------------------------------------------------------------
 
-    logic [191:0] edge_entry;
-    logic [191:0] slice_entry;
-    logic [191:0] tile_entry;
+    logic [191:64] edge_entry;
+    logic [191:64] slice_entry;
+    logic [191:64] tile_entry;
     logic [4:0]   height;
     logic         last_slice;
     logic         out_load;
@@ -837,9 +837,9 @@ module frac_sweep (
     assign height     = 5'(y_to - y);
     assign last_slice = edges_done && second_ye <= y_to && last_pair;
 
-    assign edge_entry  = {2'b01, alloc_slot, edge_ys, edge_ye, edge_xa, edge_s, 48'd0, edge_vert, 21'd0};
-    assign slice_entry = {2'b00, y[7:4], y[3:0], height, order_slot[{pair, 1'b0}], order_slot[{pair, 1'b1}], last_slice, 168'd0};
-    assign tile_entry  = {2'b10, edge_tile, 172'd0};
+    assign edge_entry  = {2'b01, alloc_slot, edge_ys, edge_ye, edge_xa, edge_s, 6'd0};
+    assign slice_entry = {2'b00, y[7:4], y[3:0], height, order_slot[{pair, 1'b0}], order_slot[{pair, 1'b1}], last_slice, 104'd0};
+    assign tile_entry  = {2'b10, edge_tile, 108'd0};
 
     assign out_load = take_edge || emit_slice || write_tile;
 
