@@ -46,8 +46,9 @@ module frac_raster #(
         logic [49:0] sum;
         logic [50:0] over;
 
+        // both in parallel, the second as one carry-save sum
         sum  = {1'b0, a[48:0]} + {1'b0, b[48:0]};
-        over = {1'b0, sum} - {2'b00, divisor};
+        over = {2'b00, a[48:0]} + {2'b00, b[48:0]} - {2'b00, divisor};
         if (!over[50]) begin
             return {a[73:49] + b[73:49] + 25'd1, over[48:0]};
         end
