@@ -205,7 +205,8 @@ A separate review pass, given only the requirements, sections 2, 3.2, 7 and 8
 of the specification and the run record of the R3 study, worked cases through
 the study's smaller exact form with its own exact reference and its own
 integer implementation. Its findings and what was done with them are given
-below. The form is not in the RTL, so no finding has a test there yet.
+below. The RTL took another exact method (section 4), so only E2 has a test
+there.
 
 .. list-table::
    :header-rows: 1
@@ -232,10 +233,12 @@ below. The form is not in the RTL, so no finding has a test there yet.
        form and the present lanes clamp the pixel's signed area once. The
        result differed in 3 of 280,881 such columns.
      - serious
-     - Open: the specification must keep one definition. The reference
-       model follows section 8.3.
-     - Not covered yet; a directed case of sides crossing inside a slice is
-       to come with the decision
+     - Open. The specification keeps section 8.3, and the lanes clamp
+       once per pixel. For a simple polygon the two differ by less than
+       ``2^-5`` unit, at V bottoms only (specification, section 8.3).
+     - Review tile 56 (one listed miss of ``+test=review``); model check
+       ``lane_crossing`` (six V bottoms one unit low, none of 482,191
+       random crossing pixels); pending row ``lane_crossing_sides``
    * - E3
      - In the ``lo`` column a negative remainder gave 192 where 191 is
        right (20 of 40,066 such pixels), and ``max(0, .)`` was missing from
@@ -274,3 +277,65 @@ below. The form is not in the RTL, so no finding has a test there yet.
      - minor
      - Stated in the study.
      - Run record R3 study, section 4
+
+4 Review of the exact lanes
+===========================
+
+The exact lanes of review case R3 (specification, sections 7.2 to 8.4) were
+written and checked against the reference model first. A separate review pass
+then got only the requirements and sections 2, 3.2, 5.3, 7 and 8 of the
+specification. It built its own exact reference, which integrates the
+covered width piece by piece, and its own integer copy of the method as
+written, and compared them over about 4.5 million random pixels, 18,176
+directed pixels (the triangle, slopes from ``|S| = 1`` to ``2^48 - 1``, sides
+cut at both field edges, ``p`` on a boundary, equal remainders, h from 1 to
+16), 1,047 slices placed exactly at the window edges of section 8.3 and
+365,000 pixels of V bottoms and notches. No pixel whose rounded sides do not
+cross differed, and every stated bound held (largest start quotient
+16,777,215, largest step quotient 16,777,168, largest ``w e / |S|``
+33,543,200). Its findings are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The resolver's test was stated as the sign of ``Z`` for both windows.
+       A tie needs ``Z > 0`` below and ``Z >= 0`` above: the parallelogram
+       (4, 0), (28, 0), (76, 16), (52, 16) gives 2048 in column 2 and the
+       trapezoid (31, 0), (100, 0), (100, 16), (79, 16) gives 768, and one
+       test for both windows got 17,869 or 1,460 of 4.4 million random
+       pixels wrong.
+     - minor
+     - Section 8.3 states the test of each window. The RTL already used
+       them.
+     - Review tile 57 (``+test=review``)
+   * - X2
+     - The height at a boundary before the walk start was not defined. With
+       ``p = lo`` on a boundary, side (64, 0) to (80, 8) against a vertical
+       side at 200, rows 0 to 8, column 4 gives 1024 with ``(0, 0)`` there
+       and 2048 with the walk start's height.
+     - minor
+     - Sections 7.2 and 7.3 give such a boundary the height ``(0, 0)``, as
+       the RTL does.
+     - Review tile 57 (``+test=review``)
+   * - X3
+     - Rounded sides also cross at a notch, where a vertex of one side lies
+       within ``2^-12`` sixteenth of the other side, not only at a V bottom.
+       A five-vertex simple polygon (review tile 58) gives 1 by section 8.3
+       in pixel (12, 45) and 0 from the lanes.
+     - minor
+     - Section 8.3 and finding E2 name both cases. Open with E2.
+     - Review tile 58 (listed miss); model check ``lane_crossing``
+   * - X4
+     - Not checked: the inner edges of two different spans of one polygon
+       (a U shape) that cross after rounding would each count the overlap.
+     - note
+     - None. The model and the lanes compute each slice alike, so the bench
+       cannot see it, and the overlap is below ``2^-12`` sixteenth wide.
+     - Not covered

@@ -18,7 +18,7 @@ sweeps the band row by row into trapezoid slices, cuts each slice to the
 accumulates the areas into a double-buffered tile and drains the finished tile
 as 5-bit doses.
 
-The block is one flat macro on ASAP7, ``frac_slice``, with nine SRAMs. The core
+The block is one flat macro on ASAP7, ``frac_slice``, with eight SRAMs. The core
 clock ``core_clk`` runs at 941 ps. Configuration and error counters sit on an
 8-bit register ring clocked by ``cfg_clk`` at 8 ns, asynchronous to the core.
 ``LANES`` is 2 (section 13). Ports, streams and registers are specified in the
@@ -34,14 +34,17 @@ Ingress            Port register, framing checks, local      One beat a cycle   
                    coordinates
 Vertex sorter      Vertex store, key sort in runs, merge at  One access a cycle in each SRAM    2 x 256x64 single port
                    the fetch
-Edge builder       DX, DY, slope, inverse slope, band        One edge a cycle, or 13 to 15      flops
-                   entry                                     cycles for a general edge in each
+Edge builder       DX, DY, slope, band entry                 One edge a cycle, or 12 to 15      flops
+                                                             cycles for a general edge in each
                                                              of two edge units
 Sweep              Active edge table, slices                 One queue entry a cycle            flops
-Trapezoid queue    Edge definitions and slices, in order     One write and one read a cycle     3 x 128x64 two port
-Clipper            Sides at slice top and bottom, field cut  One entry a cycle, 27 cycles more  flops
-                                                             for each cut end
-Rasterizer         ``LANES`` lanes, one pixel area each      One pixel a lane a cycle           flops
+Trapezoid queue    Edge definitions and slices, in order     One write and one read a cycle     2 x 128x64 two port
+Clipper            Sides at slice top and bottom, field      One entry a cycle, 15 or 30        flops
+                   cut, exact crossing heights               cycles more for a slice whose
+                                                             sides need a division
+Rasterizer         ``LANES`` lanes, one pixel area each      One pixel a lane a cycle, about    flops
+                                                             80 cycles more for a pixel next
+                                                             to a unit boundary
 Accumulator        Tile read-modify-write                    One pixel group a cycle            4 x 128x64 two port
 Drain              Doses out on the pixel port               One beat of four pixels a cycle    tile buffers
 Ring and control   Ring node, registers, counters,           One ring byte a ``cfg_clk`` cycle  flops
@@ -99,8 +102,8 @@ Each kept edge gets these values, all exact integers:
 The key order is the order of ``(ys, i)``, ascending. Keys are unique within a
 polygon.
 
-3.2 Slope, inverse slope and band entry
----------------------------------------
+3.2 Slope and band entry
+------------------------
 
 After the sort, the edge builder fetches both vertices of each edge in key
 order and computes:
@@ -108,13 +111,11 @@ order and computes:
 .. code-block:: text
 
    S  = sign(DX) * round_away(|DX| * F / DY)             49-bit signed
-   G  = round_away(DY * F / |DX|)     if DX != 0         48 bits unsigned
-   G  = 0, VERT = 1                   if DX == 0
+   VERT = 1                                              if DX == 0
    XA = xT * F                                           if yT >= 0
    XA = xT * F + sign(DX) * round_away(|DX| * (-yT) * F / DY)   if yT < 0
 
-``S`` is the slope dx/dy, ``G`` the magnitude of the inverse slope dy/dx, and
-``XA`` the edge's x at ``Y = ys`` (49-bit signed, 20 fraction bits). The band
+``S`` is the slope dx/dy and ``XA`` the edge's x at ``Y = ys`` (49-bit signed, 20 fraction bits). The band
 entry ``XA`` comes from both vertices by one division and never from the
 rounded slope, whose error would grow over a long edge. Vertical edges
 (``DX = 0``) and 45-degree edges (``|DX| = DY``) need no division, since
@@ -129,8 +130,10 @@ Inside the band the rounded slope moves the edge by at most
 Vertical and 45-degree edges take one cycle. Every other edge (a general edge)
 goes to one of two edge units, which are filled and emptied in turn, so two
 general edges are in work at once while the records still leave in key order.
-Each unit has two radix-4 dividers, one forming ``S`` (``N = |DX|``,
-``D = DY``) and one forming ``G`` (``N = DY``, ``D = |DX|``) in parallel.
+Each unit has one radix-4 divider, which forms ``S`` (``N = |DX|``,
+``D = DY``) and then, for an edge that starts above the band, the band
+entry. The inverse slope is not formed, as the clipper's crossing heights
+divide by ``S`` itself (section 7.2).
 
 A divider forms ``round_away(N * F / D)`` for ``N < D * 2^28`` at one radix-4
 digit a cycle, comparing against ``D``, ``2D`` and ``3D`` in parallel. It steps
@@ -148,7 +151,7 @@ cycle shifts ``N`` so that the first digit is the top integer digit,
 the signed result.
 
 Each record is staged with its differences, its flags and the bit lengths of
-``|DX|`` and ``DY`` one cycle before a unit takes it. Both dividers of the
+``|DX|`` and ``DY`` one cycle before a unit takes it. The divider of the
 unit and the multiplier below therefore start in the cycle that the unit takes
 the edge.
 
@@ -334,8 +337,8 @@ the slots at the pair's x-order positions. The last slice of a polygon
 carries the last-slice flag, and a polygon that gives no slice flags none.
 
 The rounded sides of a span can cross by at most ``2^-12`` sixteenth
-(section 3.2). The rasterizer then gives zero area wherever the signed area
-is negative (section 8).
+(section 3.2). The rasterizer then gives zero area wherever a pixel's signed
+area is negative (section 8.3).
 
 5.4 Order comparator
 --------------------
@@ -402,9 +405,12 @@ is issued again as a slope test.
 6 Trapezoid queue
 =================
 
-The queue holds 128 entries of 192 bits, in three 128x64 two-port SRAMs at one
-address (``u_queue_ram0`` holds bits 63:0, ``u_queue_ram1`` bits 127:64 and
-``u_queue_ram2`` bits 191:128). The sweep writes an edge's definition in the
+The queue holds 128 entries of 128 bits, in two 128x64 two-port SRAMs at one
+address (``u_queue_ram0`` holds bits 127:64 and ``u_queue_ram1`` bits
+191:128). The plan held 192-bit entries in three SRAMs, with the inverse
+slope in bits 69:22. The exact crossing heights of section 7.2 divide by
+``S`` and need no inverse slope, so bits 63:0 are zero in every format and are
+not kept, and the third SRAM was dropped. The sweep writes an edge's definition in the
 cycle that it takes the edge, in the slot given to it, and then one slice a
 cycle. The clipper keeps a copy of the 16 slots. Because the queue is in
 order, a slot is never redefined ahead of the last slice that uses it.
@@ -418,11 +424,11 @@ Slice      00            row 189:186, sub-row 185:182, height 181:177 (1 to 16),
                          left slot 176:173, right slot 172:169, last slice of
                          polygon 168
 Edge       01            slot 189:186, ys 185:177, ye 176:168, XA 167:119,
-                         S 118:70, G 69:22, VERT 21
+                         S 118:70
 End tile   10            tile index 189:172
 =========  ============  ==========================================================
 
-Unused bits are zero. An edge definition takes 171 bits of the 192. The
+Unused bits are zero. An edge definition takes 122 bits of the 128. The
 clipper takes an entry of type 11 and drops it.
 
 Reads run ahead into two output registers, so the queue holds up to 130
@@ -438,7 +444,7 @@ macros are clocked only in cycles that read or write.
 
 For a slice in row ``r`` with first sub-row ``k`` and height ``h``, let
 ``y0 = 16r + k`` and ``y1 = y0 + h``. For each side (left ``L`` and right
-``R``) with slot values ``XA``, ``S``, ``G``, ``ys``:
+``R``) with slot values ``XA``, ``S``, ``ys``:
 
 .. code-block:: text
 
@@ -459,55 +465,56 @@ unchanged. Otherwise the side is cut to the field:
 --------------------
 
 The crossing height ``Yc(X)`` is the height within the slice, counted from the
-end where the side has its smallest x, at which the side reaches ``X``. It is
-kept with 20 fraction bits (25 bits, below ``16 F``). At the ends of the cut
-side it comes from one exact division, and between them it steps from ``p``
-with the inverse slope ``g = G / F``:
+end where the side has its smallest x, at which the side reaches ``X``.
+Because ``hi - lo = |S| h`` exactly, it is a rational number with the side's
+own slope as denominator. It is carried exactly, as a quotient and a
+remainder in units of ``2^-20`` sixteenth:
 
 .. code-block:: text
 
-   Yc(p) = 0                                       if p = lo
-         = floor_F(h * (p - lo) / (hi - lo))       otherwise
-   Yc(q) = h                                       if q = hi
-         = floor_F(h * (q - lo) / (hi - lo))       otherwise
-   Yc(X) = min(Yc(q), Yc(p) + floor_F((X - p) * G / F))    for p < X < q
+   Yc(X) * 2^20 = Q + R / |S|,   (Q, R) = divmod((X - lo) * 2^20, |S|)
 
-where ``floor_F`` truncates to a multiple of ``2^-20``. Anchoring at ``p``
-keeps the product with the rounded inverse slope within 1,024 sixteenths of
-its anchor, so the rounding of ``G`` moves a height by at most ``2^-11``
-sixteenth. Anchored at ``lo`` instead, a near-horizontal side far outside the
-field would move by up to half a pixel.
+with ``X - lo`` and ``|S|`` as integers in units of ``2^-20``. At every
+``X`` from ``lo`` to ``hi``, ``Q`` is at most ``h * 2^20`` (25 bits) and
+``R`` is below ``|S|`` (49 bits). ``Yc(lo) = (0, 0)`` and
+``Yc(hi) = (h * 2^20, 0)``.
 
-A side cut by a field edge inside the slice (``p = 0 > lo`` or
-``q = 1024 F < hi``) has a cut end. Because ``hi - lo = |S| h`` exactly, the
-division at a cut end equals ``floor(2^20 (X - lo) / |S|)``, with ``X - lo``
-and ``|S|`` as integers in units of ``2^-20``. A restoring divider forms it
-one quotient bit a cycle, 27 cycles for each cut end, while the slice waits.
-A slice has at most four cut ends (left ``p``, left ``q``, right ``p``, right
-``q``), served in that order. No other side costs a division.
+Only heights at column boundaries ``X = 16 j F`` enter an area. The walk
+starts at boundary ``js``, which is 0 when the field cuts the side at ``p``
+and ``floor(p / 16 F) + 1`` otherwise. Its height comes from one division,
+and each further boundary adds the step:
 
-When ``p = q``, every column has ``b = a`` (section 8.2), so no crossing
-height enters an area. Where ``p = lo`` and ``q = hi`` as well, ``Yc`` may be
-taken as 0 or as ``h`` alike.
+.. code-block:: text
+
+   (Qs, Rs) = divmod(2^44, |S|)
+   Yc(X + 16 F) = (Q + Qs + c, R + Rs - c |S|),   c = (R + Rs >= |S|)
+
+Each side has its own radix-4 divider (``frac_height_divider``), one digit
+a cycle for 13 digits. The divider forms the start when boundary ``js`` lies
+before ``q`` or an end of the side is cut, and then the step when boundary
+``js + 1`` lies at or before ``q``. Such a walk reaches two boundaries, so
+``|S| > 2^20`` and ``Qs`` is below ``2^24``. A side whose slope is exactly
+one (``|S| = 2^20``) takes ``Q = X - lo``, ``R = 0`` and the step
+``(2^24, 0)`` without a division. A boundary before ``js`` can only be
+``p = lo`` on a boundary, and its height is ``(0, 0)``. Without a division
+the only other boundary that an area can use is ``q = hi``, and the start is
+``(h * 2^20, 0)``.
+
+The slice waits in stage 4 of the clipper while its divisions run, 15 cycles
+for the start and 15 more for a step, with both sides in parallel.
+Boundaries past ``q`` are never used, so their heights may wrap.
 
 7.3 Slot copy and hand-over
 ---------------------------
 
-Each slot of the copy holds ``ys`` (8 bits), ``XA``, ``S`` and
-``min(G, 2^42 - 1)``. The cap changes no result. If ``S`` is not zero, then
-``|DX| F / DY`` is at least 1/2, so ``G`` is at most ``2 F^2 = 2^41``. If
-``S`` is zero, then ``p = q`` in every slice and no crossing height enters an
-area. The queue's ``ye`` and ``VERT`` are not kept.
+Each slot of the copy holds ``ys`` (8 bits), ``XA`` and ``S``. The queue's
+``ye`` and ``VERT`` are not kept.
 
-At a column boundary ``X = 16 j F`` the term ``(X - p) * G / F`` grows by
-exactly ``16 G`` per column, so the clipper hands the rasterizer one height
-per side at the first column boundary of its walk, and the rasterizer forms
-the rest by additions. For each side the clipper gives ``p``, ``q``,
-``Yc(q)``, the walk start and its height, and the step ``16 G`` and three
-steps. Heights, steps and sums are saturated at ``2^24`` (16 sixteenths),
-which is at least ``Yc(q)``, and every use takes ``min(Yc(q), .)``. The
-slice is held in the clipper's last stage until the rasterizer has issued its
-last pixel group.
+For each side the clipper hands the rasterizer ``p``, ``q``, ``|S|``, the
+walk start's lag behind ``c_first``, the start height, and one to four steps,
+each as a quotient and a remainder below ``|S|``. The rasterizer gives every
+boundary before the walk start the height ``(0, 0)``. The slice is held in the
+clipper's last stage until the rasterizer has issued its last pixel group.
 
 8 Rasterizer
 ============
@@ -535,28 +542,36 @@ lane's clock is stopped.
 8.2 Lane area
 -------------
 
-For column ``c``, let ``X0 = 16c`` and ``X1 = X0 + 16`` (in sixteenths, as
-fixed-point values). For each side:
+For column ``c``, let ``X0 = 16 c F`` and ``X1 = X0 + 16 F``, with lengths as
+integers in units of ``2^-20`` sixteenth and ``h`` in sixteenths. Twice the
+area of the pixel's part of the slice that lies left of a side is
 
 .. code-block:: text
 
-   a  = clamp(p, X0, X1),   b = clamp(q, X0, X1)
-   Ya = Yc(a),               Yb = Yc(b)
-   A  = h * (b - X0) - (b - a) * (Ya + Yb) / 2
+   2 A = W - w e / |S|          in units of 2^-40 square sixteenths
 
-``A`` is the area of the pixel's part of the slice that lies left of the side,
-in square sixteenths. It is exact for a side that crosses no column boundary
-inside the slice. The pixel's result is
+where the whole part ``W``, the weight ``w`` and the excess ``e`` are
+integers given by the case below. ``Ya = (Qa, Ra)`` is the height at ``X0``
+and ``Yb = (Qb, Rb)`` at ``X1``. A ``p`` strictly inside a column is ``lo``,
+and a ``q`` strictly inside a column is ``hi``.
 
-.. code-block:: text
+==================  ============================  ===================================  ============  ===========
+Case                Condition                     W                                    w             e
+==================  ============================  ===================================  ============  ===========
+Empty               ``q <= X0``                   0                                    0             0
+Full                ``p >= X1``                   ``h 2^45``                           0             0
+Crossed             ``p <= X0``, ``q >= X1``      ``2^24 (h 2^21 - Qa - Qb)``          ``2^24``      ``Ra + Rb``
+p column            ``X0 < p < X1 <= q``          ``h 2^45 - (X1 - p) Qb``             ``X1 - p``    ``Rb``
+q column            ``p <= X0 < q < X1``          ``(q - X0) (h 2^20 - Qa)``           ``q - X0``    ``Ra``
+p and q column      ``X0 < p <= q < X1``          ``h 2^20 (p + q - 2 X0)``            0             0
+==================  ============================  ===================================  ============  ===========
 
-   area = floor(16 * max(0, A_R - A_L))        0 .. 4096, 13 bits
+In every case ``w e / |S|`` is below ``2^25``. Only the p column and the q
+column need a product, and a side has at most one of each in a group, so each
+side has two 25 by 25 bit products shared by the lanes.
 
-that is, the covered area in units of 1/4096 pixel, truncated once. All
-products are formed at full width. The lane uses no division.
-
-8.3 Exactness
--------------
+8.3 Pixel result
+----------------
 
 A pixel's result must be ``floor(4096 a)``, where ``a`` is the exact area in
 pixels that the slice covers within the pixel. The slice is bounded by the
@@ -566,67 +581,67 @@ rounded right side lies left of the left one (section 5.3). The reference
 model computes this area in exact integer arithmetic, independently of the
 lane method (section 16.1), and the testbench cases carry its results.
 
-Where a side crosses a column boundary inside a slice, the present lanes take
-``Yc`` from the rounded inverse slope with a truncation to ``2^-20``
-sixteenth, so their result can differ from ``floor(4096 a)`` by one unit
-either way. The triangle (4, 0), (28, 0), (28, 8) in sixteenths holds exactly
-384/4096 in pixel 0, and the present lanes give 383, dose 1 instead of 2.
-The model's figures for the present lane method are given below.
+The lane forms ``D = W_R - W_L`` at full width and splits it at the unit
+``2^37``:
 
-==========================  ==========  =====================  ======================
-Comparison                  Pixels      Differ by one unit     Doses changed
-==========================  ==========  =====================  ======================
-Random slices (501,000)     4,137,688   92,121                 399
-Sustained workload          49,152      10                     0
-Review case                 39,936      153                    31
-==========================  ==========  =====================  ======================
+.. code-block:: text
 
-The random doses count each slice's share of a pixel alone. On the present
-RTL the testbench fails the runs ``review``, ``backpressure`` and ``lanes``
-at 33 pixels, each one dose off, and these are the pixels where the model's
-lane method changes the dose.
+   m = floor(D / 2^37),   k = D - m 2^37,   result = max(0, m)
 
-An exact result needs, at every column boundary that a side crosses inside
-the slice, a quotient by that side's own 49-bit slope ``S``, and where both
-sides carry a remainder, a comparison of the two remainders across the two
-slopes. The inverse slope ``G`` is rounded from ``DY / |DX|`` and not from
-``S``, so it can only estimate those quotients. The run record of the R3
-study gives the forms worked through and their cost. None of them fits the
-frozen outline and the rate budget as they stand, so the lanes keep the
-method of section 8.2 and R3 stays open.
+The exact result is ``max(0, floor((D - d_R + d_L) / 2^37))`` with
+``d = w e / |S|`` below ``2^25``, so it differs from ``max(0, m)`` only in
+the two windows below, which the lane flags.
 
-Where the two rounded sides cross inside a slice, this section counts nothing
-at each ``y`` where the right side lies left of the left one, while the lanes
-clamp the pixel's signed area once (section 8.2). The two differ by a small
-fraction of a unit and rarely change a result. Which of them the
-specification keeps is open (design review, finding E2).
+==============  ====================================  ====================  ================================
+Window          Condition                             Result                When
+==============  ====================================  ====================  ================================
+Lower           ``k < 2^25``, ``m >= 1``, ``e_R > 0``  ``m - 1``             ``d_R - d_L > k``
+Upper           ``k >= 2^37 - 2^25``, ``m >= 0``,      ``m + 1``             ``d_L - d_R >= 2^37 - k``
+                ``e_L > 0``
+==============  ====================================  ====================  ================================
 
-8.4 Lane cases
---------------
+A flagged pixel holds the rasterizer while a serial resolver
+(``frac_area_resolve``) decides it from the sign of
 
-With lengths and heights as integers in units of ``2^-20`` sixteenth and
-``h`` in sixteenths, each side falls in one of the cases below for a column
-with ``X0 = 16 c F`` and ``X1 = X0 + 16 F``. Each case gives ``2 A`` of section
-8.2 in units of ``2^-40`` square sixteenths. ``Ya`` is the walk's height at
-``X0`` and ``Yb`` the walk's height at ``X1``, or ``Yc(q)`` when ``q = X1``,
-both limited to ``Yc(q)``. A ``p`` strictly inside a column is ``lo``, and a
-``q`` strictly inside a column is ``hi``.
+.. code-block:: text
 
-==================  ============================  ===============================
-Case                Condition                     2 A
-==================  ============================  ===============================
-Empty               ``q <= X0``                   0
-Full                ``p >= X1``                   ``h 2^45``
-Crossed             ``p <= X0``, ``q >= X1``      ``2^24 (h 2^21 - Ya - Yb)``
-p column            ``X0 < p < X1 <= q``          ``h 2^45 - (X1 - p) Yb``
-q column            ``p <= X0 < q < X1``          ``(q - X0) (h 2^20 - Ya)``
-p and q column      ``X0 < p <= q < X1``          ``h 2^20 (p + q - 2 X0)``
-==================  ============================  ===============================
+   Z = |S_B| (n_A - K |S_A|) - n_B |S_A|,   n = w e
 
-The pixel's area is ``max(0, 2 A_R - 2 A_L) >> 37``. Only the p column and
-the q column need a product, and a side has at most one of each in a group,
-so each side has two multipliers shared by the lanes. A lane itself only
-compares, adds and selects.
+where ``A`` is the right side and ``B`` the left in the lower window, the
+other way round in the upper one, and ``K`` is ``k`` or ``2^37 - k``. The
+result is ``m - 1`` when ``Z > 0`` in the lower window and ``m + 1`` when
+``Z >= 0`` in the upper one, so a tie (``Z = 0``) keeps ``m`` below and
+takes ``m + 1`` above. It
+forms ``n_A - K |S_A|`` and ``n_B`` over 26 cycles and ``Z`` over 49, both
+one bit a cycle, and adds ``Z`` up in two halves, about 80 cycles a pixel.
+A vertical side's ``|S|`` is taken as 1, as its excess is zero.
+
+The lanes give ``floor(4096 a)`` for every pixel whose rounded sides do not
+cross inside the slice. The model check of the lane arithmetic found no
+difference in 3,655,497 random such pixels, of which 12,253 were resolved by
+the serial compare.
+
+Where the two rounded sides cross inside a slice, the lanes clamp the pixel's
+signed area once, while this section counts nothing at each ``y`` where the
+right side lies left of the left one. For the sides of a simple polygon this
+happens at a V bottom, where both rounded sides end within ``2^-12``
+sixteenth of the shared vertex, or at a notch, where a vertex of one side
+lies within ``2^-12`` sixteenth of the other side. The two definitions then
+differ by less than ``2^-5`` unit, and the lanes' result is one unit below
+``floor(4096 a)`` where ``4096 a`` lies that close above a whole number. This
+is open (design review, findings E2 and X3). Review tiles 56 and 58 show it
+in the bench as two listed misses.
+
+8.4 Pipeline
+------------
+
+A pixel group takes six registered stages from the walk to the lane result:
+the group register, the boundary heights and column cases, three stages of
+the shared products (while the lanes form the crossed columns), and the lane
+result with its window flags. The heights at the ``E + 1`` boundaries of a
+group are the walk's base plus zero to ``E`` steps, each one add and one
+compare against ``|S|``. The pixel port's skid register follows.
+
 
 9 Accumulator and drain
 =======================
@@ -894,19 +909,19 @@ cells of each unit are given below against the budget, from the first
 synthesis (``LANES`` = 4, each unit alone) and from the synthesis of run P5
 (``LANES`` = 2, the whole slice).
 
-=========================================  ==========  ===============  ================
-Unit                                       Budget      First synthesis  Run P5
-=========================================  ==========  ===============  ================
-Front end (ingress, sorter, edge builder)  9,500       22,225           43,944
-Sweep                                      13,000      15,630           26,941
-Trapezoid queue                            in sweep    1,174            1,829
-Clipper                                    12,000      38,466           37,520
-Rasterizer                                 10,000      30,078           21,111
-Accumulator and drain                      4,000       6,088            6,889
-Ring and control                           2,500       2,592            2,915
-Top level                                              38               46
-Total                                      51,000      116,291          141,195
-=========================================  ==========  ===============  ================
+=========================================  ==========  ===============  ==========  ==========
+Unit                                       Budget      First synthesis  Run P5      Run P7
+=========================================  ==========  ===============  ==========  ==========
+Front end (ingress, sorter, edge builder)  9,500       22,225           43,944      39,014
+Sweep                                      13,000      15,630           26,941      26,769
+Trapezoid queue                            in sweep    1,174            1,829       1,280
+Clipper                                    12,000      38,466           37,520      33,057
+Rasterizer                                 10,000      30,078           21,111      43,609
+Accumulator and drain                      4,000       6,088            6,889       6,865
+Ring and control                           2,500       2,592            2,915       2,915
+Top level                                              38               46          46
+Total                                      51,000      116,291          141,195     153,555
+=========================================  ==========  ===============  ==========  ==========
 
 The front end's budget is the sum of 6,000 for the edge builder and 3,500 for
 the sorter. Between the two syntheses the front end took the merge at the
@@ -922,6 +937,13 @@ cells, and counted 140,408 in run F4. The outline, set by 52% utilization of
 that netlist at an aspect ratio of 1.6, is frozen at 259.200 x 162.000 um
 (section 15.1). Area recovery in the front end and the clipper, within the
 rate budget of 640 cycles a tile, is left until after release 1.0.
+
+Run P7 is the synthesis of commit 6e87194, with the exact lanes of review
+case R3. The rasterizer doubles, for the exact heights at each group boundary
+(a 74-bit add and compare against ``|S|`` each), the remainders carried beside
+the lanes and the serial resolver. The front end loses its inverse-slope
+dividers and the clipper its inverse-slope products, so the slice grows by
+12,578 cells to 153,555, within the 211,500 that sign-off allows.
 
 14 Rates
 ========
@@ -1070,20 +1092,22 @@ to every record but no cycles to its rate.
 Edge                             Cycles in a unit                            Typical
 ===============================  ==========================================  =========
 Vertical or 45 degrees           1                                           1
-General, ``yT >= 0``             ``max(sS, sG) + 12``                        13 to 15
-General, ``yT < 0``              ``max(sS + sX + 24, sG + 12)``, when the    24 to 28
-                                 product is ready before the slope
+General, ``yT >= 0``             ``sS + 12``                                 12 to 15
+General, ``yT < 0``              ``sS + sX + 24``, when the product is       24 to 28
+                                 ready before the slope
 End of polygon or tile           1                                           1
 ===============================  ==========================================  =========
 
-Here ``sS``, ``sG`` and ``sX`` are the values of ``s`` (section 3.3) of the
-slope, the inverse slope and the band entry. The product is ready before the
-slope when ``|DX|`` has at most 16 significant bits. The larger of an edge's
-two divisions has ``s`` of 1 to 3 when the ratio of ``|DX|`` and ``DY`` is
-below 2^5, hence the typical figures. A tile of eight triangles inside the
-band (13, 15 and 14 cycles for the three edges) was measured at 225 cycles,
-and a tile of eight triangles with two edges entering from above the band at
-209 cycles.
+Here ``sS`` and ``sX`` are the values of ``s`` (section 3.3) of the slope
+and the band entry. The product is ready before the slope when ``|DX|`` has
+at most 16 significant bits. The slope division has ``s`` of 0 to 3 when the
+ratio of ``|DX|`` and ``DY`` is below 2^5, hence the typical figures. The
+tile figures of this section and of section 14.9 were measured while each
+unit also formed the inverse slope in parallel, with
+``max(sS, sG) + 12`` cycles for an edge inside the band. A tile of eight
+triangles inside the band (13, 15 and 14 cycles for the three edges) was
+measured at 225 cycles, and a tile of eight triangles with two edges entering
+from above the band at 209 cycles.
 
 14.6 Sweep
 ----------
@@ -1157,12 +1181,14 @@ Tile   Cycles
 
 The clipper takes one queue entry a cycle. An edge definition only writes its
 slot, and one more entry can wait in a spare register while a slice is held.
-A slice with a cut end waits 27 cycles for each cut end (section 7.2). The
-rasterizer issues one pixel group a cycle, so a slice takes
-``ceil((c_last - c_first + 1) / E)`` cycles and an end-of-tile entry one
-cycle. A slice's first pixel group leaves about 12 cycles after the slice is
-taken from the queue when no side is cut. The sustained workload has 2 cut ends
-in its 48 tiles.
+A slice whose sides need a division waits 15 cycles for the walk starts and
+15 more when a side also needs its step (section 7.2). The rasterizer issues
+one pixel group a cycle, so a slice takes ``ceil((c_last - c_first + 1) / E)``
+cycles and an end-of-tile entry one cycle. A pixel flagged for the serial
+compare of section 8.3 holds the rasterizer for about 80 cycles. On the
+sustained workload 311 of the 5,822 slices wait for a division (375 sides),
+36 of them also for a step, and 12 of the 28,849 lane results are flagged.
+These counts come from the reference model.
 
 14.8 Accumulator and drain
 --------------------------
@@ -1200,8 +1226,10 @@ Sorter and edge builder    sections 14.4 and 14.5            186 on average over
                                                              1,321 to 1,512 for tiles 43 to 47
 Sweep                      section 14.6                      321 to 385 for contact arrays, 305 for
                                                              line arrays, 507 for the comb tiles
-Clipper                    entries, 27 more per cut end      at most 401 entries
-Rasterizer at ``E`` = 2    ``ceil(columns / 2)`` per slice   341 on average, at most 832
+Clipper                    entries, 15 or 30 more per        at most 401 entries
+                           slice that divides
+Rasterizer at ``E`` = 2    ``ceil(columns / 2)`` per slice,  341 on average, at most 832
+                           about 80 more per flagged pixel
 Accumulator                ``G + 1``                         as the rasterizer, plus 1
 Drain                      256                               256
 =========================  ================================  =======================================
@@ -1215,25 +1243,30 @@ the rasterizer. Over the whole workload the front end takes 14,812 cycles
 against 30,720 for 48 tiles at 640 cycles, the sweep 12,361 and the
 rasterizer 16,355 lane cycles at ``E`` = 2.
 
-The sustained-workload run of the slice at ``LANES`` = 2 on commit 83105ce
-(run T6) measured 0.9357 pixels per lane per cycle, with every pixel beat
-matching the reference model. Its 48 tiles took 26,266 cycles, 547.2 a tile on
-average, so the average meets the budget of 640 cycles and the figure meets
-the bound of 0.8. A tile's cycles run from the last pixel beat of the tile
-before it, and for tile 0 from the first beat accepted, so tile 0 includes
-the fill of the pipeline. The tiles that took more than 640 cycles are listed
-below.
+The sustained-workload run of the slice at ``LANES`` = 2 with exact lanes
+(run T7, on the RTL of commit 6e87194) measured 0.8588 pixels per lane per
+cycle, with every pixel beat matching the reference model. Its 48 tiles took
+28,618 cycles, 596.2 a tile on average, so the average meets the budget of
+640 cycles and the figure meets the bound of 0.8. Before the change, run T6
+on commit 83105ce measured 0.9357 and 26,266 cycles. A tile's cycles run from
+the last pixel beat of the tile before it, and for tile 0 from the first beat
+accepted, so tile 0 includes the fill of the pipeline. The tiles that took
+more than 640 cycles are listed below.
 
 =========  =====================  ================
 Tiles      Kind                   Cycles
 =========  =====================  ================
 0          Dense fill             810
-34         45-degree and general  784
-40         Large polygons         849
-41, 42     Ellipse                844, 833
-43         Comb                   1,019
-44 to 47   Comb                   1,557 to 1,560
+31, 32     45-degree and general  826, 1,021
+34, 35     45-degree and general  1,283, 1,111
+37         45-degree and general  831
+41, 42     Ellipse                838, 833
+43         Comb                   1,029
+44 to 47   Comb                   1,507 to 1,553
 =========  =====================  ================
+
+The general tiles 30 to 37 carry most of the slices that divide, and the
+comb tiles stay bound by the front end.
 
 15 Floorplan
 ============
@@ -1259,10 +1292,13 @@ Quantity                       Value
 =============================  ===========================================
 Die                            259.200 x 162.000 um, frozen
 Core                           254.880 x 157.680 um, frozen
-Macro area                     3,370.8 um2 (two 16.72 x 42.0 um, seven
-                               8.36 x 33.6 um)
+Macro area                     3,089.9 um2 (two 16.72 x 42.0 um, six
+                               8.36 x 33.6 um); 3,370.8 um2 with the third
+                               queue SRAM up to run F5
 Standard-cell area, run P5     17,553.7 um2: 52.06% starting utilization
 Standard-cell area, run F3     17,523.8 um2: 51.99% starting utilization
+Standard-cell area, run P7     18,686.2 um2: 54.18% starting utilization,
+                               with the exact lanes and eight macros
 =============================  ===========================================
 
 15.2 Macros
@@ -1271,9 +1307,10 @@ Standard-cell area, run F3     17,523.8 um2: 51.99% starting utilization
 Every macro pin lies on the west edge of the macro in R0, so a macro faces
 west (R0) or east (MY), never north or south. The macros follow the data flow
 from west to east. The sorter SRAMs sit in the north-west and south-west
-corners of the core, facing east toward the sorter and edge builder. The three
+corners of the core, facing east toward the sorter and edge builder. The two
 queue SRAMs sit on the north edge between the sweep and the clipper, starting
-about 36% along the core width. The four tile SRAMs sit at the east end, two
+about 36% along the core width, and face each other across the queue
+channel. The four tile SRAMs sit at the east end, two
 flush with the north edge and two with the south edge, and the east pair is
 flush with the east edge. The forward register of a parity serves both tile
 buffers (section 9.2), so the two even macros face each other across the north
@@ -1282,17 +1319,16 @@ the accumulator, and the drain and the pixel pins lie between the north and
 south pairs.
 
 The macros are placed as below, by the floorplan script from the frozen
-outline; the lower-left corners are those of run F3.
+outline; the lower-left corners are those of run P7.
 
 ============================  ======  ======  =========  =========  ==========================================
 Instance                      Orient  Edge    x (um)     y (um)     Place
 ============================  ======  ======  =========  =========  ==========================================
 ``u_front.u_sort_ram0``       MY      north   2.160      117.840    Flush with the west edge, facing east
 ``u_front.u_sort_ram1``       MY      south   2.160      2.160      Flush with the west edge, facing east
-``u_queue.u_queue_ram0``      R0      north   93.906     126.240    Facing west toward the sweep
-``u_queue.u_queue_ram1``      MY      north   102.266    126.240    Back to back with ``u_queue_ram0``
-``u_queue.u_queue_ram2``      R0      north   132.626    126.240    Facing ``u_queue_ram1`` across the queue
+``u_queue.u_queue_ram0``      MY      north   93.906     126.240    Facing ``u_queue_ram1`` across the queue
                                                                     channel
+``u_queue.u_queue_ram1``      R0      north   124.266    126.240    Facing ``u_queue_ram0``
 ``u_accum.u_tile0_even``      MY      north   210.320    126.240    Facing ``u_tile1_even`` across a channel
 ``u_accum.u_tile1_even``      R0      north   248.680    126.240    Flush with the east edge
 ``u_accum.u_tile0_odd``       MY      south   210.320    2.160      Facing ``u_tile1_odd`` across a channel
@@ -1462,16 +1498,16 @@ input beats and the configuration in force for each tile, the pixel beats of
 every tile and the four error counters. It uses Python integers in the
 fixed-point units of this specification, so it is exact by construction, and
 it has one function per step of the data flow. Its clipper reads the packed
-192-bit queue entries, so the entry formats of section 6 are exercised too.
+queue entries, so the entry formats of section 6 are exercised too.
 Lane enables never change a result, and the model ignores them.
 
 The model's lane area is the exact area of section 8.3. For each side it
 integrates ``clamp(x(y), X0, X1)`` over the covered rows through the
 antiderivative of the clamp, which is exact wherever the side meets ``X0`` or
 ``X1``, and takes the difference of the two sides over one common
-denominator. It uses no crossing height and no inverse slope. The present
-lane method of sections 7.2 and 8.2 is kept in the model under its own name
-for comparison and feeds no expected result.
+denominator. It uses no crossing height. The lanes' own integers of sections
+7.2, 8.2 and 8.3 are kept in the model under their own names for the check
+``lane_method`` and feed no expected result.
 ``model/gen_cases.py`` writes the testbench cases in ``tests/cases``
 deterministically, with the listed misses of section 16.3. CI runs the model
 checks below and regenerates the cases with ``--check``, which fails on any
@@ -1508,8 +1544,13 @@ Check                  Comparison                                         Measur
 ``workload_exact``     Every pixel of the sustained workload against the  49,152 pixels, none differ
                        clipped fixed-point slices, and against the true
                        polygons within the truncation bound
-``lane_method``        The present lane method against the exact area     Fails: 92,121 of 4,137,688 pixels
-                       over 501,000 random slices (1,002,000 sides)       differ by one unit, 399 doses
+``lane_method``        The lanes' integers against the exact area over    None of 3,655,497 pixels whose rounded
+                       501,000 random slices (1,002,000 sides), pixels    sides do not cross differ; 12,253 of
+                       whose rounded sides cross counted apart            them went to the serial compare
+``lane_crossing``      The same for the 482,191 random pixels whose       Open (findings E2, X3): none of the
+                       rounded sides cross inside the slice, six V        random pixels differ, all seven
+                       bottoms found by a search over edge pairs, and     directed pixels lie one unit below
+                       the notch of review tile 58                        section 8.3
 ``exact_form``         The exact form of the R3 study against the exact   None of 917,286 random and 70,801 case
                        area over 126,000 random slices and every lane     pixels differ. Pixels of sides crossing
                        result of eight cases. Pixels whose rounded sides  inside the slice: none of 121,553 and 269
@@ -1539,17 +1580,16 @@ true ones by up to ``2^-13`` sixteenth. Over the workload 234 pixels differ,
 by up to 5/4096, 199 of them from truncation by slice and 48 from the
 fixed-point edges. Two doses change, both in pixels that hold exactly
 384/4096 of the true ellipse, where the fixed-point edges hold a little less.
-The present lanes give the same 5/4096 and two doses, and differ from the
-exact area in only 10 workload pixels, none with a dose change.
+The lanes give the model's area in every workload pixel.
 
 The option ``--plant NAME`` breaks one step of the model in memory, and
-every plant fails at least one check besides ``lane_method``.
-``lane_single_height`` takes each side at its mid height, which is exact
-unless the side meets a column boundary inside the slice, and
-``lane_method`` puts the present lane method in the model's place.
-``lo_without_borrow`` and ``plain_compare`` break the exact form, in its
-``lo`` column remainder and in its remainder compare, and fail only
-``exact_form``.
+every plant fails at least one check. ``lane_single_height`` takes each side
+at its mid height, which is exact unless the side meets a column boundary
+inside the slice, and ``lane_unresolved`` drops the serial compare of
+section 8.3 from the lanes' integers and fails ``lane_method``.
+``lo_without_borrow`` and ``plain_compare`` break the exact form of the R3
+study, in its ``lo`` column remainder and in its remainder compare, and fail
+only ``exact_form``.
 
 16.3 Testbench runs
 -------------------
@@ -1569,16 +1609,20 @@ Run                                  Covers                                     
                                      ``FIGURE cycles`` and the cycles of each tile, and failing
                                      below 0.8
 ``+test=review``                     The design review's directed cases, bit-exact: polygons over     1, 2, 3, 4,
-                                     the right and both field edges, edges spanning 2^27              R2, R3
-                                     sixteenths, near-horizontal sides, a 256-vertex polygon, a
+                                     the right and both field edges, edges spanning 2^27              R2, R3, E2,
+                                     sixteenths, near-horizontal sides, a 256-vertex polygon, a       X1, X2, X3
                                      line array, the ordering case, the triangle of section 8.3,
                                      and left and right sides whose pixels lie one or two area
-                                     units from a dose step (section 8.4). Tiles 50 to 55 hold
+                                     units from a dose step. Tiles 50 to 55 hold
                                      pixels that a side crosses inside the slice: the triangle in
                                      four places and pixels of the same form in lane 1, sides of
                                      slope 3, 1/3, 5/3 and 3/5 whose pixels hold whole area units,
                                      dose ties and one unit either side, two general sides crossing
-                                     one column, and sides cut by the field's left edge
+                                     one column, and sides cut by the field's left edge. Tile
+                                     56 holds a V bottom and tile 58 a notch whose rounded
+                                     sides cross (E2, X3), and tile 57 ties in both windows of
+                                     section 8.3 (X1) and a side that starts on a column
+                                     boundary (X2)
 ``+test=random +seed=1``, ``2``      Random simple polygons over the field and band edges             1
 ``+test=backpressure``               Random gaps on the polygon stream and random runs of 1 to 16
                                      cycles of ``tready`` on the pixel stream
@@ -1605,28 +1649,23 @@ Run                                  Covers                                     
                                      coincident edges (sections 5.2 and 5.4)
 ===================================  ===============================================================  ==============
 
-The present lanes differ from the exact model in some pixels (finding R3),
-and the testbench accepts these only as listed misses. For each case,
-``model/gen_cases.py`` writes a list (``tests/cases/NAME.miss.hex``) of the
-pixel beats whose doses the model's lane method changes. Each entry holds the
-beat's index among the case's pixel beats and the whole beat as the lanes
-give it. The list starts with its count, so a case without misses has a list
-of count 0, and a missing list fails the run. A pixel beat that differs from
-the exact one passes only if its index is listed and it equals the listed
-beat exactly. Every other pixel beat is held to the exact model. At its end a
-run fails if a listed beat arrived other than as listed, or if the run played
-the whole case and a listed beat never arrived, so the lists must be emptied
-when the lanes become exact. Each run prints the listed beats it saw, and the
-doses in them, on the line before ``BENCH PASS``. Three cases have listed
-beats, given below, and the lists of the other five are empty.
-
-======================  ========  ============  =====
-Run                     Case      Listed beats  Doses
-======================  ========  ============  =====
-``+test=review``        review    29            31
-``+test=backpressure``  random3   1             1
-``+test=lanes``         lanes     1             1
-======================  ========  ============  =====
+The lanes differ from the exact model only where the rounded sides cross
+inside a slice (finding E2, section 8.3), and the testbench accepts such
+pixels only as listed misses. For each case, ``model/gen_cases.py`` writes a
+list (``tests/cases/NAME.miss.hex``) of the pixel beats whose doses the
+model's copy of the lanes' integers changes. Each entry holds the beat's
+index among the case's pixel beats and the whole beat as the lanes give it.
+The list starts with its count, so a case without misses has a list of count
+0, and a missing list fails the run. A pixel beat that differs from the exact
+one passes only if its index is listed and it equals the listed beat exactly.
+Every other pixel beat is held to the exact model. At its end a run fails if
+a listed beat arrived other than as listed, or if the run played the whole
+case and a listed beat never arrived. Each run prints the listed beats it
+saw, and the doses in them, on the line before ``BENCH PASS``. The review
+case holds the two listed beats: a V bottom in tile 56 and a notch in tile
+58, whose pixels hold 129 units by section 8.3 and 128 from the lanes, which
+a filler of 128 units turns into dose 1 against 0. The lists of the other
+seven cases are empty.
 
 The eleven runs cover every line and branch of the RTL but one, measured by
 the coverage check of sign-off. The saturation of ``ERR_OVERFLOW`` at 65,535
@@ -1639,22 +1678,23 @@ tracks) are covered by the floorplan check in CI, not by the testbench.
 17 RTL freeze
 =============
 
-The RTL is frozen as of commit 83105ce: the files of ``rtl/`` and the
-parameters of ``design.json`` (``LANES`` = 2) do not change from here on, and
-a functional change reopens the whole flow from synthesis. The last change
-before the freeze was the front end's retiming for placed timing (section
-14.5); the sign-off runs since then changed only synthesis and the back end.
+The RTL was frozen as of commit 83105ce, with the outline: die 259.200 x
+162.000 um, core 254.880 x 157.680 um (section 15.1), set in
+``flow/settings.tcl``. A functional change reopens the whole flow from
+synthesis.
 
-The outline is frozen with it: die 259.200 x 162.000 um, core 254.880 x
-157.680 um (section 15.1), set in ``flow/settings.tcl``. The macro places of
-section 15.2 follow from the outline by the floorplan script.
+One functional change followed the freeze, for review case R3: the lanes
+took crossing heights from the rounded inverse slope and missed the exact
+area of section 8.3 by one unit in 10 workload pixels and 33 bench pixels. The
+crossing heights are now exact (sections 7.2 to 8.3), the edge builder no
+longer forms the inverse slope (section 3.3), and with it the third queue SRAM
+went (section 6). The outline stays frozen, and the macro places of section
+15.2 follow from it by the floorplan script. The added lane logic raises the
+starting utilization above 52% (section 15.1).
 
-Open at the freeze, and not an RTL matter:
+Open after the change:
 
-- finding R3 (the crossing heights use the rounded inverse slope), a
-  serious finding left open: the lanes compute what section 8.2 specifies,
-  which differs from the exact area of section 8.3 by one unit in 10 pixels
-  of the workload (no dose changes) and fails three testbench runs at 33
-  pixels. It stays in the open lists (``lane_area_exact`` and the testbench
-  rows), and its fix is the one RTL change that the freeze still expects;
-- whatever the sign-off run of the frozen design still lists as open.
+- findings E2 and X3 (section 8.3), where the rounded sides cross inside a
+  slice. They stay in the open lists (``lane_crossing_sides`` and the listed
+  misses of review tiles 56 and 58);
+- whatever the sign-off run still lists as open.

@@ -545,9 +545,9 @@ def check_lane_method(plant):
     return tally["plain_differ"] == 0 and tally["plain"] > 0, detail
 
 
-# V bottoms whose rounded sides cross inside the slice, found by a search over
-# pairs of edges that meet at a vertex, as (edge, edge, y0, y1, column) with
-# each edge as (xT, yT, DX, DY)
+# Rounded sides that cross inside the slice, as (edge, edge, y0, y1, column)
+# with each edge as (xT, yT, DX, DY): six V bottoms found by a search over
+# pairs of edges that meet at a vertex, and the notch of review tile 58
 E2_PAIRS = (
     ((455, -1084, 23, 1323), (434, -2211, 44, 2450), 224, 239, 29),
     ((208, -1819, 170, 1959), (324, -476, 54, 616), 128, 140, 23),
@@ -555,6 +555,7 @@ E2_PAIRS = (
     ((2072, -1555, -1541, 1778), (2621, -2190, -2090, 2413), 208, 223, 33),
     ((598, -1053, -7, 1308), (598, -1212, -7, 1467), 240, 255, 36),
     ((1343, -1663, -340, 1822), (1704, -3609, -701, 3768), 144, 159, 62),
+    ((90530678, -77043644, -111155302, 94596675), (15435901, -13121844, -15435177, 13122052), 192, 208, 45),
 )
 
 
@@ -575,7 +576,7 @@ def check_lane_crossing(plant):
     detail = (f"{tally['crossing_differ']} of {tally['crossing']} random pixels whose rounded sides cross "
               f"inside the slice differ from section 8.3 (largest {tally['crossing_largest']}/4096, "
               f"{tally['dose_changes']} single-piece dose changes); {directed} of {len(E2_PAIRS)} "
-              f"directed V bottoms differ\n      " + "\n      ".join(lines))
+              f"directed crossings differ\n      " + "\n      ".join(lines))
     return tally["crossing_differ"] == 0 and directed == 0 and tally["crossing"] > 0, detail
 
 

@@ -426,6 +426,28 @@ def wide_slices(prefix):
 E2_SLIVER = [(455, -1084), (478, 239), (434, -2211)]
 E2_FILLER = [(466, 226), (468, 226), (468, 230), (466, 230)]
 
+# Exact-lane review X1: a parallelogram of slope 3 whose pixel (0, 2) lies at
+# k = 0 of the lower window with equal excess on both sides (2048), and a
+# trapezoid whose pixel (2, 2) lies 2^24 below a unit in the upper window with
+# Z = 0 (768).
+WINDOW_PARALLELOGRAM = [(4, 0), (28, 0), (76, 16), (52, 16)]
+WINDOW_TRAPEZOID     = [(31, 0), (100, 0), (100, 16), (79, 16)]
+
+# Exact-lane review X2: a left side that starts on a column boundary, where
+# the boundary before the walk start has height 0; pixel (4, 4) holds 1024.
+BOUNDARY_START = [(64, 0), (200, 0), (200, 8), (80, 8)]
+
+# Exact-lane review X3: a simple polygon whose vertex V lies 3.7e-6 sixteenth
+# right of edge AB, so that the rounded sides of the span cross at y = 208.
+# Section 8.3 gives 1 in pixel (12, 45) and the lanes 0. Tile-local
+# coordinates in a frame at band_y0 = 80,000,000 and field_x0 = 32,000,000,
+# with a filler of 128 units.
+NOTCH_BAND_TOP     = 5_000_000
+NOTCH_TILE         = 58
+NOTCH_FIELD_ORIGIN = 2_000_000 - 64 * NOTCH_TILE
+NOTCH_POLYGON = [(90530678, -77043644), (-20624624, 17553031), (824, 300), (724, 208), (15435901, -13121844)]
+NOTCH_FILLER  = [(722, 194), (724, 194), (724, 198), (722, 198)]
+
 # Review finding R3: pixels where a side crosses a column boundary inside the
 # slice, so that crossing heights from the rounded inverse slope can miss the
 # exact area. Shapes are tile-local and start at a row top. The comments give
@@ -610,6 +632,14 @@ def review_case():
 
     # finding E2, rounded sides that cross at a V bottom inside the slice
     builder.tile(56, [E2_SLIVER, E2_FILLER])
+
+    # exact-lane review X1, ties at k = 0 in the lower and upper windows
+    builder.tile(57, [WINDOW_PARALLELOGRAM, [(x, y + 32) for x, y in WINDOW_TRAPEZOID],
+                      [(x, y + 64) for x, y in BOUNDARY_START]])
+
+    # exact-lane review X3, rounded sides that cross at a notch
+    builder.segment(NOTCH_BAND_TOP, NOTCH_FIELD_ORIGIN)
+    builder.tile(NOTCH_TILE, [NOTCH_POLYGON, NOTCH_FILLER])
     return builder.case
 
 
