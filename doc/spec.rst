@@ -912,15 +912,15 @@ synthesis (``LANES`` = 4, each unit alone) and from the synthesis of run P5
 =========================================  ==========  ===============  ==========  ==========
 Unit                                       Budget      First synthesis  Run P5      Run P7
 =========================================  ==========  ===============  ==========  ==========
-Front end (ingress, sorter, edge builder)  9,500       22,225           43,944      39,014
+Front end (ingress, sorter, edge builder)  9,500       22,225           43,944      39,142
 Sweep                                      13,000      15,630           26,941      26,769
 Trapezoid queue                            in sweep    1,174            1,829       1,280
-Clipper                                    12,000      38,466           37,520      33,057
-Rasterizer                                 10,000      30,078           21,111      43,609
+Clipper                                    12,000      38,466           37,520      32,874
+Rasterizer                                 10,000      30,078           21,111      44,190
 Accumulator and drain                      4,000       6,088            6,889       6,865
 Ring and control                           2,500       2,592            2,915       2,915
 Top level                                              38               46          46
-Total                                      51,000      116,291          141,195     153,555
+Total                                      51,000      116,291          141,195     154,081
 =========================================  ==========  ===============  ==========  ==========
 
 The front end's budget is the sum of 6,000 for the edge builder and 3,500 for
@@ -938,12 +938,12 @@ that netlist at an aspect ratio of 1.6, is frozen at 259.200 x 162.000 um
 (section 15.1). Area recovery in the front end and the clipper, within the
 rate budget of 640 cycles a tile, is left until after release 1.0.
 
-Run P7 is the synthesis of commit 6e87194, with the exact lanes of review
+Run P7 is the synthesis of commit 89ade4b, with the exact lanes of review
 case R3. The rasterizer doubles, for the exact heights at each group boundary
 (a 74-bit add and compare against ``|S|`` each), the remainders carried beside
 the lanes and the serial resolver. The front end loses its inverse-slope
 dividers and the clipper its inverse-slope products, so the slice grows by
-12,578 cells to 153,555, within the 211,500 that sign-off allows.
+13,104 cells to 154,081, within the 211,500 that sign-off allows.
 
 14 Rates
 ========
@@ -1297,7 +1297,7 @@ Macro area                     3,089.9 um2 (two 16.72 x 42.0 um, six
                                queue SRAM up to run F5
 Standard-cell area, run P5     17,553.7 um2: 52.06% starting utilization
 Standard-cell area, run F3     17,523.8 um2: 51.99% starting utilization
-Standard-cell area, run P7     18,686.2 um2: 54.18% starting utilization,
+Standard-cell area, run P7     18,824.9 um2: 54.53% starting utilization,
                                with the exact lanes and eight macros
 =============================  ===========================================
 
@@ -1690,7 +1690,7 @@ crossing heights are now exact (sections 7.2 to 8.3), the edge builder no
 longer forms the inverse slope (section 3.3), and with it the third queue SRAM
 went (section 6). The outline stays frozen, and the macro places of section
 15.2 follow from it by the floorplan script. The added lane logic raises the
-starting utilization above 52% (section 15.1).
+starting utilization to 54.53% (section 15.1).
 
 Open after the change:
 

@@ -57,6 +57,7 @@ T3     8c66c90                     2      32,839     0.7484
 T4     3a66ca7                     2      26,417     0.9303
 T5     df1ccaa                     2      26,266     0.9357
 T6     83105ce                     2      26,266     0.9357
+T7     6e87194, exact lanes        2      28,618     0.8588
 =====  ==========================  =====  =========  =================
 
 3 Mutant runs
@@ -72,12 +73,15 @@ M1     3a66ca7     23 of 30        15 of 20
 M2     3818ac8     26 of 30        18 of 20
 M3     d0e0581     27 of 30        18 of 20
 M4     5e85a98     27 of 30        18 of 20
+M5     1321e43     26 of 30        18 of 20
 =====  ==========  ==============  ==============
 
 M2 ran with the cases and bench checks added after M1, on a draw that
 differs from M1's in a few places because the RTL changed in between.
 M4 ran the same RTL against the exact-area cases with R3's pixels listed as
-misses (run record R3 before), and the same five mutants survived.
+misses (run record R3 before), and the same five mutants survived. M5 ran
+the exact lanes, and one more mutant survived, in the height divider (run
+record R3 fix).
 
 4 Records
 =========
@@ -102,3 +106,4 @@ misses (run record R3 before), and the same five mutants survived.
    r3_before
    r3_study
    f5_clean_pass
+   r3_exact_lanes

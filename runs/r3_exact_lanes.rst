@@ -9,7 +9,7 @@ R3 fix: exact lane areas in the RTL
 The lanes took crossing heights from the rounded inverse slope ``G`` and
 missed the exact area of the fixed-point sides by one unit in 10 workload
 pixels and in 33 bench pixels (run record R3 before). The RTL of commits
-9f221f6 and 6e87194 makes every crossing height exact. This record gives the
+9f221f6, 6e87194 and 89ade4b makes every crossing height exact. This record gives the
 method, what it cost and what it measured.
 
 1 Method
@@ -71,15 +71,17 @@ Bench runs passing                  8 of 11           11 of 11
 Listed misses                       31 beats          1 beat (E2)
 Workload cycles                     26,266            28,618
 Pixels per lane per cycle           0.9357            0.8588
-Synthesized cells                   140,977 (P6)      153,555 (P7)
-Standard-cell area                  17,523.8 um2      18,686.2 um2
-Starting utilization                51.99%            54.18%
+Synthesized cells                   140,977 (P6)      154,081 (P7)
+Standard-cell area                  17,523.8 um2      18,824.9 um2
+Starting utilization                51.99%            54.53%
 SRAMs                               9                 8
 ==================================  ================  ================
 
-The sign-off checks ``lock``, ``design``, ``bench`` and ``coverage`` passed
-on the RTL of commit 9f221f6 (run into its own folder with ``--only``). Its
-mutant run passed as well, with seven survivors, one of them new:
+The sign-off checks ``lock``, ``design``, ``bench``, ``coverage`` and
+``mutants`` passed on commit 1321e43 (run M5, into its own folder with
+``--only``). Mutants caught 26 of 30 over all modules (bar 26) and 18 of 20
+in control logic (bar 14), one fewer over all modules than run M4. The new
+survivor lies in the height divider:
 
 .. code-block:: text
 
@@ -89,15 +91,15 @@ mutant run passed as well, with seven survivors, one of them new:
 The digit register is written only while the divider runs, and thirteen
 digits shift every bit of it out before the quotient is read, so a value
 forced into it in the start cycle never reaches a port. This is an argument,
-not a proof, and the mutant stays a survivor. Five of the others are the
-survivors of run M3, renumbered, and the sixth lay in the inverse-slope
-divider, which commit 9f221f6 removed before the run ended. The mutant run
-must be repeated on the final commit.
+not a proof, and the mutant stays a survivor. The other five (7, 15, 25, 100
+and 109) are the survivors of run M3, renumbered, with the arguments given
+there.
 
 3 Not done
 ==========
 
 The method was written and checked against the model before a separate
 review of it was run, so the review of section 4 of the design review came
-after the RTL. The mutant run above was on commit 9f221f6, before the third
-queue SRAM was removed. The placed and routed figures are in run record P7.
+after the RTL. Its findings changed the specification's text and added
+review tiles 57 and 58, and no RTL. The placed and routed figures are in run
+record P7.
