@@ -11,7 +11,7 @@ frac_slice interface specification
 
 The slice has the ports below. Every data port is registered inside the block,
 beside its pin, except the ring input (section 5.1). ``SCAN_CHAINS`` is the
-number of scan chains (section 8), 40 in this build, and ``LANES`` (2) sets
+number of scan chains (section 8), 48 in this build, and ``LANES`` (2) sets
 the width of the lane registers.
 
 ========================  ===  ===========  =====  ======  ==============================================

@@ -776,8 +776,8 @@ Ports                        Clock     Input        Output
 ``s_axis_vtx_*``             core_clk  425 ps       425 ps
 ``m_axis_pix_*``             core_clk  375 ps       375 ps
 ``ring_*``                   cfg_clk   3.6 ns       3.6 ns
-``scan_*``, chains 0 to 38   core_clk  half period  half period
-``scan_*``, chain 39         cfg_clk   half period  half period
+``scan_*``, chains 0 to 46   core_clk  half period  half period
+``scan_*``, chain 47         cfg_clk   half period  half period
 ===========================  ========  ===========  ===========
 
 The functional ports keep these budgets in shift mode.
@@ -866,8 +866,10 @@ chains are stitched by place. The ``core_clk`` flops are cut into
 ``SCAN_CHAINS - 1`` vertical strips of equal count, each a chain from its
 ``scan_in`` pin on the south edge to its ``scan_out`` pin on the north edge.
 The ``cfg_clk`` flops form the last chain, so no chain mixes the clock
-domains. ``SCAN_CHAINS`` is 40, so chains 0 to 38 hold the ``core_clk`` flops
-and chain 39 the ``cfg_clk`` flops. No chain may hold more than 500 flops.
+domains. ``SCAN_CHAINS`` is 48, so chains 0 to 46 hold the ``core_clk`` flops
+and chain 47 the ``cfg_clk`` flops. No chain may hold more than 500 flops.
+``SCAN_CHAINS`` was 40 until the exact lanes of review case R3 added about
+2,900 flops, which would have made chains of 562 flops.
 
 The scan figures are given below. Runs F1 and F3, the latter of the frozen
 RTL, gave the same counts.

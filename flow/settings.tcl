@@ -79,6 +79,10 @@ set core_margin  2.16
 set die_width    259.200
 set die_height   162.000
 
+# Starting utilization in the frozen outline once the exact lanes of review
+# case R3 were in (run P7), which the floorplan check holds within 2 points
+set frozen_utilization 0.545
+
 # Macro keep-outs, in um
 set macro_halo   2.0
 set pin_channel  7.0
@@ -131,7 +135,7 @@ set m7_reserve_phase 0
 # ======================================================================
 
 # The last chain holds the cfg_clk flops
-set scan_chains      40
+set scan_chains      48
 set scan_max_length  500
 set scan_cfg_chain   [expr {$scan_chains - 1}]
 set scan_swap {

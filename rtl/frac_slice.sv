@@ -4,7 +4,7 @@
 
 module frac_slice #(
     parameter int LANES       = 2,
-    parameter int SCAN_CHAINS = 40
+    parameter int SCAN_CHAINS = 48
 ) (
     input  logic                   core_clk,
     input  logic                   cfg_clk,

@@ -52,10 +52,10 @@ foreach inst [[[$floorplan getChip] getBlock] getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set percent   [expr {100 * $area / $core_area}]
-if {abs($percent - 100 * $utilization) > 2.0} {
-    miss [format "utilization at the floorplan %.2f%%, planned %.0f%% +- 2" $percent [expr {100 * $utilization}]]
+if {abs($percent - 100 * $frozen_utilization) > 2.0} {
+    miss [format "utilization at the floorplan %.2f%%, planned %.1f%% +- 2" $percent [expr {100 * $frozen_utilization}]]
 } else {
-    pass [format "utilization at the floorplan %.2f%%" $percent]
+    pass [format "utilization at the floorplan %.2f%%, planned %.1f%% +- 2" $percent [expr {100 * $frozen_utilization}]]
 }
 
 # ======================================================================

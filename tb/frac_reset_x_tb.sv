@@ -36,8 +36,8 @@ module frac_reset_x_tb;
     logic         ring_out_valid;
     logic         scan_en;
     logic         test_mode;
-    logic [39:0]  scan_in;
-    logic [39:0]  scan_out;
+    logic [47:0]  scan_in;
+    logic [47:0]  scan_out;
 
     frac_slice dut (.*);
 

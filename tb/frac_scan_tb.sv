@@ -6,7 +6,7 @@
 
 module frac_scan_tb;
 
-    localparam int CHAINS     = 40;
+    localparam int CHAINS     = 48;
     localparam int CFG_CHAIN  = CHAINS - 1;
     localparam int MAX_LENGTH = 500;
     localparam int SHIFTS     = MAX_LENGTH + 100;

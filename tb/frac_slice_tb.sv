@@ -10,7 +10,7 @@ module frac_slice_tb;
     // Constants
     // ==================================================================
 
-    localparam int SCAN_CHAINS  = 40;
+    localparam int SCAN_CHAINS  = 48;
 
     localparam int MAX_BEATS    = 32768;
     localparam int MAX_TILES    = 256;
