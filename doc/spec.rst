@@ -868,19 +868,20 @@ chains are stitched by place. The ``core_clk`` flops are cut into
 The ``cfg_clk`` flops form the last chain, so no chain mixes the clock
 domains. ``SCAN_CHAINS`` is 48, so chains 0 to 46 hold the ``core_clk`` flops
 and chain 47 the ``cfg_clk`` flops. No chain may hold more than 500 flops.
-``SCAN_CHAINS`` was 40 until the exact lanes of review case R3 added about
-2,900 flops, which would have made chains of 562 flops.
+``SCAN_CHAINS`` was 40 until the exact lanes of review case R3 added 2,603
+flops, which would have made chains of 562 flops.
 
-The scan figures are given below. Runs F1 and F3, the latter of the frozen
-RTL, gave the same counts.
+The scan figures are given below, from the CI placement of commit 9382098
+with the exact lanes. Before them, runs F1 and F3 had 19,602 scan flops on 40
+chains, the longest of 496 flops.
 
 =======================================  ==========
 Quantity                                 Value
 =======================================  ==========
-Flops swapped for scan flops             19,602
-``core_clk`` flops, chains 0 to 38       19,316
-``cfg_clk`` flops, chain 39              286
-Longest chain                            496 flops
+Flops swapped for scan flops             22,205
+``core_clk`` flops, chains 0 to 46       21,919
+``cfg_clk`` flops, chain 47              286
+Longest chain                            467 flops
 Synchronizer first stages kept out       4
 =======================================  ==========
 
