@@ -21,7 +21,7 @@ module frac_area_resolve (
 );
 
     // With n = weight excess and d = |S|, taken as 1 for a vertical side
-    // whose excess is always zero,
+    // (only side b can be one, since side a has a non-zero excess),
     // decision = n_a / d_a - n_b / d_b > gap (strict) or >= gap, from the
     // sign of Z = d_b (n_a - gap d_a) - n_b d_a. The first pass forms
     // u = n_a - gap d_a and v = n_b over the 26 bits of weight and gap, the
@@ -119,7 +119,7 @@ module frac_area_resolve (
                     gap_q       <= gap;
                     excess_a_q  <= excess_a;
                     excess_b_q  <= excess_b;
-                    divisor_a_q <= (divisor_a == '0) ? 49'd1 : divisor_a;
+                    divisor_a_q <= divisor_a;
                     divisor_b_q <= (divisor_b == '0) ? 49'd1 : divisor_b;
                     u           <= '0;
                     v           <= '0;

@@ -117,15 +117,14 @@ module frac_edge_calc (
     endfunction
 
     // The integer part of a quotient has at most bitlen(N) - bitlen(D) + 1
-    // bits, so a division steps through half as many integer digits.
+    // bits, so a division steps through half as many integer digits. Both
+    // lengths are 28 at most, so the count is 14 at most.
     function automatic logic [3:0] integer_digits(input logic [4:0] numerator_length,
                                                   input logic [4:0] divisor_length);
         logic [6:0] excess;
         excess = {2'd0, numerator_length} - {2'd0, divisor_length} + 7'd2;
         if (excess[6] || excess < 7'd2) begin
             integer_digits = 4'd0;
-        end else if (excess > 7'd29) begin
-            integer_digits = 4'd14;
         end else begin
             integer_digits = excess[4:1];
         end
