@@ -6,7 +6,7 @@
 frac_slice integration notes
 ==============================
 
-``frac_slice`` is one flat hard macro of the ASAP7 kit with nine SRAMs. The
+``frac_slice`` is one flat hard macro of the ASAP7 kit with eight SRAMs. The
 datapath chip stacks 32 of them in a column, one per band of the stripe. Each
 slice takes polygons on its west edge from the polygon distributor, drains
 pixel doses on its east edge to the beam-data formatter, and passes the
@@ -17,9 +17,16 @@ Every figure in these notes comes from run F4, the signed-off run recorded in
 commit 388adbe (the routed ECO of commit 8597af5 on the route of run F3).
 Figures marked "F4 sign-off" are from its whole sign-off run. Figures marked
 "F4 views" were measured by ``make views`` on F4's final database, which
-writes them to ``build/frac_slice/views/timing.rpt`` and ``pins.rpt``. Review
-case R3 is open and will change the RTL (section 9), so every layout figure
-here will be refreshed from the closure run.
+writes them to ``build/frac_slice/views/timing.rpt`` and ``pins.rpt``.
+
+Run F4 is of the RTL before the exact lanes of review case R3, and its figures
+are superseded until a run of the present RTL is signed off. The present RTL
+differs at the block's edge in three ways: the trapezoid queue has two SRAMs
+(``u_queue_ram0`` and ``u_queue_ram1``, 8.36 x 33.6 um, facing each other on
+the north edge from x = 93.906 um), so the block has eight, the scan ports
+``scan_in`` and ``scan_out`` are 48 wide, and the throughput figure of the
+workload is 0.8588 (run T7). Pin positions, clock insertion, timing arcs and
+IR drop will change with the layout.
 
 1 Views
 =======
