@@ -74,6 +74,7 @@ M2     3818ac8     26 of 30        18 of 20
 M3     d0e0581     27 of 30        18 of 20
 M4     5e85a98     27 of 30        18 of 20
 M5     1321e43     26 of 30        18 of 20
+M6     06db268     26 of 30        18 of 20
 =====  ==========  ==============  ==============
 
 M2 ran with the cases and bench checks added after M1, on a draw that
@@ -81,7 +82,8 @@ differs from M1's in a few places because the RTL changed in between.
 M4 ran the same RTL against the exact-area cases with R3's pixels listed as
 misses (run record R3 before), and the same five mutants survived. M5 ran
 the exact lanes, and one more mutant survived, in the height divider (run
-record R3 fix).
+record R3 fix). M6 drew the same survivors after two unreachable branches
+were removed, with 100% of lines and branches covered.
 
 4 Records
 =========
