@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 THREADS   ?= 8
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 6
 VT_LIST   ?= L R
 BUILD_DIR ?= build/frac_slice
 SDC_FILE  ?= constraints/frac_slice.sdc

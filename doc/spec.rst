@@ -1478,8 +1478,10 @@ without an access point. The margin is therefore back at 12 ps. F4's worst path 
 8.8 ps because the port-leaf split hung four new leaves on the input net of
 the path's capture leaf, whose clock arrived 9.9 ps later once the new clock
 wires were routed, while the repair had timed them on estimates (run record
-F5). The 6 ps target is open until the ECO routes and extracts the split's
-clock nets before it repairs hold. The repair times the rerouted nets on their
+F5). The split therefore moved to the global-route stage, from 30 ps on
+global-route parasitics, so that its clock wires are routed with the rest and
+the ECO times them on extracted parasitics. The ECO still splits from 35 ps
+on the routed layout, which run F6 did not need. The repair times the rerouted nets on their
 parasitics from before the ECO and the new cells on estimates, so the
 routing session extracts the whole layout again and reports from that. The
 ECO of run F3 did not read its new extraction back and reported hold at

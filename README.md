@@ -7,7 +7,7 @@ polygons that touch the tile on a 128-bit AXI4-Stream, builds and sorts their ed
 sweeps the band into trapezoid slices, clips them to the 64-pixel field, computes each
 pixel's covered area in `LANES` lanes, accumulates the areas into a double-buffered tile
 and drains the tile as 5-bit doses on a 20-bit AXI4-Stream. It is one flat macro on the
-ASAP7 kit, with nine SRAMs, clocked at 941 ps, with an 8-bit register ring on a separate
+ASAP7 kit, with eight SRAMs, clocked at 941 ps, with an 8-bit register ring on a separate
 125 MHz clock.
 
 ![Routed slice, run F4](doc/images/layout.png)
@@ -16,28 +16,27 @@ ASAP7 kit, with nine SRAMs, clocked at 941 ps, with an 8-bit register ring on a 
 queue on the north edge, the four tile SRAMs at the east end, pins of the polygon stream
 on the west edge and of the pixel stream on the east edge.*
 
-**Status: signed off by run F4; RTL frozen; review case R3 open** (specification,
-sections 8.3 and 17). The frozen RTL is that of commit 83105ce, at `LANES` = 2, in the
-outline of 259.200 x 162.000 um. Run F3 took it from synthesis to GDS. Run F4 reran the
-routed ECO on F3's route, and its whole sign-off run in modes `func` and `shift` ended in
-SIGNOFF PASS (29 checks passed, 5 not applicable). Setup is met by +7.6 ps at SS, hold by
-+3.2 ps at FF, and the port registers sit within 38.5 ps of the mean clock arrival (bound
-47.05 ps).
+**Status: not signed off.** Review case R3 is fixed in the RTL: every lane now gives the
+exact area of the fixed-point sides, truncated once (specification, sections 7.2 to 8.3),
+and the testbench holds every pixel beat to the exact reference model. The change came
+after the RTL freeze, at commits 9f221f6 to 06db268, and the outline stays frozen at
+259.200 x 162.000 um. Run F4, the signed-off run of the RTL before the change, is
+superseded, and no run of the present RTL has been signed off yet.
 
-The reference model now computes each pixel's exact area, independently of the lanes,
-and the testbench holds every pixel to it. The lanes still take crossing heights from the
-rounded inverse slope, and they miss 31 pixel beats of three bench runs by one dose. The
-testbench takes these beats only as listed misses, and `signoff/pending` holds R3 with its
-figures. An exact lane needs a quotient by each crossing side's slope. The run record of
-the R3 study gives the forms worked through and their cost against the frozen outline and
-the rate, and a smaller exact form in the model matches the exact areas.
+- Crossing heights are carried as quotient and remainder over each side's own slope. A
+  divider per side in the clipper forms them for the slices that need it, and a serial
+  resolver decides the few results that lie within 2^-12 unit of a unit boundary. The
+  workload figure fell from 0.9357 to 0.8588 (run T7), above the 0.8 it must reach.
+- The inverse slope is no longer formed, so the trapezoid queue needs two SRAMs and the
+  block has eight. The exact lanes add 13,104 cells (154,081 in all) and raise the
+  starting utilization to 54.53% (run P7), and 48 scan chains keep each under 500 flops.
+- Open: where the rounded sides of a span cross inside a slice (findings E2 and X3), the
+  lanes clamp the pixel's signed area once, while the specification counts nothing at
+  each y where the sides are swapped. Two bench beats show it and are listed as misses,
+  and `signoff/pending` holds it with its figures.
 
-Run F5 began the whole flow from an empty build folder and repeated run F3 exactly up to
-detailed routing, at 8 routing threads with a peak of 42.1 GB. Its routed ECO, with the
-hold margin raised to 18 ps to leave 6 ps at FF, inserted 9,193 hold buffers, mostly on
-scan paths, and its incremental route stopped on a pin without an access point. The run
-was stopped in the ECO's full reroute and has no sign-off figures (run record F5). The
-ECO's margin is back at 12 ps, and the 6 ps target at FF stays open.
+Run F6 is the first pass of the new RTL (commit 89ade4b, with 40 scan chains), taken as
+far as this landing allows to find what the final pass must fix (run record F6).
 
 ## Targets and results
 
@@ -46,23 +45,23 @@ with the run and commit that made it (runs are recorded in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | worst slack +7.6 ps (TT +178.0, FF +241.8) | F4, 8597af5 |
-| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | +3.2 ps at FF, below the 6 ps target, +24.4 ps at SS (F3: -4.1 ps at FF); F4's loss after the ECO's repair traced to the port-leaf split (run record F5) | F4, 8597af5 |
-| Placed timing, before the tree | within 47 ps | -29.6 ps before the placement's setup repair, -2.3 ps after it | P6, 107a833 |
-| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.9357 at `LANES` = 2 | F4, 8597af5 |
-| Bit-exact against the reference model | every pixel beat | against the exact-area model, every beat but 31 listed misses (R3, open): `review` 29 beats, `backpressure` and `lanes` 1 each, each one dose off; all eleven runs pass with them listed | R3 before, 388adbe RTL |
-| RTL against the final netlist | matched | every register and SRAM input matched; 24 of 60,100 points by 20,000 random cycles | F4, 8597af5 |
-| Standard cells | 141,000 planned at `LANES` = 2, corrected from the synthesis of the frozen RTL (the unit estimates summed to 51,000); synthesis may hold 1.5 times | 140,977 after synthesis; sign-off counts 140,408, and 130,890 with buffers and ties aside; 149,364 placed | F3 and F4 |
-| Outline | 1.6 : 1 at 52% starting utilization | 259.200 x 162.000 um (frozen), 51.99% at the floorplan | F3, fa85521 |
-| Port skew | 5% of the period of the mean | 38.5 ps at SS against 47.05 ps (F3: 49.8 ps) | F4, 8597af5 |
-| Slew | 320 ps | met; SRAM clock gates at ICGx4 beside their SRAMs | F4, 8597af5 |
-| SLVT share | at most 28% of instances | 0.13% | F4, 8597af5 |
-| Static IR drop | 3% per rail | 1.55% (10.8 mV) on VDD, 1.35% on VSS | F4, 8597af5 |
-| DRC, LVS | clean | 0 judged violations, LVS clean | F4, 8597af5 |
-| Power, workload at TT | reported | 79.8 mW (SRAMs by their Liberty, an estimate) | F4, 8597af5 |
-| Coverage | 90% of lines and branches | 100%, one saturation excluded | F4, 8597af5 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 18 of 20 | F4, 8597af5 |
-| Scan | chains of at most 500 flops, both domains | 40 chains, longest 496, all flushed | F4, 8597af5 |
+| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | F6 (present RTL): FIG_SETUP. F4 (RTL before R3): +7.6 ps (TT +178.0, FF +241.8) | F6, 89ade4b; F4, 8597af5 |
+| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | F6: FIG_HOLD. F4: +3.2 ps at FF, below the 6 ps target | F6, 89ade4b; F4, 8597af5 |
+| Placed timing, before the tree | within 47 ps | -129.9 ps before the placement's setup repair, +0.03 ps after it, -13.3 ps after legalization | F6 placement, 89ade4b |
+| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8588 at `LANES` = 2 (was 0.9357 before R3) | T7, 6e87194 |
+| Bit-exact against the reference model | every pixel beat | all eleven runs pass against the exact-area model; two beats of `review` (tiles 56 and 58, findings E2 and X3) are listed misses, one dose each | M6, 06db268 |
+| Standard cells | 141,000 planned at `LANES` = 2 (the unit estimates summed to 51,000); synthesis may hold 1.5 times | 154,081 after synthesis, with the exact lanes | P7, 89ade4b |
+| Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen); 54.53% at the floorplan with the exact lanes | P7, 89ade4b |
+| Port skew | 5% of the period of the mean | F4: 38.5 ps at SS against 47.05 ps | F4, 8597af5 |
+| Slew | 320 ps | F4: met | F4, 8597af5 |
+| SLVT share | at most 28% of instances | F4: 0.13% | F4, 8597af5 |
+| Static IR drop | 3% per rail | F4: 1.55% (10.8 mV) on VDD, 1.35% on VSS | F4, 8597af5 |
+| DRC, LVS | clean | F4: 0 judged violations, LVS clean | F4, 8597af5 |
+| Power, workload at TT | reported | F4: 79.8 mW (SRAMs by their Liberty, an estimate) | F4, 8597af5 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | M6, 06db268 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 | M6, 06db268 |
+| Scan | chains of at most 500 flops, both domains | 48 chains, longest 467, on the CI placement | CI, 9382098 |
+| Detailed routing memory | clear of the machine's 48 GiB | F6: peak 44.7 GB at 8 threads, too close; the final pass routes at 6 | F6, 89ade4b |
 
 Figures that rest on the SRAMs' typical-only views (their timing, power and IR drop) are
 estimates.
@@ -142,9 +141,10 @@ placement alone took 2,240 s.
 `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` and
 `views` run the stages. Each stage saves its database under `build/frac_slice/` and
 reruns only when the content of its inputs changes. `THREADS` sets the thread count (8 by
-default) and `ROUTE_THREADS` that of detailed routing (8). At 10 threads detailed routing
-peaked at 47.3 GB in the routed ECO of run F3 and 43.3 GB in that of run F4, too close to the
-machine's 48 GiB, so it runs at 8. `make signoff` rebuilds everything to the GDS and the
+default) and `ROUTE_THREADS` that of detailed routing and the routed ECO (6). At 10
+threads detailed routing peaked at 47.3 GB in the routed ECO of run F3, and at 8 threads at
+43.3 GB in that of run F4 and 44.7 GB in run F6 with the exact lanes, too close to the
+machine's 47 GiB, so it runs at 6. `make signoff` rebuilds everything to the GDS and the
 hand-off views (`build/frac_slice/views/`: GDS, abstract LEF, Liberty at SS, TT and FF,
 one SPEF for every corner, netlist, the SDC of each mode, and the timing and pin reports;
 `make help-views` lists how each is built), then runs the whole `signoff` and
