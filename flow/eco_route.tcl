@@ -50,19 +50,53 @@ if {$unguided} {
 
 # The incremental route can stop on a pin without an access point
 # (DRT-1231) on a net that the repair had not touched, beside new cells
-# (run F1). Then every signal wire is removed and routed again along the
-# kept guides, which is what run F2 did from the start.
+# (runs F1, F5 and F6). The nets of the pins that the router names in this
+# session's log then lose their wires and the route runs again. If it stops
+# once more, every signal wire is removed and routed again along the kept
+# guides, which is what run F2 did from the start.
+proc unreachable_pin_nets {log block} {
+    set handle [open $log r]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set pin [string map {"\\\[" "\[" "\\\]" "\]"} $pin]
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco_route: no instance for pin $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+    return [dict values $nets]
+}
+
+set route_log [file join $build_dir logs eco_route.log]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock M4-$signal_layer_top
 if {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
     puts "ECO incremental route stopped: $message"
     step_done "incremental route, stopped"
-    foreach net [signal_nets $block] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    set nets [unreachable_pin_nets $route_log $block]
+    foreach net $nets {
+        puts "ECO net rerouted for a pin without access: [$net getName]"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
-    detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    if {![llength $nets] || [catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
+        puts "ECO second incremental route stopped: $message"
+        step_done "second incremental route, stopped"
+        foreach net [signal_nets $block] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+    }
 }
 step_done "detailed route"
 

@@ -66,4 +66,38 @@ was met by +70.7 ps and hold missed by 44.7 ps before the ECO.
 3 Routed ECO
 ============
 
-ECO_RESULTS
+The ECO read the route's extraction at both corners and found setup 18.7 ps
+short and hold met by 1.0 ps, with no port register more than 35 ps from its
+clock's mean, so no leaf was split. The setup repair resized two cells
+(+5.2 ps on its own timing), and the hold repair, with its 12 ps margin, put a
+buffer on each of 1,330 endpoints, most of them scan inputs.
+
+.. code-block:: text
+
+   ECO before   setup   -18.73 ps  hold     0.97 ps  tns     -77.71 ps
+   Port registers of core_clk: 0 leaves split, mean slow 410.3 fast 256.1
+   [INFO RSZ-0094] Found 9 endpoints with setup violations.
+   [INFO RSZ-0046] Found 1330 endpoints with hold violations.
+
+The incremental route, at 6 threads, stopped after 31 minutes on a pin that
+the repair had not touched, beside new buffers, and had peaked at 41.7 GB:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_front.ram_wdata\[0\]\[31\]$_DFFE_PP_/SE does not have access point
+   ECO incremental route stopped: DRT-1231
+
+The routing session's fall-back then removed every signal wire to route the
+whole block again, which F5 had not finished in an hour. It was stopped, and
+``flow/eco_route.tcl`` now first removes only the wires of the nets whose pins
+the router names in its log and routes again, keeping the full reroute for a
+second stop. The routing session was started again with that script; its
+result is not in this record.
+
+4 Not done
+==========
+
+At this record's commit, F6 has no routed ECO, no final database and no
+sign-off run, so it gives no sign-off figures. Its scan chains are 40 of 562
+flops, over the bar of 500, which the present RTL fixes with 48 chains. The
+final pass must run on the present commit from an empty build folder.

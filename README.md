@@ -35,8 +35,11 @@ superseded, and no run of the present RTL has been signed off yet.
   each y where the sides are swapped. Two bench beats show it and are listed as misses,
   and `signoff/pending` holds it with its figures.
 
-Run F6 is the first pass of the new RTL (commit 89ade4b, with 40 scan chains), taken as
-far as this landing allows to find what the final pass must fix (run record F6).
+Run F6 is the first pass of the new RTL (commit 89ade4b, with 40 scan chains), run to
+find what the final pass must fix (run record F6). It reached the routed ECO: detailed
+routing ended with no violations at a peak of 44.7 GB, and the ECO's incremental route
+stopped on a pin without an access point, which the routing script now handles by
+rerouting the named nets first. No run of the present RTL has a sign-off verdict yet.
 
 ## Targets and results
 
@@ -45,8 +48,8 @@ with the run and commit that made it (runs are recorded in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | F6 (present RTL): FIG_SETUP. F4 (RTL before R3): +7.6 ps (TT +178.0, FF +241.8) | F6, 89ade4b; F4, 8597af5 |
-| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | F6: FIG_HOLD. F4: +3.2 ps at FF, below the 6 ps target | F6, 89ade4b; F4, 8597af5 |
+| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | F6 (present RTL): 18.7 ps short on the extracted route before its ECO; the ECO's repair is not yet routed. F4 (RTL before R3): +7.6 ps (TT +178.0, FF +241.8) | F6, 89ade4b; F4, 8597af5 |
+| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | F6: +1.0 ps before its ECO, whose 1,330 hold buffers are not yet routed. F4: +3.2 ps at FF, below the 6 ps target | F6, 89ade4b; F4, 8597af5 |
 | Placed timing, before the tree | within 47 ps | -129.9 ps before the placement's setup repair, +0.03 ps after it, -13.3 ps after legalization | F6 placement, 89ade4b |
 | Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8588 at `LANES` = 2 (was 0.9357 before R3) | T7, 6e87194 |
 | Bit-exact against the reference model | every pixel beat | all eleven runs pass against the exact-area model; two beats of `review` (tiles 56 and 58, findings E2 and X3) are listed misses, one dose each | M6, 06db268 |
