@@ -60,9 +60,12 @@ proc unreachable_pin_nets {log block} {
     close $handle
     set nets {}
     foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        set pin [string map {"\\\[" "\[" "\\\]" "\]"} $pin]
         set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {"\\\[" "\[" "\\\]" "\]"} $name]]
+        }
         if {$inst eq "NULL"} {
             error "eco_route: no instance for pin $pin"
         }
