@@ -91,8 +91,12 @@ The routing session's fall-back then removed every signal wire to route the
 whole block again, which F5 had not finished in an hour. It was stopped, and
 ``flow/eco_route.tcl`` now first removes only the wires of the nets whose pins
 the router names in its log and routes again, keeping the full reroute for a
-second stop. The routing session was started again with that script; its
-result is not in this record.
+second stop. The first session with that script stopped on the same pin after
+22 minutes and then on its own lookup, which had unescaped the router's pin
+name (``eco_route: no instance for pin ...``), while the database keeps the
+escaped one. With the lookup fixed, the pin's net (``net10016``, a
+scan-enable branch) was found on the ECO's database, and the routing session
+was started a third time. Its result is not in this record.
 
 4 Not done
 ==========
