@@ -96,7 +96,15 @@ second stop. The first session with that script stopped on the same pin after
 name (``eco_route: no instance for pin ...``), while the database keeps the
 escaped one. With the lookup fixed, the pin's net (``net10016``, a
 scan-enable branch) was found on the ECO's database, and the routing session
-was started a third time. Its result is not in this record.
+was started a third time. That session stopped on the same pin after 25
+minutes, removed ``net10016``'s wires and began the second incremental
+route, which was still running when this record was committed:
+
+.. code-block:: text
+
+   ECO incremental route stopped: DRT-1231
+   Step incremental route, stopped    1515 s
+   ECO net rerouted for a pin without access: net10016
 
 4 Not done
 ==========
