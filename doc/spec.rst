@@ -1464,17 +1464,30 @@ Global routing runs on M2 to M7, with the routing resource cut by 45% on M2,
 35% on M3, 25% on M4 and 20% above. Setup is repaired at SS and hold at SS
 and FF after the tree and after global routing, with a hold margin of 10 ps.
 Placement repairs setup once on ideal clocks. The routed database then takes
-a scripted repair stage (``flow/eco.tcl``) that reads the routed parasitics,
-moves only new and resized cells and routes again only the nets they touch.
-It repairs hold with a 12 ps margin, because its new buffers are routed
-last and not repaired again. Hold inside a block has been seen to read 4 to
-6 ps worse in the chip's flat timing than in the block alone, so the slice
-must leave at least 6 ps at FF at sign-off. In run F4 the 12 ps margin left
-3.2 ps at FF once the buffers were routed. Run F5 raised the margin to 18 ps,
-which found 9,390 endpoints below it, most of them scan inputs that the
-earlier repairs had left just above their 10 ps margin. Its 9,193 buffers
-left 8,927 nets to route again, and the incremental route stopped on a pin
-without an access point. The margin is therefore back at 12 ps. F4's worst path at FF lost its
+a scripted repair stage (``flow/eco.tcl``) that reads the routed parasitics.
+It repairs setup first by threshold-voltage swaps alone, and only if a
+violation is left by resizing and buffering. The kit's threshold-voltage
+flavours of a cell have equal pins and obstructions on every routing and
+cut layer and differ only in their implant layers, which the stage checks
+in the database, so a swapped cell keeps its wires. Only new cells and cells
+of a new layout may move, and only the nets they touch are routed again;
+when no net has lost its wires the router is not started. Hold inside a
+block has been seen to read 4 to 6 ps worse in the chip's flat timing than
+in the block alone, so the slice must leave at least 6 ps at FF at
+sign-off, and the stage repairs hold to 8 ps, 2 ps above it for the routes
+of its new buffers. On run F6's routed layout 187 endpoints were below
+8 ps at FF and 1,326 below 12 ps, where the stage had used a 12 ps margin.
+Repairing hold more widely at the global-route stage would not have spared
+the ECO these buffers: between a fresh global route of F6's repaired layout
+and its detailed route, the hold of single endpoints moved by up to 20 ps,
+most of all in one divider of the clipper. Applying those differences, a
+14 ps margin there would have cost about 2,466 buffers and still left about
+135 endpoints below 8 ps (run record F6). The earlier margins were these: in run F4 a 12 ps margin left
+3.2 ps at FF once the buffers were routed; run F5 raised it to 18 ps, which
+found 9,390 endpoints below it, most of them scan inputs that the earlier
+repairs had left just above their 10 ps margin, and its incremental route
+of 8,927 nets stopped on a pin without an access point; F6's 1,330 buffers
+at 12 ps stopped the same way. F4's worst path at FF lost its
 8.8 ps because the port-leaf split hung four new leaves on the input net of
 the path's capture leaf, whose clock arrived 9.9 ps later once the new clock
 wires were routed, while the repair had timed them on estimates (run record

@@ -90,23 +90,72 @@ foreach clock {core_clk cfg_clk} {
 }
 step_done "port registers"
 
-# Hold is repaired with more margin than at the earlier stages, because
-# the hold buffers are routed last and are not repaired again. An 18 ps
-# margin took 9,193 buffers in run F5 and its route failed, so 12 ps stays.
-set eco_hold_margin 12
+# Setup is repaired first by threshold-voltage swaps alone. A swapped cell
+# keeps the layout of its pins and obstructions (see same_layout), so its
+# wires stay valid. Only if that leaves a violation do the moves that
+# change a cell's size or add buffers follow.
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap
+if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+}
+report_slack setup
 
-# Only new and resized cells may move. The others are locked around the
-# legalization and released after it.
+# Hold is repaired to 8 ps at the routed ECO: sign-off asks for 6 ps at FF,
+# so that hold in the chip's flat timing, seen 4 to 6 ps worse than in the
+# block alone, still holds (specification section 15.9). The 2 ps above it
+# cover the routes of the buffers added here. On run F6's routed layout
+# 187 endpoints were below 8 ps and 1,326 below 12 ps; a wider margin at
+# the global-route stage would not have lifted them, since routing moved
+# the hold of single endpoints by up to 20 ps.
+set eco_hold_margin 8
+repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+report_slack repaired
+
+# The kit's threshold-voltage flavours of one cell differ only in their
+# implant layers, which the router does not see. Two masters have the same
+# layout when their sizes and the boxes of every pin and obstruction on
+# the routing and cut layers are equal.
+proc master_shapes {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+            lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $shapes
+}
+proc same_layout {db name_a name_b} {
+    if {$name_a eq $name_b} {
+        return 1
+    }
+    set key [list $name_a $name_b]
+    if {![info exists ::layout_equal($key)]} {
+        set ::layout_equal($key) [expr {[master_shapes [$db findMaster $name_a]] eq
+                                        [master_shapes [$db findMaster $name_b]]}]
+    }
+    return $::layout_equal($key)
+}
+set db [ord::get_db]
+
+# Only new cells and cells of a new layout may move. The others are
+# locked around the legalization and released after it.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} {
         continue
     }
-    if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[same_layout $db [dict get $masters $name] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -117,8 +166,9 @@ foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
 }
-# The wires of each net whose pins changed, or whose cells changed or
-# moved, are removed; the router routes them again
+# The wires of each net whose pins changed, or whose cells changed layout
+# or moved, are removed; the router routes them again. The resizer may
+# already have removed them, so the count is of nets without wires.
 set touched 0
 foreach net [signal_nets $block] {
     set name [$net getName]
@@ -127,7 +177,8 @@ foreach net [signal_nets $block] {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set inst_name [$inst getName]
-            if {[dict get $masters $inst_name] ne [[$inst getMaster] getName] ||
+            if {![dict exists $masters $inst_name] ||
+                ![same_layout $db [dict get $masters $inst_name] [[$inst getMaster] getName]] ||
                 [dict get $places $inst_name] ne [$inst getLocation]} {
                 set changed 1
                 break
@@ -136,10 +187,12 @@ foreach net [signal_nets $block] {
     }
     if {$changed && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         incr touched
     }
 }
-puts "ECO nets rerouted: $touched"
+puts "ECO nets to route: $touched"
 global_route -end_incremental
 step_done "repair"
 write_db $out_dir/6_eco_placed.odb

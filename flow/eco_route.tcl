@@ -37,16 +37,20 @@ proc signal_nets {block} {
 # Every net that lost its wires must have guides from the incremental
 # global route, or the router would leave it open
 set unguided 0
+set unrouted 0
 foreach net [signal_nets $block] {
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
-        [llength [$net getGuides]] == 0} {
-        incr unguided
-        puts "ECO net without guides: [$net getName]"
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+        if {[llength [$net getGuides]] == 0} {
+            incr unguided
+            puts "ECO net without guides: [$net getName]"
+        }
     }
 }
 if {$unguided} {
     error "eco_route: $unguided nets have neither wires nor guides"
 }
+puts "ECO nets without wires: $unrouted"
 
 # The incremental route can stop on a pin without an access point
 # (DRT-1231) on a net that the repair had not touched, beside new cells
@@ -77,9 +81,13 @@ proc unreachable_pin_nets {log block} {
     return [dict values $nets]
 }
 
+# When the repair only swapped threshold-voltage flavours, every wire is
+# still in place and the router is not started
 set route_log [file join $build_dir logs eco_route.log]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock M4-$signal_layer_top
-if {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
+if {$unrouted == 0} {
+    puts "ECO detailed route not run: every signal net keeps its wires"
+} elseif {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
     puts "ECO incremental route stopped: $message"
     step_done "incremental route, stopped"
     set nets [unreachable_pin_nets $route_log $block]

@@ -113,3 +113,79 @@ At this record's commit, F6 has no routed ECO, no final database and no
 sign-off run, so it gives no sign-off figures. Its scan chains are 40 of 562
 flops, over the bar of 500, which the present RTL fixes with 48 chains. The
 final pass must run on the present commit from an empty build folder.
+
+5 Hold on the routed layout, and a trial of the revised ECO
+===========================================================
+
+After the stop, two timing sessions were run on F6's databases (OpenROAD,
+the flow's own corner setup, one session each):
+
+- On the extracted route (``route/6_route.odb`` with its SPEF), the hold
+  endpoints at or below each slack at either corner were counted from
+  ``report_checks -path_delay min -format end``:
+
+  ======== ===== ===== ===== ===== ===== ===== ===== ===== =====
+  below    2 ps  4 ps  6 ps  8 ps  10 ps 12 ps 14 ps 16 ps 18 ps
+  ======== ===== ===== ===== ===== ===== ===== ===== ===== =====
+  count    5     14    65    187   530   1,326 2,853 7,023 10,763
+  ======== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+  Of the 187 below 8 ps, 133 are scan inputs; 113 lie in the rasterizer and
+  52 in the clipper.
+- The global-route stage's database (``grt/5_grt.odb``) was routed globally
+  again with the stage's settings and timed on global-route parasitics. Its
+  hold was 2.3 ps at worst, against the 10 ps that the stage had repaired
+  to on its own incremental routes. Between that global route and the
+  detailed route, the hold of the 29,975 endpoints found in both lists moved
+  by -0.64 ps on average, but by -9.1 ps at the first percentile and by
+  -19.7 ps at worst, the worst 25 nearly all in the clipper's second
+  divider (``u_clip.g_divide[1]``). Applying each endpoint's difference to
+  a wider margin at the global-route stage gives:
+
+  ====================== ======================== =====================
+  margin at global route buffers there (estimate) routed below 8 ps
+  ====================== ======================== =====================
+  10 ps                  67                       186
+  12 ps                  969                      165
+  14 ps                  2,466                    135
+  16 ps                  6,106                    101
+  18 ps                  9,355                    45
+  ====================== ======================== =====================
+
+  A wider margin there therefore does not spare the ECO its buffers, and
+  the global-route margin stays at 10 ps.
+
+``flow/eco.tcl`` was then changed: setup is repaired first by
+threshold-voltage swaps alone, a swapped cell whose pins and obstructions on
+the routing and cut layers equal its former master's keeps its wires and
+place, and hold is repaired to 8 ps (sign-off asks for 6 ps at FF).
+``flow/eco_route.tcl`` does not start the router when no net has lost its
+wires. The changed repair session was run on F6's routed database at
+3 threads (``BUILD_DIR`` set to a trial folder). Its VT swaps alone met setup,
+and it placed 189 hold buffers, against 1,330 at the former 12 ps margin. The
+count of nets to route below was taken while the layout check still
+compared the implant layers too, so the two swapped cells counted as
+changed; the check now compares routing and cut layers only, and finds the
+kit's R, L and SL flavours of NAND2x1, AO21x1 and SDFHx1 equal and NAND2x1
+and NAND2x2 different:
+
+.. code-block:: text
+
+   [INFO RSZ-0100] Repair move sequence: VTSwapSpeed
+   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+   ECO setup    setup     5.19 ps  hold     0.97 ps  tns       0.00 ps
+   [INFO RSZ-0046] Found 187 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 189 hold buffers.
+   ECO repaired setup     5.19 ps  hold     8.02 ps  tns       0.00 ps
+   ECO nets to route: 380
+
+The trial was not routed, since the final pass was running beside it and
+the router needs most of the machine's memory.
+
+The incremental route's stops were read against the router's public source:
+DRT-1231 is raised when a routing worker takes in a pin of a net and none of
+the pin's access points, computed again in the ECO's session, lies inside
+the worker's box. The log of the stopped session also shows that the
+router's first iteration went over the whole block (track assignment of
+1.18 million wires, 17 minutes), so an incremental route costs at least
+that, however few nets it routes.
