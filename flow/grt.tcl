@@ -74,6 +74,13 @@ foreach clock {core_clk cfg_clk} {
 }
 step_done "port registers"
 
+# The split edits the netlist outside the resizer. The parasitic estimator
+# keeps a record of the nets so changed, and the repair below then stops
+# on EST-0104 (inconsistent parasitics state; run F7, the first run to
+# split a leaf here). An estimate from placement clears that record, as a
+# trial on F7's clock-tree database showed, and the estimate from the
+# global routes is then made again.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
