@@ -1493,8 +1493,12 @@ the path's capture leaf, whose clock arrived 9.9 ps later once the new clock
 wires were routed, while the repair had timed them on estimates (run record
 F5). The split therefore moved to the global-route stage, from 30 ps on
 global-route parasitics, so that its clock wires are routed with the rest and
-the ECO times them on extracted parasitics. The ECO still splits from 35 ps
-on the routed layout, which run F6 did not need. The repair times the rerouted nets on their
+the ECO times them on extracted parasitics. The split edits the netlist
+outside the resizer, so the stage then estimates the parasitics from
+placement and again from the global routes before it repairs; without that,
+the resizer refused to start (EST-0104, run F7, whose global-route stage split
+seven leaves). The ECO still splits from 35 ps on the routed layout, which
+run F6 did not need. The repair times the rerouted nets on their
 parasitics from before the ECO and the new cells on estimates, so the
 routing session extracts the whole layout again and reports from that. The
 ECO of run F3 did not read its new extraction back and reported hold at

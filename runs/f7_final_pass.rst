@@ -1,0 +1,96 @@
+.. ======================================================================
+.. f7_final_pass.rst    Run F7: the final pass of the exact lanes
+.. ======================================================================
+
+=================================
+Run F7: final pass, exact lanes
+=================================
+
+F7 is the pass of the present RTL from an empty build folder through
+``make signoff``. The build folder was emptied, and ``make signoff`` was
+started on commit 399786d (2026-12-21, 08:56 UTC, the machine otherwise idle
+but for short timing sessions of section 6).
+
+Every stage up to the route ran at 6 threads: ``ROUTE_THREADS`` is set on the
+route and ECO targets, and make passes a target's variables on to the
+prerequisites it builds.
+
+1 Commits during the pass
+=========================
+
+The pass ran in two invocations of ``make signoff`` on one build folder. Each
+stage reruns when the content of its inputs changes, so the second
+invocation kept the stages whose inputs were unchanged.
+
+- 53fff8d changed only ``flow/eco.tcl`` and ``flow/eco_route.tcl`` (and
+  documents), before the ECO stage began (section 6 of run record F6).
+- The first invocation stopped in the global-route stage on EST-0104
+  (section 3). 0632469 changed ``flow/grt.tcl`` alone, and the second
+  invocation, started at 10:31 UTC, kept synthesis, floorplan, placement and
+  the clock tree (their stamps were unchanged) and ran the global-route stage
+  and the stages after it.
+
+2 Synthesis to clock tree
+=========================
+
+==========================  ==========================================================
+Stage                       Result
+==========================  ==========================================================
+Synthesis                   154,274 cells, 22,261.6 um2 (LVT 29.5%, RVT 70.5%)
+Floorplan                   54.52% starting utilization in the frozen outline
+Placement                   22,205 scan flops in 48 chains, longest 467; timing-driven
+                            placement 2,226 s; setup -122.4 ps before repair, +0.12 ps
+                            after it, -9.2 ps after legalization
+Clock tree                  setup -159.4 ps and hold -120.4 ps on the built tree;
+                            setup repair to -15.2 ps (152 endpoints, 884 cells resized);
+                            hold repair of 5,914 endpoints with 10,699 buffers (+3.2%
+                            area); -73.9 ps and hold +9.8 ps after legalization
+==========================  ==========================================================
+
+The clock-tree stage's worst path after hold repair starts at
+``u_raster.g_bound[1].g_height[0].sum[7]``, whose output also feeds the scan
+input of the next flop in its chain: the hold repair put three buffers (92 ps
+at SS) in front of the placement buffer that drives both, and so on the
+functional path. F6's clock-tree stage had repaired setup to +0.24 ps before
+hold and ended at -21.8 ps.
+
+3 Global route
+==============
+
+The first invocation's global-route stage split seven leaves of
+``core_clk`` for port registers up to 39.3 ps late at SS, the first split at
+this stage in any run, and then stopped:
+
+.. code-block:: text
+
+   Port registers of core_clk: 7 leaves split, mean slow 487.9 fast 301.9
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: grt.tcl, 78 EST-0104
+
+The split edits the netlist outside the resizer, and the parasitic estimator
+keeps a record of the nets so changed, which makes the resizer refuse to
+start. A trial on F7's clock-tree database (one clock leaf split by hand, as
+the stage does) stopped the same way on ``repair_timing`` and
+``repair_design``, and did not stop when a placement estimate was made after
+the edit. The stage now makes a placement estimate and then the global-route
+estimate again after the split (0632469).
+
+The second invocation's stage:
+
+.. code-block:: text
+
+   Step global route                   562 s
+   worst slack max -131.06
+   worst slack min -4.57
+   Port registers of core_clk: 7 leaves split, mean slow 487.9 fast 301.9
+   [INFO RSZ-0094] Found 3013 endpoints with setup violations.
+       final |      15 |    1140 |      294 |      9 |    63 |    +0.1% |    0.013 |        0.0 |        0.0 |      0 | u_clip.g_stage3\[1\].far\[49\]$_DFF_P_/D
+   [INFO RSZ-0046] Found 594 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 589 hold buffers.
+   Design area 24899 um^2 62% utilization.
+   worst slack max -29.03
+   worst slack min 9.62
+
+Global routing ended with no overflow on any layer (M2 57.1% used, M3
+41.8%, M4 33.3%). The latest port register of ``core_clk`` stood 30.4 ps
+after the mean at SS after the split, against 39.3 ps before it.

@@ -144,7 +144,10 @@ placement alone took 2,240 s.
 `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` and
 `views` run the stages. Each stage saves its database under `build/frac_slice/` and
 reruns only when the content of its inputs changes. `THREADS` sets the thread count (8 by
-default) and `ROUTE_THREADS` that of detailed routing and the routed ECO (6). At 10
+default) and `ROUTE_THREADS` that of detailed routing and the routed ECO (6). Make passes a
+target's variables on to the prerequisites that it builds, so under `make signoff`, or any
+target that builds the route, every stage up to the route runs at `ROUTE_THREADS` too; a
+stage built on its own (`make place`) runs at `THREADS`. At 10
 threads detailed routing peaked at 47.3 GB in the routed ECO of run F3, and at 8 threads at
 43.3 GB in that of run F4 and 44.7 GB in run F6 with the exact lanes, too close to the
 machine's 47 GiB, so it runs at 6. `make signoff` rebuilds everything to the GDS and the
