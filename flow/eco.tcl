@@ -81,6 +81,22 @@ source flow/clock_balance.tcl
 source flow/eco_ports.tcl
 set port_report $out_dir/port_offsets.rpt
 file delete $port_report
+
+# The global-route stage's split buffers and nets carry the names that the
+# split below would give its own, since both count from 0, and a second
+# buffer of one name cannot be made (run F7). They take the stage's name
+# first. The nets keep their parasitics, which were read by the old names.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkport_* $name]} {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_rename $inst [string map {clkport_ clkport_grt_} $name]
+        if {$net ne "NULL" && [string match clkport_* [$net getName]]} {
+            odb::dbNet_rename $net [string map {clkport_ clkport_grt_} [$net getName]]
+        }
+        puts "ECO renamed [$inst getName]"
+    }
+}
 foreach clock {core_clk cfg_clk} {
     report_port_offsets $clock $port_report
     split_late_port_leaves $clock 35 BUFx8_ASAP7_75t_$vt_first
