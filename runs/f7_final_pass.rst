@@ -94,3 +94,55 @@ The second invocation's stage:
 Global routing ended with no overflow on any layer (M2 57.1% used, M3
 41.8%, M4 33.3%). The latest port register of ``core_clk`` stood 30.4 ps
 after the mean at SS after the split, against 39.3 ps before it.
+
+4 Detailed route
+================
+
+Detailed routing at 6 threads ended with no violations after 2 h 8 min and
+peaked at 44.6 GB, the same as F6's 44.7 GB at 8 threads, so the memory of
+the router is nearly all design data and 6 threads bought no headroom. Each
+of its first iterations took longer than at 8 threads (iteration 0, 41 min
+against 23; iteration 1, 44 min against 26; iteration 2, 26 min). The
+antenna check found no violation.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 37763.
+   [INFO DRT-0267] cpu time = 03:56:50, elapsed time = 00:41:22, memory = 40720.48 (MB), peak = 41655.36 (MB)
+   [INFO DRT-0199]   Number of violations = 4731.
+   [INFO DRT-0267] cpu time = 04:14:18, elapsed time = 00:44:28, memory = 42680.41 (MB), peak = 44565.02 (MB)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 11:49:23, elapsed time = 02:08:28, memory = 41161.12 (MB), peak = 44565.02 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+The routed ECO read the route's extraction at both corners and found setup
+met by 3.0 ps and hold 2.7 ps short:
+
+.. code-block:: text
+
+   ECO before   setup     2.98 ps  hold    -2.71 ps  tns       0.00 ps
+
+The route stage's own report after its extraction read +60.6 ps and
+-49.7 ps, as F6's read +70.7 and -44.7 ps where its ECO read -18.7 and
++1.0 ps. That report is made in the routing session without the corner
+libraries' second corner, and is not used for any decision; the cause of the
+difference is not yet run down.
+
+5 Routed ECO
+============
+
+The first ECO session stopped in the port-leaf split:
+
+.. code-block:: text
+
+   Error: eco.tcl, 87 invalid command name "NULL"
+
+Ten port registers of ``core_clk`` stood 35.2 to 35.9 ps after the mean at SS
+on the routed layout, over the ECO's 35 ps, and the split named its new
+buffer ``clkport_core_clk_0``, the name of the global-route stage's first
+split buffer, so no buffer was made. The split procedure counts its names
+from 0 at each call. Fixing it there would change an input of the
+global-route stage and route the block again, so the ECO now renames the
+global-route stage's split buffers and their nets (``clkport_grt_...``) before
+its own split (2592478). The procedure still fails with a bare "NULL"
+message when a name is taken; that stays listed as a weakness.
