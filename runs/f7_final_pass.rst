@@ -124,9 +124,10 @@ met by 3.0 ps and hold 2.7 ps short:
 
 The route stage's own report after its extraction read +60.6 ps and
 -49.7 ps, as F6's read +70.7 and -44.7 ps where its ECO read -18.7 and
-+1.0 ps. That report is made in the routing session without the corner
-libraries' second corner, and is not used for any decision; the cause of the
-difference is not yet run down.
++1.0 ps. That report follows ``extract_parasitics`` in the routing session,
+while the ECO reads the written SPEF into each corner. Which corners the
+in-session extraction annotates was not checked; the report is not used for
+any decision, and the difference is not yet run down.
 
 5 Routed ECO
 ============
