@@ -126,6 +126,18 @@ report_slack setup
 # the hold of single endpoints by up to 20 ps.
 set eco_hold_margin 8
 repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+report_slack hold
+
+# A hold buffer can land on a path that is also near its setup limit, where
+# a register's output feeds logic and the next scan input alike. Setup is
+# therefore repaired once more, again threshold-voltage swaps first, and
+# hold after it. In run F7 the hold repair after the port-leaf split left
+# setup at -12.7 ps.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap
+if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+}
+repair_timing -hold -hold_margin $eco_hold_margin
 report_slack repaired
 
 # The kit's threshold-voltage flavours of one cell differ only in their
