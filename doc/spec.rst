@@ -1475,7 +1475,11 @@ when no net has lost its wires the router is not started. Hold inside a
 block has been seen to read 4 to 6 ps worse in the chip's flat timing than
 in the block alone, so the slice must leave at least 6 ps at FF at
 sign-off, and the stage repairs hold to 8 ps, 2 ps above it for the routes
-of its new buffers. On run F6's routed layout 187 endpoints were below
+of its new buffers. A hold buffer can land on a path near its setup limit,
+where a register's output feeds logic and the next scan input alike, so
+setup is then repaired once more in the same order, and hold once more
+without giving up setup (in run F7 the first hold repair left setup at
+-12.7 ps). On run F6's routed layout 187 endpoints were below
 8 ps at FF and 1,326 below 12 ps, where the stage had used a 12 ps margin.
 Repairing hold more widely at the global-route stage would not have spared
 the ECO these buffers: between a fresh global route of F6's repaired layout

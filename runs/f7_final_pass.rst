@@ -147,3 +147,23 @@ global-route stage and route the block again, so the ECO now renames the
 global-route stage's split buffers and their nets (``clkport_grt_...``) before
 its own split (2592478). The procedure still fails with a bare "NULL"
 message when a name is taken; that stays listed as a weakness.
+
+The second ECO session split four leaves for ten port registers 35.1 to
+35.9 ps late, two of them on the global-route stage's split nets. The split
+took hold from -2.7 to -10.7 ps, as F4's ECO split had cost hold. Setup was
+met by a VT swap, but the hold repair's 362 buffers then left setup at
+-12.7 ps, and the stage had no setup repair after hold:
+
+.. code-block:: text
+
+   Port registers of core_clk: 4 leaves split, mean slow 426.4 fast 265.2
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   ECO setup    setup     2.98 ps  hold   -10.66 ps  tns       0.00 ps
+   [INFO RSZ-0046] Found 348 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 362 hold buffers.
+   ECO repaired setup   -12.72 ps  hold     8.00 ps  tns    -212.75 ps
+   ECO nets to route: 731
+
+That session was stopped before its route. The ECO now repairs setup again
+after hold (VT swaps first), then hold once more without giving up setup
+(75d0084), and the third session ran from there.
