@@ -167,3 +167,17 @@ met by a VT swap, but the hold repair's 362 buffers then left setup at
 That session was stopped before its route. The ECO now repairs setup again
 after hold (VT swaps first), then hold once more without giving up setup
 (75d0084), and the third session ran from there.
+
+The third session ended its repair with setup and hold both met on its own
+timing (the routed parasitics for untouched nets, estimates for the new
+ones), two more VT swaps restoring setup:
+
+.. code-block:: text
+
+   ECO hold     setup   -12.72 ps  hold     8.00 ps  tns    -212.75 ps
+   [INFO RSZ-0094] Found 43 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+   [INFO RSZ-0033] No hold violations found.
+   ECO repaired setup     1.69 ps  hold     8.00 ps  tns       0.00 ps
+   ECO nets to route: 731
+   Step repair                         244 s
