@@ -35,11 +35,15 @@ superseded, and no run of the present RTL has been signed off yet.
   each y where the sides are swapped. Two bench beats show it and are listed as misses,
   and `signoff/pending` holds it with its figures.
 
-Run F6 is the first pass of the new RTL (commit 89ade4b, with 40 scan chains), run to
-find what the final pass must fix (run record F6). It reached the routed ECO: detailed
-routing ended with no violations at a peak of 44.7 GB, and the ECO's incremental route
-stopped on a pin without an access point, which the routing script now handles by
-rerouting the named nets first. No run of the present RTL has a sign-off verdict yet.
+Run F7 is the final pass of the present RTL from an empty build folder (run record F7).
+It has reached the routed ECO: global routing with no overflow, detailed routing with no
+violations at a peak of 44.6 GB, and setup +3.0 ps and hold -2.7 ps on the extracted
+route. Its ECO repaired them to +1.7 ps and 8.0 ps on its own timing and is routing the
+731 nets that it touched. Three faults of the flow scripts that only this pass reached were
+fixed on the way, each before the stage that reads the script ran (run record F7). F7's
+final database, views, sign-off run and project checks are still to run, and no run of
+the present RTL has a sign-off verdict yet. Run F6 was the first pass of the new RTL
+(commit 89ade4b, with 40 scan chains), run to find what the final pass must fix.
 
 ## Targets and results
 
@@ -48,9 +52,9 @@ with the run and commit that made it (runs are recorded in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | F6 (present RTL): 18.7 ps short on the extracted route before its ECO; the ECO's repair is not yet routed. F4 (RTL before R3): +7.6 ps (TT +178.0, FF +241.8) | F6, 89ade4b; F4, 8597af5 |
-| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | F6: +1.0 ps before its ECO, whose 1,330 hold buffers are not yet routed. F4: +3.2 ps at FF, below the 6 ps target | F6, 89ade4b; F4, 8597af5 |
-| Placed timing, before the tree | within 47 ps | -129.9 ps before the placement's setup repair, +0.03 ps after it, -13.3 ps after legalization | F6 placement, 89ade4b |
+| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | F7 (present RTL): +3.0 ps on the extracted route before its ECO, +1.7 ps after the ECO's repair on its own timing, not yet routed or signed off. F4 (RTL before R3): +7.6 ps (TT +178.0, FF +241.8) | F7, 75d0084; F4, 8597af5 |
+| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | F7: -2.7 ps before its ECO, 8.0 ps after its repair (362 buffers, not yet routed). F4: +3.2 ps at FF, below the 6 ps target | F7, 75d0084; F4, 8597af5 |
+| Placed timing, before the tree | within 47 ps | -122.4 ps before the placement's setup repair, +0.12 ps after it, -9.2 ps after legalization | F7 placement, 399786d |
 | Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8588 at `LANES` = 2 (was 0.9357 before R3) | T7, 6e87194 |
 | Bit-exact against the reference model | every pixel beat | all eleven runs pass against the exact-area model; two beats of `review` (tiles 56 and 58, findings E2 and X3) are listed misses, one dose each | M6, 06db268 |
 | Standard cells | 141,000 planned at `LANES` = 2 (the unit estimates summed to 51,000); synthesis may hold 1.5 times | 154,081 after synthesis, with the exact lanes | P7, 89ade4b |
@@ -64,7 +68,7 @@ with the run and commit that made it (runs are recorded in `runs/`).
 | Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | M6, 06db268 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 | M6, 06db268 |
 | Scan | chains of at most 500 flops, both domains | 48 chains, longest 467, on the CI placement | CI, 9382098 |
-| Detailed routing memory | clear of the machine's 48 GiB | F6: peak 44.7 GB at 8 threads, too close; the final pass routes at 6 | F6, 89ade4b |
+| Detailed routing memory | clear of the machine's 48 GiB | F7: peak 44.6 GB at 6 threads, 2 h 8 min; F6: 44.7 GB at 8 threads, 1 h 22 min. The memory is design data, and fewer threads do not lower it | F7, 399786d; F6, 89ade4b |
 
 Figures that rest on the SRAMs' typical-only views (their timing, power and IR drop) are
 estimates.
