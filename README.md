@@ -154,7 +154,9 @@ target that builds the route, every stage up to the route runs at `ROUTE_THREADS
 stage built on its own (`make place`) runs at `THREADS`. At 10
 threads detailed routing peaked at 47.3 GB in the routed ECO of run F3, and at 8 threads at
 43.3 GB in that of run F4 and 44.7 GB in run F6 with the exact lanes, too close to the
-machine's 47 GiB, so it runs at 6. `make signoff` rebuilds everything to the GDS and the
+machine's 47 GiB, so it was set to 6. At 6 threads run F7 peaked at 44.6 GB and routed
+for 2 h 8 min, against F6's 1 h 22 min at 8: the peak is design data, and fewer threads do
+not lower it. The count stays at 6 so that F7's stages repeat. `make signoff` rebuilds everything to the GDS and the
 hand-off views (`build/frac_slice/views/`: GDS, abstract LEF, Liberty at SS, TT and FF,
 one SPEF for every corner, netlist, the SDC of each mode, and the timing and pin reports;
 `make help-views` lists how each is built), then runs the whole `signoff` and
