@@ -181,3 +181,41 @@ ones), two more VT swaps restoring setup:
    ECO repaired setup     1.69 ps  hold     8.00 ps  tns       0.00 ps
    ECO nets to route: 731
    Step repair                         244 s
+
+The incremental route began at 14:01 UTC. Its pin access took 13 minutes at
+6 threads, and at 50% of its first iteration it raised DRT-1231 on a
+scan-enable pin that the repair had not touched, as F6's route had on another
+flop's scan-enable pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_front.edge_yt\[10\]$_SDFFE_PN0P_/SE does not have access point
+
+The session carries the iteration to its end and then removes the wires of
+the named pin's net and routes again (section 3 of run record F6). This
+record was committed while that iteration ran, and the session was ended
+with it; the ECO stage reruns from its repair in the next invocation.
+
+Of the three ECO cells nearest F6's failing flop, one (``hold22979``, two
+rows below and 0.9 um to the west) was new in F6's ECO and two were there
+before it, so the stops are not plainly tied to a new cell abutting the
+failing flop.
+
+6 Not yet run
+=============
+
+At this record's commit F7 has no routed ECO, final database, GDS, views,
+sign-off run or project checks. The stages up to the route are saved in the
+build folder with their content stamps, so the next ``make signoff`` on this
+commit starts at the ECO.
+
+Weaknesses found in this pass and not yet fixed:
+
+- ``split_late_port_leaves`` (``flow/eco_ports.tcl``) names its buffers from
+  0 at each call and stops with a bare "NULL" message on a name that is
+  taken; the ECO works round it by renaming the earlier buffers.
+- The ECO's incremental route has stopped on DRT-1231 in F5, F6 and F7, each
+  time on a pin that the repair had not touched. Each retry costs a pin-access
+  pass and a full first iteration (about 35 minutes at 6 threads).
+- The route stage's own timing report disagrees with the ECO's reading of
+  the same extraction (section 4).
