@@ -38,8 +38,9 @@ superseded, and no run of the present RTL has been signed off yet.
 Run F7 is the final pass of the present RTL from an empty build folder (run record F7).
 It has reached the routed ECO: global routing with no overflow, detailed routing with no
 violations at a peak of 44.6 GB, and setup +3.0 ps and hold -2.7 ps on the extracted
-route. Its ECO repaired them to +1.7 ps and 8.0 ps on its own timing and is routing the
-731 nets that it touched. Three faults of the flow scripts that only this pass reached were
+route. Its ECO repaired them to +1.7 ps and 8.0 ps on its own timing, and its incremental
+route of the 731 nets it touched stopped on a pin without an access point (DRT-1231) that
+the repair had not touched, as in F5 and F6; the ECO stage reruns from its repair. Three faults of the flow scripts that only this pass reached were
 fixed on the way, each before the stage that reads the script ran (run record F7). F7's
 final database, views, sign-off run and project checks are still to run, and no run of
 the present RTL has a sign-off verdict yet. Run F6 was the first pass of the new RTL
