@@ -62,7 +62,7 @@ GRT_INPUTS       = $(CTS) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/gr
                    flow/eco_ports.tcl
 ROUTE_INPUTS     = $(GRT) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/drt.tcl
 ECO_INPUTS       = $(ROUTE) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/eco.tcl flow/clock_balance.tcl \
-                   flow/eco_ports.tcl flow/eco_route.tcl
+                   flow/eco_ports.tcl flow/eco_pin_ends.py flow/eco_route.tcl
 
 $(BUILD_DIR)/synth/inputs.sha: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(VT_LIST))
@@ -145,6 +145,8 @@ $(ROUTE): $(BUILD_DIR)/route/inputs.sha
 $(ECO): $(BUILD_DIR)/eco/inputs.sha
 	@mkdir -p $(LOG_DIR)
 	$(call openroad_step,flow/eco.tcl,eco)
+	$(OPENROAD) -python flow/eco_pin_ends.py $(BUILD_DIR)/eco/6_eco_placed.odb $(BUILD_DIR)/eco/pin_ends.rpt \
+	    > $(LOG_DIR)/eco_pin_ends.log 2>&1 || { tail -n 40 $(LOG_DIR)/eco_pin_ends.log; exit 1; }
 	$(call openroad_step,flow/eco_route.tcl,eco_route)
 	@grep -h "^ECO " $(LOG_DIR)/eco.log $(LOG_DIR)/eco_route.log
 

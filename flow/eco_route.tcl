@@ -34,6 +34,32 @@ proc signal_nets {block} {
 # Detailed route
 # ======================================================================
 
+# Nets whose kept wires end on one of their pins at a gcell line lose their
+# wires, so that no worker of the router takes in such a pin without its
+# access points (DRT-1231; see flow/eco_pin_ends.py, which lists them)
+set pin_ends_report $out_dir/pin_ends.rpt
+set handle [open $pin_ends_report r]
+set pin_ends_lines [split [string trimright [read $handle] "\n"] "\n"]
+close $handle
+if {![string match "# nets with wires *" [lindex $pin_ends_lines end]]} {
+    error "eco_route: $pin_ends_report has no closing line"
+}
+set pin_end_nets {}
+foreach line [lrange $pin_ends_lines 0 end-1] {
+    set name [lindex [split $line " "] 0]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco_route: no net $name of $pin_ends_report"
+    }
+    dict set pin_end_nets $name $net
+}
+foreach net [dict values $pin_end_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO nets rerouted for wire ends on pins at gcell lines: [dict size $pin_end_nets]"
+
 # Every net that lost its wires must have guides from the incremental
 # global route, or the router would leave it open
 set unguided 0
@@ -54,8 +80,9 @@ puts "ECO nets without wires: $unrouted"
 
 # The incremental route can stop on a pin without an access point
 # (DRT-1231) on a net that the repair had not touched, beside new cells
-# (runs F1, F5 and F6). The nets of the pins that the router names in this
-# session's log then lose their wires and the route runs again. If it stops
+# (runs F1, F5, F6 and F7). The nets removed above are meant to prevent
+# it. Should the router still stop, the nets of the pins that it names in
+# this session's log lose their wires and the route runs again. If it stops
 # once more, every signal wire is removed and routed again along the kept
 # guides, which is what run F2 did from the start.
 proc unreachable_pin_nets {log block} {
