@@ -40,8 +40,28 @@ foreach corner {slow fast} {
 }
 report_slack before
 
-global_route -start_incremental
+# The global-route stage's split buffers and nets carry the names that the
+# split below would give its own, since both count from 0, and a second
+# buffer of one name cannot be made (run F7). They take the stage's name
+# first, before the masters, places and pins of the database are recorded
+# by name below: recorded after it, a new split buffer took the record of
+# the old one of its name, was locked through the legalization as an
+# unchanged cell, and stayed off the site grid over its neighbours (run F7,
+# fourth ECO session). The nets keep their parasitics, which were read by
+# the old names.
 set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkport_* $name]} {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_rename $inst [string map {clkport_ clkport_grt_} $name]
+        if {$net ne "NULL" && [string match clkport_* [$net getName]]} {
+            odb::dbNet_rename $net [string map {clkport_ clkport_grt_} [$net getName]]
+        }
+        puts "ECO renamed [$inst getName]"
+    }
+}
+global_route -start_incremental
 set masters {}
 set places {}
 foreach inst [$block getInsts] {
@@ -82,21 +102,6 @@ source flow/eco_ports.tcl
 set port_report $out_dir/port_offsets.rpt
 file delete $port_report
 
-# The global-route stage's split buffers and nets carry the names that the
-# split below would give its own, since both count from 0, and a second
-# buffer of one name cannot be made (run F7). They take the stage's name
-# first. The nets keep their parasitics, which were read by the old names.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match clkport_* $name]} {
-        set net [[$inst findITerm Y] getNet]
-        odb::dbInst_rename $inst [string map {clkport_ clkport_grt_} $name]
-        if {$net ne "NULL" && [string match clkport_* [$net getName]]} {
-            odb::dbNet_rename $net [string map {clkport_ clkport_grt_} [$net getName]]
-        }
-        puts "ECO renamed [$inst getName]"
-    }
-}
 foreach clock {core_clk cfg_clk} {
     report_port_offsets $clock $port_report
     split_late_port_leaves $clock 35 BUFx8_ASAP7_75t_$vt_first
@@ -194,6 +199,9 @@ foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
 }
+# A cell left off the site grid or over another stops the stage here,
+# not after the route
+check_placement -verbose
 # The wires of each net whose pins changed, or whose cells changed layout
 # or moved, are removed; the router routes them again. The resizer may
 # already have removed them, so the count is of nets without wires.
