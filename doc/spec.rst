@@ -1510,6 +1510,17 @@ ECO of run F3 did not read its new extraction back and reported hold at
 extracted final layout of F3 reads what sign-off did (setup +7.8 ps, hold
 -4.1 ps).
 
+The router works on boxes of whole gcells and, in an incremental route,
+cuts the kept wires at each box. Where a kept wire ends on a pin of its own
+net exactly on a gcell line, a box can take in the pin without any of its
+access points, and the router stops (DRT-1231, runs F1, F5, F6 and F7). The
+main route leaves such ends where its own boxes met. Before the ECO's route,
+``flow/eco_pin_ends.py`` lists every wire end that lies on a pin of its own
+net, on the pin's layer and on a gcell line, and those nets are routed again
+with the ECO's nets (on F7's layout 176 ends on 92 nets, among them the pins
+on which F6's and F7's routes had stopped). The route with them removed ran
+without DRT-1231 (run record F7, section 6).
+
 The slice is one level with no hardened blocks inside, so its sign-off timing
 is its flat timing.
 

@@ -201,7 +201,66 @@ rows below and 0.9 um to the west) was new in F6's ECO and two were there
 before it, so the stops are not plainly tied to a new cell abutting the
 failing flop.
 
-6 Not yet run
+6 The routed ECO's route
+========================
+
+The route's DRT-1231 was read on the ECO databases of F6 and F7 with an
+OpenROAD Python session. F7's failing pin, the scan enable of
+``u_front.edge_yt[10]`` (an SDFHx1 at x = 95.526 um), is an M2 bar from
+x = 95.737 to 96.755 um. The kept M2 wire of its net, ``net10251``, comes in
+from the west along the bar and ends on it at x = 95.760 um, which is gcell
+line 168 of the 0.57 um grid, the west edge of a first-iteration worker
+(seven gcells wide, lines 7k). The router cuts kept wires at its workers'
+edges and makes a pin a terminal of the worker where a wire end lies on it;
+the pin's access points then all lay outside that worker. F6's failing pin,
+the scan enable of ``u_front.ram_wdata[0][31]``, held the same kind of end,
+an M2 end of its own net at x = 31.920 um (line 56).
+
+``flow/eco_pin_ends.py`` lists every wire end of a net that lies on a pin of
+the same net, on the pin's layer, on any gcell line. On F7's ECO database it
+found 176 such ends on 92 nets (58 scan enables, 50 scan inputs and 50 data
+pins of SDFHx1 flops, 16 SRAM pins, 2 others), both failing pins among them
+(F6's database: 182 ends on 98 nets, its failing pin among them). Most lie
+on lines 7k + 2 and 7k + 5, where the main route's later iterations met; 5
+lie on lines 7k. The ECO now removes the wires of these nets before its
+route (7461d3a), which leaves 828 nets to route, and keeps the log-driven
+retry and the full reroute behind it.
+
+The fourth ECO session (7461d3a, 14:56 UTC, 6 threads) repaired exactly as
+the third, and its route passed the point where the third had stopped and
+raised no DRT-1231. It routed for 1 h 42 min (pin access and track
+assignment included) and peaked at 43.3 GB, but ended with five M1
+violations, which iterations 6 to 64 did not clear:
+
+.. code-block:: text
+
+   ECO wire ends on pins at gcell lines: 176 on 92 nets
+   ECO nets rerouted for wire ends on pins at gcell lines: 92
+   ECO nets without wires: 828
+   iterations 0 to 5: 1450, 325, 288, 19, 5, 5 violations; iteration 64: 5
+   violation type: Short
+           srcs: inst:_202819_ net:clknet_5_18_0_core_clk_regs
+   violation type: Short
+           srcs: net:_069245_ inst:clkport_core_clk_2
+   [WARNING DPL-0006] Site aligned check failed (4).
+    clkport_core_clk_0
+    clkport_core_clk_1
+    clkport_core_clk_2
+    clkport_core_clk_3
+   [ERROR DPL-0033] detailed placement checks failed.
+
+All five lay beside two of the ECO's four new split buffers, which
+``check_placement`` after the route found off the site grid (the third at
+y = 59.605 um, between rows). The ECO records each cell's master and place
+by name before its repair, and locks every recorded cell whose layout is
+unchanged through the legalization. It recorded them before renaming the
+global-route stage's split buffers, so each new buffer found the record of
+the old buffer of its name, was locked, and kept the position that the
+split had computed. The rename now comes before the records, and
+``check_placement`` runs right after the ECO's legalization, so that such a
+cell stops the stage before its route (4a08986).
+
+7 Not yet run
 =============
 
 At this record's commit F7 has no routed ECO, final database, GDS, views,
