@@ -28,8 +28,9 @@ CTS        = $(BUILD_DIR)/cts/5_cts.odb
 GRT        = $(BUILD_DIR)/grt/5_grt.odb
 ROUTE      = $(BUILD_DIR)/route/6_route.odb
 ECO        = $(BUILD_DIR)/eco/6_eco.odb
+SWAP       = $(BUILD_DIR)/swap/6_swap.odb
 
-.PHONY: all synth floorplan place cts grt route eco check-floorplan early ci clean FORCE
+.PHONY: all synth floorplan place cts grt route eco swap check-floorplan early ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -41,6 +42,7 @@ cts: $(CTS)
 grt: $(GRT)
 route: $(ROUTE)
 eco: $(ECO)
+swap: $(SWAP)
 
 # ======================================================================
 # Content stamps
@@ -63,6 +65,7 @@ GRT_INPUTS       = $(CTS) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/gr
 ROUTE_INPUTS     = $(GRT) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/drt.tcl
 ECO_INPUTS       = $(ROUTE) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/eco.tcl flow/clock_balance.tcl \
                    flow/eco_ports.tcl flow/eco_pin_ends.py flow/eco_route.tcl
+SWAP_INPUTS      = $(ECO) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/eco_swap.tcl
 
 $(BUILD_DIR)/synth/inputs.sha: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(VT_LIST))
@@ -84,6 +87,9 @@ $(BUILD_DIR)/route/inputs.sha: FORCE | $(GRT)
 
 $(BUILD_DIR)/eco/inputs.sha: FORCE | $(ROUTE)
 	$(call write_stamp,$(ECO_INPUTS),$(VT_LIST))
+
+$(BUILD_DIR)/swap/inputs.sha: FORCE | $(ECO)
+	$(call write_stamp,$(SWAP_INPUTS),$(VT_LIST))
 
 # ======================================================================
 # Stages
@@ -149,6 +155,12 @@ $(ECO): $(BUILD_DIR)/eco/inputs.sha
 	    > $(LOG_DIR)/eco_pin_ends.log 2>&1 || { tail -n 40 $(LOG_DIR)/eco_pin_ends.log; exit 1; }
 	$(call openroad_step,flow/eco_route.tcl,eco_route)
 	@grep -h "^ECO " $(LOG_DIR)/eco.log $(LOG_DIR)/eco_route.log
+
+# Threshold-voltage swaps on the routed ECO, which keep every wire
+$(SWAP): $(BUILD_DIR)/swap/inputs.sha
+	@mkdir -p $(LOG_DIR)
+	$(call openroad_step,flow/eco_swap.tcl,eco_swap)
+	@grep -h "^SWAP " $(LOG_DIR)/eco_swap.log
 
 # ======================================================================
 # Checks

@@ -2,8 +2,9 @@
 # finish.mk    Final database, GDS, hand-off views and sign-off
 # ----------------------------------------------------------------------
 
-# The final stage fills the database of the routed ECO
-FINAL_SOURCE ?= $(ECO)
+# The final stage fills the database of the routed ECO after its
+# threshold-voltage swaps
+FINAL_SOURCE ?= $(SWAP)
 export FINAL_SOURCE
 
 # Timing repair adds SLVT cells to the flavours of synthesis

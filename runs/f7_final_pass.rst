@@ -260,6 +260,38 @@ split had computed. The rename now comes before the records, and
 ``check_placement`` runs right after the ECO's legalization, so that such a
 cell stops the stage before its route (4a08986).
 
+The fifth ECO session (4a08986, 16:48 UTC, started as
+``make signoff ROUTE_THREADS=8``, so the ECO ran at 8 threads while every
+stage before it kept its stamp) split the same four leaves, repaired to the
+same figures and legalized 368 cells, and ``check_placement`` passed. It
+left 723 nets to route, 820 with the 92 nets of the wire ends. The route
+raised no DRT-1231 and ended clean in 61 minutes (pin access 11 minutes),
+peaking at 43.7 GB; the antenna check found no violation. The extraction of
+the whole layout that follows read setup 0.8 ps short and hold at +0.91 ps,
+both in the flow's mode (the scan inputs free):
+
+.. code-block:: text
+
+   ECO repaired setup     1.69 ps  hold     8.00 ps  tns       0.00 ps
+   ECO nets to route: 723
+   ECO nets without wires: 820
+   iterations 0 to 4: 1418, 320, 283, 14, 0 violations
+   [INFO DRT-0267] cpu time = 05:37:33, elapsed time = 00:49:01, memory = 41221.59 (MB), peak = 43690.30 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   ECO after    setup    -0.80 ps  hold     0.91 ps  tns      -0.80 ps
+
+A timing session on the routed ECO's database and SPEF (slow and fast
+corners, the flow's SDC) found the four worst hold endpoints at FF on
+``u_raster.walk_step[50]``, ``[57]``, ``[58]`` and ``[63]`` (D pins, 0.91 to
+1.25 ps), then scan inputs from 2.6 ps. The worst path is captured through
+``clkbuf_leaf_76_core_clk_regs`` (49.8 ps at FF), a leaf of
+``clknet_5_18_0_core_clk_regs``, the net on which the ECO hung its split
+buffers ``clkport_core_clk_2`` and ``clkport_core_clk_3``. The repair had
+timed the split's new clock wires on estimates, so its 8 ps of hold did not
+survive their route: this is the mechanism of F4's loss (run record F5),
+met again. The one setup miss is ``u_raster.bound_boundary[419]`` at SS
+(-0.80 ps; the next is +1.02 ps).
+
 7 Not yet run
 =============
 

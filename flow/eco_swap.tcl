@@ -1,0 +1,216 @@
+# ----------------------------------------------------------------------
+# eco_swap.tcl    Threshold-voltage swaps on the routed ECO
+# ----------------------------------------------------------------------
+
+# The routed ECO times its new cells on estimates, and its route moves the
+# hold and setup of single endpoints by a few ps (run F7: setup -0.80 ps
+# and hold +0.91 ps at FF after its route, where its repair had left
+# +1.69 and 8.00 ps). This stage mends what the route moved without
+# touching a wire: it only swaps cells between threshold-voltage flavours
+# of one layout, read on the routed ECO's own extraction.
+source flow/backend.tcl
+set out_dir $build_dir/swap
+file mkdir $out_dir
+
+read_db $build_dir/eco/6_eco.odb
+read_repair_cells
+read_corner_libraries
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_thread_count $threads
+set_dont_use $dont_use
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco/6_eco.spef
+}
+
+# The STA commands answer in seconds, the path properties in the SDC's ps
+proc report_slack {label} {
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set tns   [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+    puts [format "SWAP %-8s setup %8.2f ps  hold %8.2f ps  tns %10.2f ps" $label $setup $hold $tns]
+}
+report_slack before
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ======================================================================
+# Setup
+# ======================================================================
+
+# The resizer's own threshold-voltage move stops this session (a crash in
+# the global router's callback of swapMaster, as the database was read
+# without a global route), so the swaps are made here with replace_cell.
+# On the worst setup path, each cell of the data path is tried one flavour
+# faster (RVT to LVT, LVT to SLVT), and kept where it raises the path's
+# slack, until the path meets the margin or no cell is left to try.
+set setup_goal [expr {$setup_margin + 1.0}]
+proc faster_flavour {master} {
+    if {[regexp {^(.*_ASAP7_75t_)R$} $master -> stem]} {
+        return ${stem}L
+    }
+    if {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} {
+        return ${stem}$::repair_vt
+    }
+    return ""
+}
+proc path_cells {path} {
+    set cells {}
+    set names {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+            continue
+        }
+        set name [get_full_name $cell]
+        if {$name ni $names} {
+            lappend names $name
+            lappend cells $cell
+        }
+    }
+    return $cells
+}
+set setup_swaps 0
+for {set round 0} {$round < 20 && [sta::worst_slack_cmd max] * 1e12 < $setup_goal} {incr round} {
+    set path [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+    set endpoint [get_property $path endpoint]
+    set slack [get_property $path slack]
+    set cells [path_cells $path]
+    set improved 0
+    foreach cell $cells {
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isSequential] && $cell ne [lindex $cells 0]} {
+            continue
+        }
+        set faster [faster_flavour $master]
+        if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} {
+            continue
+        }
+        replace_cell $cell $faster
+        set new_slack [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
+        if {$new_slack > $slack} {
+            puts [format "SWAP setup %s %s -> %s, %s %.2f -> %.2f ps" [$inst getName] $master $faster \
+                [get_full_name $endpoint] $slack $new_slack]
+            set slack $new_slack
+            incr setup_swaps
+            set improved 1
+            if {$slack >= $setup_goal} {
+                break
+            }
+        } else {
+            replace_cell $cell $master
+        }
+    }
+    if {!$improved} {
+        break
+    }
+}
+puts "SWAP setup: $setup_swaps cells made faster"
+report_slack setup
+
+# ======================================================================
+# Hold
+# ======================================================================
+
+# Each endpoint below the ECO's hold margin at FF has its launching
+# register swapped to the slowest flavour (RVT), whose clock-to-output is
+# longer, where the worst setup path through the register's output keeps
+# at least 3 ps; otherwise the swap is undone. In a timing trial on F7's
+# routed ECO this lifted hold at FF from 0.91 to 4.82 ps with 44 swaps and
+# left setup unchanged.
+set hold_margin   8.0
+set setup_keep    3.0
+set slow_flavour  R
+set candidates {}
+foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max $hold_margin] {
+    set cell [get_cells -of_objects [get_property $path startpoint]]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+        dict set candidates [$inst getName] $cell
+    }
+}
+set kept 0
+set swapped 0
+dict for {name cell} $candidates {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} {
+        continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    replace_cell $cell ${stem}$slow_flavour
+    set after [get_property [lindex [find_timing_paths -path_delay max -through $output] 0] slack]
+    if {$after < $setup_keep} {
+        replace_cell $cell $master
+        incr kept
+    } else {
+        incr swapped
+    }
+}
+puts "SWAP hold: [dict size $candidates] launching registers below $hold_margin ps, $swapped swapped, $kept kept for setup"
+report_slack hold
+
+# ======================================================================
+# Check and write
+# ======================================================================
+
+# The kit's threshold-voltage flavours of one cell differ only in their
+# implant layers. Every changed cell must keep the sizes and the boxes of
+# its pins and obstructions on the routing and cut layers, so that its
+# wires stay valid; the stage fails otherwise.
+proc master_shapes {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+            lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $shapes
+}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        error "eco_swap: new instance $name"
+    }
+    set before [dict get $masters $name]
+    set after  [[$inst getMaster] getName]
+    if {$before eq $after} {
+        continue
+    }
+    if {[master_shapes [$db findMaster $before]] ne [master_shapes [$inst getMaster]]} {
+        error "eco_swap: $name changed layout from $before to $after"
+    }
+    incr changed
+}
+if {[llength [$block getInsts]] != [dict size $masters]} {
+    error "eco_swap: instances were removed"
+}
+puts "SWAP cells swapped between flavours of one layout: $changed"
+write_db $out_dir/6_swap.odb
+
+set timing_report $out_dir/timing.rpt
+report_tns > $timing_report
+report_wns >> $timing_report
+report_worst_slack -max >> $timing_report
+report_worst_slack -min >> $timing_report
+report_checks -path_delay max -format full_clock_expanded >> $timing_report
+report_checks -path_delay min -format full_clock_expanded -scenes fast >> $timing_report
+report_slack after
