@@ -90,7 +90,8 @@ for {set round 0} {$round < 20 && [sta::worst_slack_cmd max] * 1e12 < $setup_goa
             continue
         }
         set faster [faster_flavour $master]
-        if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} {
+        if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL" ||
+            [llength [get_lib_cells -quiet */$faster]] == 0} {
             continue
         }
         replace_cell $cell $faster
@@ -143,6 +144,9 @@ dict for {name cell} $candidates {
     set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} {
+        continue
+    }
+    if {[llength [get_lib_cells -quiet */${stem}$slow_flavour]] == 0} {
         continue
     }
     set output [get_pins -of_objects $cell -filter "direction == output"]
