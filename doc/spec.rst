@@ -1521,6 +1521,20 @@ with the ECO's nets (on F7's layout 176 ends on 92 nets, among them the pins
 on which F6's and F7's routes had stopped). The route with them removed ran
 without DRT-1231 (run record F7, section 6).
 
+The routed ECO still times its new cells, and the new clock wires of its
+port-leaf split, on estimates until its route is extracted, and in run F7
+that route took setup to -0.80 ps at SS and hold at FF from 8.0 to 0.9 ps.
+A last stage (``flow/eco_swap.tcl``) therefore reads the routed ECO's own
+extraction and changes only threshold-voltage flavours, checked to share
+one layout, so that no wire moves: cells on the worst setup path are made
+one flavour faster while the path gains, and the launching register of each
+hold endpoint below 8 ps at FF is made RVT where the worst setup path
+through it keeps 3 ps. In F7 it made one cell faster and 44 registers
+slower, for setup +2.67 ps and hold 4.82 ps on its own timing (run record
+F7, section 7). That is still short of the 6 ps at FF; the split's clock
+wires must be routed and extracted before the ECO repairs hold, which the
+flow does not yet do.
+
 The slice is one level with no hardened blocks inside, so its sign-off timing
 is its flat timing.
 

@@ -292,7 +292,62 @@ survive their route: this is the mechanism of F4's loss (run record F5),
 met again. The one setup miss is ``u_raster.bound_boundary[419]`` at SS
 (-0.80 ps; the next is +1.02 ps).
 
-7 Not yet run
+The final stage, GDS and views were then built from that routed ECO, and
+``signoff run`` followed. It was stopped at 18:52 UTC, after 27 of
+its checks, once the cause of its two failures was known and the swap stage
+of section 7 was written; its output was kept outside the build folder. Its
+failing and passing checks up to then:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 733 s
+           fail setup/func/SS: -0.000797 ns (at least 0), u_raster.g_bound[1].g_height[0].sum[7]$_DFF_P_/QN to u_raster.bound_boundary[419]$_SDFF_PP0_/D; 1 of 45327 endpoints miss, by 0.000797 ns in all
+   FAIL  clocks       14 of 16 items passed, 1584 s
+           fail slew/func/TT: 74.265 ps (at most 60), u_clip.stage4_p[44]$_SDFF_PP0_/CLK; 9 of 22213 pins over
+           fail slew/shift/TT: 74.265 ps (at most 60), u_clip.stage4_p[44]$_SDFF_PP0_/CLK; 9 of 22213 pins over
+   PASS  lvs, drc (89 of 442 windows), ir, power, gatesim, equiv, crossings,
+         parasitics, electrical, corners, macros, exceptions, constrained, sdc,
+         bench, coverage, mutants, design, size, placement, structure, grid, lock
+
+Its worst hold at FF was +0.9 ps in both modes, as the flow had read.
+
+The clock slew was read again in a TT timing session on the routed ECO (the
+flow's SDC in mode ``func``, the one SPEF): 9 register clock pins over
+60 ps, three on ``clkbuf_leaf_15_u_clip.g_stage_icg[4].u_icg.gated_clk``
+(13 sinks, up to 74.3 ps) and six on ``clkbuf_leaf_196_core_clk_regs``
+(25 sinks, up to 66.4 ps), both BUFx8_ASAP7_75t_L. With both buffers made
+SLVT in the same session the worst stayed at 71.8 ps, so the slew comes from
+the leaves' wires, and a split or a larger buffer, which moves wires, is
+needed. It is listed in ``signoff/pending`` with these figures (f9318ca).
+
+7 Threshold-voltage swaps on the routed ECO
+===========================================
+
+``flow/eco_swap.tcl`` (4b52395, 2603856) reads the routed ECO and its
+extraction and changes only cells between threshold-voltage flavours of one
+layout, which it checks, so no wire moves. On the worst setup path it makes
+cells one flavour faster while the path gains; for each hold endpoint below
+8 ps at FF it makes the launching register RVT where the worst setup path
+through it keeps 3 ps. The resizer's own swap move crashed in this session
+(``grt::GlobalRouter::addDirtyNet`` under ``swapMaster``, the database being
+read without a global route), so the stage swaps with ``replace_cell``. A
+first trial that swapped every launching register without the setup guard
+took setup to -17.0 ps. The stage, at 8 threads:
+
+.. code-block:: text
+
+   SWAP before   setup    -0.80 ps  hold     0.91 ps  tns      -0.80 ps
+   SWAP setup hold22575 BUFx2_ASAP7_75t_R -> BUFx2_ASAP7_75t_L, u_raster.bound_boundary[419]$_SDFF_PP0_/D -0.80 -> 5.85 ps
+   SWAP hold: 45 launching registers below 8.0 ps, 44 swapped, 1 kept for setup
+   SWAP cells swapped between flavours of one layout: 45
+   SWAP after    setup     2.67 ps  hold     4.82 ps  tns       0.00 ps
+
+The worst hold left, 4.82 ps at ``u_front.u_engine.pass_word[3]``'s scan
+input, is below the 6 ps that the block must leave at FF; its launching
+register was kept for setup. The final stage now starts from this
+database, and ``make signoff`` was started again on 2603856 at 19:00 UTC.
+
+8 Not yet run
 =============
 
 At this record's commit F7 has no routed ECO, final database, GDS, views,
