@@ -592,13 +592,13 @@ The exact result is ``max(0, floor((D - d_R + d_L) / 2^37))`` with
 ``d = w e / |S|`` below ``2^25``, so it differs from ``max(0, m)`` only in
 the two windows below, which the lane flags.
 
-==============  ====================================  ====================  ================================
-Window          Condition                             Result                When
-==============  ====================================  ====================  ================================
-Lower           ``k < 2^25``, ``m >= 1``, ``e_R > 0``  ``m - 1``             ``d_R - d_L > k``
-Upper           ``k >= 2^37 - 2^25``, ``m >= 0``,      ``m + 1``             ``d_L - d_R >= 2^37 - k``
+==============  ======================================  ====================  ================================
+Window          Condition                               Result                When
+==============  ======================================  ====================  ================================
+Lower           ``k < 2^25``, ``m >= 1``, ``e_R > 0``    ``m - 1``             ``d_R - d_L > k``
+Upper           ``k >= 2^37 - 2^25``, ``m >= 0``,        ``m + 1``             ``d_L - d_R >= 2^37 - k``
                 ``e_L > 0``
-==============  ====================================  ====================  ================================
+==============  ======================================  ====================  ================================
 
 A flagged pixel holds the rasterizer while a serial resolver
 (``frac_area_resolve``) decides it from the sign of

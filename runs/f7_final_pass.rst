@@ -347,21 +347,109 @@ input, is below the 6 ps that the block must leave at FF; its launching
 register was kept for setup. The final stage now starts from this
 database, and ``make signoff`` was started again on 2603856 at 19:00 UTC.
 
-8 Not yet run
-=============
+8 Sign-off of the swapped layout
+================================
 
-At this record's commit F7 has no routed ECO, final database, GDS, views,
-sign-off run or project checks. The stages up to the route are saved in the
-build folder with their content stamps, so the next ``make signoff`` on this
-commit starts at the ECO.
+``make signoff`` on 2603856 (19:00 UTC, ``ROUTE_THREADS=8`` on the command
+line, every stage up to the routed ECO kept by its stamp) ran the swap
+stage, the final stage, the GDS, the views and ``signoff run -j 8``. Its
+checks, with the clock slew listed in ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 954 s
+   OPEN  clocks       14 of 16 items passed, 1984 s
+           fail slew/func/TT: 74.265 ps (at most 60), u_clip.stage4_p[44]$_SDFF_PP0_/CLK; 9 of 22213 pins over [open: ...]
+   PASS  lvs, drc (89 of 442 windows), ir, power, gatesim, equiv, crossings,
+         parasitics, electrical, corners, macros, exceptions, constrained, sdc,
+         routing, rtl, goals, bench, coverage, mutants, design, size,
+         placement, structure, grid, lock
+   N/A   levels, antenna, frozen, rebuilt
+
+The run ended with the verdict below, and ``make checks`` after it passed
+four of its six checks:
+
+.. code-block:: text
+
+   FAIL  faults: unreset_tlast - the command fails without the fault: make[1]: *** [flow/checks.mk:104: check-reset-x] Error 1
+                 stretched_die - the command fails without the fault: make[1]: *** [flow/checks.mk:113: check-outline] Error 1
+   FAIL  record       10 of 18 items passed
+           fail bench_cycles - 28618, recorded as 26266 (within 525)
+           fail synth_cells - 1.5084e+05, recorded as 1.4041e+05 (within 2.81e+03)
+           ... (power_mw 77.571 against 79.794, and five more of F4's figures)
+   figures: synth_cells=1.5084e+05 cell_area_um2=21700 wire_length_um=7.8254e+05 power_mw=77.571 setup_slack_ns=0.002666 hold_slack_ns=0.00713
+   SIGNOFF FAIL frac_slice (not signed off): 27 passed; failed: faults, record; open: clocks; not applicable: frozen, antenna, rebuilt, levels
+   SCAN CHECK PASSED: 48 chains, 600 shifts each
+   RESET X CHECK FAILED: simulation exit 12, see build/frac_slice/checks/reset_x_rtl.log
+   VT CHECK PASSED
+   OUTLINE CHECK FAILED: 1 misses
+   M7 TRACK CHECK PASSED
+
+The two faults failed because their commands, the project's reset and
+outline checks, fail on the clean design too, as ``make checks`` shows:
+
+- ``check-reset-x`` does not compile the RTL: Icarus Verilog cannot
+  elaborate the port expressions of ``u_raster.u_resolve`` that index
+  ``lane_weight`` and ``lane_excess`` by the variable ``job``
+  (``rtl/frac_raster.sv``, lines 546 to 550, added with the exact lanes),
+  so the check stops before its netlist half. The same RTL passes sign-off's
+  bench and synthesis; the check needs another simulator for its RTL half,
+  not a change of the design.
+- ``check-outline`` reads a starting utilization of 54.52% against the
+  planned 52% +- 0.71. The exact lanes raised it inside the frozen outline,
+  which the closure allowed; the check still holds the plan of the RTL
+  freeze, and neither the check nor ``signoff/pending`` says so yet.
+
+The record compares the run's figures with ``runs/signoff.csv``, which
+still holds run F4's; it is written by ``signoff run --record``, which was
+not run.
+
+Sign-off's worst slack by mode and corner (its reports under
+``timing/MODE/CORNER``):
+
+========  ======  ==========  ==========
+Mode      Corner  Setup       Hold
+========  ======  ==========  ==========
+func      SS      +2.7 ps     +21.1 ps
+func      TT      +163.1 ps   +13.0 ps
+func      FF      +234.3 ps   +7.1 ps
+shift     SS      +716.8 ps   +21.1 ps
+shift     TT      +790.7 ps   +13.0 ps
+shift     FF      +830.8 ps   +7.1 ps
+========  ======  ==========  ==========
+
+The worst setup path is ``u_sweep.range_left[3]`` to
+``u_sweep.order_left[124]``; the worst hold path at FF is
+``u_sweep.u_order.pair_second_multiplier[26]`` to
+``u_front.u_records.slot[0][64]``. Sign-off's hold at FF, 7.1 ps in both
+modes, is above the 6 ps that the block must leave. The flow's own reading
+of the same layout, 4.82 ps on a scan input, is taken with ``scan_en`` and
+``test_mode`` free, which no mode has. The static drop with ideal supplies
+at the 24 M7 pins of each net is 10.4 mV (1.49%) on VDD and 6.7 mV (0.95%)
+on VSS.
+
+9 Not done
+==========
+
+- The clock slew at TT (section 6) needs a routed ECO that moves wires.
+- The issue's last step, a second ``make signoff`` from an empty build folder
+  on the final commit, has not been run. F7 spans commits 399786d to
+  2603856; only flow scripts changed between its stages, and each was
+  committed before the stage that reads it ran.
+- Release 1.0 is not made: the verdict is not SIGNOFF PASS.
+- ``check-reset-x`` and ``check-outline`` fail on the present design
+  (section 8), which also fails sign-off's faults; the figure record needs
+  a run with ``--record``.
 
 Weaknesses found in this pass and not yet fixed:
 
 - ``split_late_port_leaves`` (``flow/eco_ports.tcl``) names its buffers from
   0 at each call and stops with a bare "NULL" message on a name that is
-  taken; the ECO works round it by renaming the earlier buffers.
-- The ECO's incremental route has stopped on DRT-1231 in F5, F6 and F7, each
-  time on a pin that the repair had not touched. Each retry costs a pin-access
-  pass and a full first iteration (about 35 minutes at 6 threads).
+  taken; the ECO works round it by renaming the earlier buffers first.
+- The routed ECO times the new clock wires of its port-leaf split on
+  estimates; in F7 their route took about 7 ps of hold from the paths
+  captured below them, which the swap stage only partly made up.
+- ``flow/eco_swap.tcl`` repeats the layout comparison of ``flow/eco.tcl``
+  (``master_shapes``); one copy should serve both when the ECO next reruns.
 - The route stage's own timing report disagrees with the ECO's reading of
   the same extraction (section 4).

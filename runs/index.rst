@@ -37,12 +37,14 @@ F5     empty build, 449ad40        2      ECO route,        +7.8      0         
 P7     89ade4b, exact lanes        2      placement         -129.9    -41.36     -9.0       not run   --     18,825      154,081
 F6     P7 and its route            2      ECO route,        -18.7     -0.078     +1.0       0         0      18,825      154,081
                                           stopped
-F7     empty build, 399786d to     2      ECO route         +3.0      0          -2.7       0         0      18,820      154,274
-       75d0084 (flow scripts)
+F7     empty build, 399786d to     2      sign-off          +2.7      0          +7.1       0         0      18,820      154,274
+       2603856 (flow scripts)
 =====  ==========================  =====  ================  ========  =========  =========  ========  =====  ==========  =========
 
 F5's slack is that of its ECO before repair, on the routed layout, which
-equals F3's, and F6's and F7's likewise; their DRC count is the detailed router's. F7's source commits changed only flow scripts between stages (run record F7). Area is the synthesized standard-cell area. Hold is the worst hold slack
+equals F3's, and F6's likewise; its DRC count is the detailed router's. F7's figures are
+its sign-off's, after the routed ECO and the swap stage, and its hold is at FF after
+repair; its source commits changed only flow scripts between stages (run record F7). Area is the synthesized standard-cell area. Hold is the worst hold slack
 before any hold repair. P6's slack is before its setup repair at placement
 (-2.3 ps after it); P6 is the placement of the full pass F3. P1 and P2 were run on the working tree before the
 units were committed, so their source is given as the nearest commit.

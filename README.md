@@ -10,41 +10,41 @@ and drains the tile as 5-bit doses on a 20-bit AXI4-Stream. It is one flat macro
 ASAP7 kit, with eight SRAMs, clocked at 941 ps, with an 8-bit register ring on a separate
 125 MHz clock.
 
-![Routed slice, run F4](doc/images/layout.png)
+![Routed slice, run F7](doc/images/layout.png)
 
-*Routed slice of run F4, 259.2 x 162.0 um: sorter SRAMs at the west end, the trapezoid
-queue on the north edge, the four tile SRAMs at the east end, pins of the polygon stream
-on the west edge and of the pixel stream on the east edge.*
+*Routed slice of run F7, 259.2 x 162.0 um: sorter SRAMs at the west end, the two
+trapezoid-queue SRAMs on the north edge, the four tile SRAMs at the east end, pins of the
+polygon stream on the west edge and of the pixel stream on the east edge.*
 
-**Status: not signed off.** Review case R3 is fixed in the RTL: every lane now gives the
-exact area of the fixed-point sides, truncated once (specification, sections 7.2 to 8.3),
-and the testbench holds every pixel beat to the exact reference model. The change came
-after the RTL freeze, at commits 9f221f6 to 06db268, and the outline stays frozen at
-259.200 x 162.000 um. Run F4, the signed-off run of the RTL before the change, is
-superseded, and no run of the present RTL has been signed off yet.
+**Status: not signed off; release 1.0 is not made.** Run F7 is the final pass of the
+present RTL from an empty build folder through `make signoff` (run record F7). Its
+sign-off verdict is SIGNOFF FAIL: 27 checks pass, among them every timing, layout, power
+and function check of the block; clock slew at TT is open and listed; the faults check
+fails because two of the project's own checks (`check-reset-x`, `check-outline`) fail on
+the clean design; and the record of figures still holds run F4's.
 
-- Crossing heights are carried as quotient and remainder over each side's own slope. A
-  divider per side in the clipper forms them for the slices that need it, and a serial
-  resolver decides the few results that lie within 2^-12 unit of a unit boundary. The
+- Review case R3 is fixed in the RTL: every lane gives the exact area of the fixed-point
+  sides, truncated once (specification, sections 7.2 to 8.3), and the testbench holds
+  every pixel beat to the exact reference model. The change came after the RTL freeze, at
+  commits 9f221f6 to 06db268, and the outline stays frozen at 259.200 x 162.000 um. The
   workload figure fell from 0.9357 to 0.8588 (run T7), above the 0.8 it must reach.
-- The inverse slope is no longer formed, so the trapezoid queue needs two SRAMs and the
-  block has eight. The exact lanes add 13,104 cells (154,081 in all) and raise the
-  starting utilization to 54.53% (run P7), and 48 scan chains keep each under 500 flops.
+- Crossing heights are carried as quotient and remainder over each side's own slope, so
+  the trapezoid queue needs two SRAMs and the block has eight where the requirements name
+  nine (`signoff/pending`, `sram_count`).
 - Open: where the rounded sides of a span cross inside a slice (findings E2 and X3), the
   lanes clamp the pixel's signed area once, while the specification counts nothing at
   each y where the sides are swapped. Two bench beats show it and are listed as misses,
   and `signoff/pending` holds it with its figures.
+- Open: clock slew at TT is over its 60 ps bar at 9 register clock pins of two leaves
+  (74.3 ps). The slew comes from the leaves' wires, so it needs a routed ECO that moves
+  wires (run record F7, section 6). Hold at FF is +7.1 ps at sign-off, above the 6 ps
+  that the block must leave for the chip's flat timing, but by little.
 
-Run F7 is the final pass of the present RTL from an empty build folder (run record F7).
-It has reached the routed ECO: global routing with no overflow, detailed routing with no
-violations at a peak of 44.6 GB, and setup +3.0 ps and hold -2.7 ps on the extracted
-route. Its ECO repaired them to +1.7 ps and 8.0 ps on its own timing, and its incremental
-route of the 731 nets it touched stopped on a pin without an access point (DRT-1231) that
-the repair had not touched, as in F5 and F6; the ECO stage reruns from its repair. Three faults of the flow scripts that only this pass reached were
-fixed on the way, each before the stage that reads the script ran (run record F7). F7's
-final database, views, sign-off run and project checks are still to run, and no run of
-the present RTL has a sign-off verdict yet. Run F6 was the first pass of the new RTL
-(commit 89ade4b, with 40 scan chains), run to find what the final pass must fix.
+F7's figures come from commits 399786d to 2603856. The build folder was emptied once,
+at the start; each fix to a flow script was committed before the stage that reads it ran,
+and the stamps show which stages each invocation kept. The issue's closing step, a second
+`make signoff` from an empty build folder on the final commit, has not been run (about
+nine hours of machine time). Run F6 was the first pass of the new RTL (commit 89ade4b).
 
 ## Targets and results
 
@@ -53,23 +53,24 @@ with the run and commit that made it (runs are recorded in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | F7 (present RTL): +3.0 ps on the extracted route before its ECO, +1.7 ps after the ECO's repair on its own timing, not yet routed or signed off. F4 (RTL before R3): +7.6 ps (TT +178.0, FF +241.8) | F7, 75d0084; F4, 8597af5 |
-| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | F7: -2.7 ps before its ECO, 8.0 ps after its repair (362 buffers, not yet routed). F4: +3.2 ps at FF, below the 6 ps target | F7, 75d0084; F4, 8597af5 |
+| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | +2.7 ps at SS (`u_sweep.range_left[3]` to `u_sweep.order_left[124]`), TT +163.1, FF +234.3, mode `func`; every mode and corner met | F7 sign-off, 2603856 |
+| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | +7.1 ps at FF, +21.1 at SS, +13.0 at TT, both modes | F7 sign-off, 2603856 |
+| Clock slew | 60 ps at TT | open: 74.3 ps at 9 of 22,213 register clock pins on two leaves (listed in `signoff/pending`) | F7 sign-off, 2603856 |
 | Placed timing, before the tree | within 47 ps | -122.4 ps before the placement's setup repair, +0.12 ps after it, -9.2 ps after legalization | F7 placement, 399786d |
-| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8588 at `LANES` = 2 (was 0.9357 before R3) | T7, 6e87194 |
-| Bit-exact against the reference model | every pixel beat | all eleven runs pass against the exact-area model; two beats of `review` (tiles 56 and 58, findings E2 and X3) are listed misses, one dose each | M6, 06db268 |
-| Standard cells | 141,000 planned at `LANES` = 2 (the unit estimates summed to 51,000); synthesis may hold 1.5 times | 154,081 after synthesis, with the exact lanes | P7, 89ade4b |
-| Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen); 54.53% at the floorplan with the exact lanes | P7, 89ade4b |
-| Port skew | 5% of the period of the mean | F4: 38.5 ps at SS against 47.05 ps | F4, 8597af5 |
-| Slew | 320 ps | F4: met | F4, 8597af5 |
-| SLVT share | at most 28% of instances | F4: 0.13% | F4, 8597af5 |
-| Static IR drop | 3% per rail | F4: 1.55% (10.8 mV) on VDD, 1.35% on VSS | F4, 8597af5 |
-| DRC, LVS | clean | F4: 0 judged violations, LVS clean | F4, 8597af5 |
-| Power, workload at TT | reported | F4: 79.8 mW (SRAMs by their Liberty, an estimate) | F4, 8597af5 |
-| Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | M6, 06db268 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 | M6, 06db268 |
-| Scan | chains of at most 500 flops, both domains | 48 chains, longest 467, on the CI placement | CI, 9382098 |
-| Detailed routing memory | clear of the machine's 48 GiB | F7: peak 44.6 GB at 6 threads, 2 h 8 min; F6: 44.7 GB at 8 threads, 1 h 22 min. The memory is design data, and fewer threads do not lower it | F7, 399786d; F6, 89ade4b |
+| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8588 at `LANES` = 2 (was 0.9357 before R3), again in F7's sign-off bench | T7, 6e87194; F7 sign-off |
+| Bit-exact against the reference model | every pixel beat | all eleven runs pass against the exact-area model; two beats of `review` (tiles 56 and 58, findings E2 and X3) are listed misses, one dose each | M6, 06db268; F7 sign-off bench |
+| Standard cells | 141,000 planned at `LANES` = 2 (the unit estimates summed to 51,000); synthesis may hold 1.5 times | 154,274 after synthesis | F7, 399786d |
+| Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen); 54.52% at the floorplan | F7, 399786d |
+| Port skew | within 5% of the period of the mean (47.05 ps) | 40.4 ps at SS (`u_front.u_ingress.back_data[24]`) | F7 sign-off, 2603856 |
+| Static IR drop | 3% per rail | 1.49% (10.4 mV) on VDD, 0.95% (6.7 mV) on VSS, block alone | F7 sign-off, 2603856 |
+| DRC, LVS | clean | no judged DRC marker (89 of 442 windows), LVS clean | F7 sign-off, 2603856 |
+| Gate-level simulation, equivalence | pass | pass on the synthesized and the final netlist | F7 sign-off, 2603856 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | F7 sign-off, 2603856 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 (survivors listed in the sign-off notes) | F7 sign-off, 2603856 |
+| Scan | chains of at most 500 flops, both domains | 48 chains, longest 467 | F7 placement, 399786d |
+| Project checks (`make checks`) | all pass | 4 of 6: scan, SLVT share, M7 tracks and abstract pass; the reset check's RTL half does not compile in Icarus Verilog, and the outline check reads 54.52% starting utilization against its planned 52% +- 0.71 | F7, 2603856 |
+| Power, workload at TT | reported | 77.6 mW (SRAMs by their Liberty and assumed figures, an estimate) | F7 sign-off, 2603856 |
+| Detailed routing memory | clear of the machine's 48 GiB | route: 44.6 GB at 6 threads, 2 h 8 min; routed ECO: 43.7 GB at 8 threads, 61 min. The memory is design data, and fewer threads do not lower it | F7, 399786d and 4a08986 |
 
 Figures that rest on the SRAMs' typical-only views (their timing, power and IR drop) are
 estimates.
@@ -146,8 +147,12 @@ placement alone took 2,240 s.
 
 ## Build and sign-off
 
-`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` and
-`views` run the stages. Each stage saves its database under `build/frac_slice/` and
+`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `swap`, `final`, `gds`
+and `views` run the stages. The routed ECO repairs timing on the route, reroutes the nets
+it touched and the nets whose kept wires end on one of their pins at a gcell line (which
+stopped the router in earlier runs), and extracts again; the swap stage then mends what
+that route moved by threshold-voltage swaps alone, which keep every wire (specification,
+section 15.9). Each stage saves its database under `build/frac_slice/` and
 reruns only when the content of its inputs changes. `THREADS` sets the thread count (8 by
 default) and `ROUTE_THREADS` that of detailed routing and the routed ECO (6). Make passes a
 target's variables on to the prerequisites that it builds, so under `make signoff`, or any
