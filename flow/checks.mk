@@ -15,6 +15,7 @@ VVP             ?= vvp
 SIM_TIMEOUT     ?= 900
 
 PLACED_NETLIST  = $(CHECK_DIR)/4_place.v
+RTL_ELAB        = $(CHECK_DIR)/frac_slice_rtl.v
 CELL_LIBRARY    = $(CHECK_DIR)/asap7_cells.v
 CELL_MODEL_DIR  = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS     = $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,SIMPLE_RVT_TT_201020.v AO_RVT_TT_201020.v \
@@ -99,9 +100,18 @@ endef
 check-scan: $(CELL_LIBRARY)
 	$(call run_bench,scan,frac_scan_tb,tb/frac_scan_tb.sv $(SCAN_NETLIST) $(CELL_LIBRARY) $(TB_MODELS),+chains=$(SCAN_CHAINS_RPT),SCAN)
 
-# The RTL always, and the synthesized netlist unless RESET_NETLIST is empty
+# The RTL always, and the synthesized netlist unless RESET_NETLIST is empty.
+# The RTL is simulated after the Yosys front end (scripts/elaborate_rtl.tcl),
+# since Icarus cannot elaborate some of its port expressions; it is
+# elaborated anew on every run, so a changed RTL file is always the one read.
 check-reset-x: $(CELL_LIBRARY)
-	$(call run_bench,reset_x_rtl,frac_reset_x_tb,tb/frac_reset_x_tb.sv $(RTL_FILES) $(TB_MODELS),+label=RTL,RESET X)
+	@mkdir -p $(CHECK_DIR)
+	@RTL_ELAB=$(RTL_ELAB) TB_MODELS="$(TB_MODELS)" $(YOSYS) -q -c scripts/elaborate_rtl.tcl \
+	    > $(CHECK_DIR)/reset_x_elaborate.log 2>&1 \
+	    || { tail -n 5 $(CHECK_DIR)/reset_x_elaborate.log; \
+	         echo "RESET X CHECK FAILED (RTL): elaboration failed, see $(CHECK_DIR)/reset_x_elaborate.log"; \
+	         rm -f $(RTL_ELAB); exit 1; }
+	$(call run_bench,reset_x_rtl,frac_reset_x_tb,tb/frac_reset_x_tb.sv $(RTL_ELAB) $(TB_MODELS),+label=RTL,RESET X)
 ifneq ($(RESET_NETLIST),)
 	$(call run_bench,reset_x_netlist,frac_reset_x_tb,tb/frac_reset_x_tb.sv $(RESET_NETLIST) $(CELL_LIBRARY) $(TB_MODELS),+label=$(RESET_NETLIST),RESET X)
 endif

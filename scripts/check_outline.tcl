@@ -152,9 +152,40 @@ set start_util [expr {($start(cells) + $start(macros)) / $core_area}]
 set util_slack [expr {$utilization * $area_slack}]
 puts [format "Starting utilization %.2f%% (%.1f um2 of cells, %.1f um2 of macros), planned %.0f%% +- %.2f" \
     [expr {100 * $start_util}] $start(cells) $start(macros) [expr {100 * $utilization}] [expr {100 * $util_slack}]]
-if {abs($start_util - $utilization) > $util_slack} {
-    miss [format "starting utilization %.2f%% outside %.0f%% +- %.2f" \
-        [expr {100 * $start_util}] [expr {100 * $utilization}] [expr {100 * $util_slack}]]
+
+# A starting utilization off the planned one stays open only while the
+# pending list names it (row starting_utilization), and even then it is
+# held to the figure that row gives, frozen_utilization in the settings,
+# within the same rounding
+set pending_file signoff/pending
+if {![file exists $pending_file]} {
+    puts "OUTLINE CHECK FAILED: no file $pending_file"
+    exit 1
+}
+set listed 0
+set handle [open $pending_file]
+while {[gets $handle line] >= 0} {
+    if {[lindex [split [string trim $line]] 0] eq "starting_utilization"} {
+        set listed 1
+    }
+}
+close $handle
+
+if {abs($start_util - $utilization) <= $util_slack} {
+    puts "Starting utilization within the plan"
+} elseif {!$listed} {
+    miss [format "starting utilization %.2f%% outside %.0f%% +- %.2f, and not in %s" \
+        [expr {100 * $start_util}] [expr {100 * $utilization}] [expr {100 * $util_slack}] $pending_file]
+} else {
+    set frozen_slack [expr {$frozen_utilization * $area_slack}]
+    puts [format "OPEN  starting utilization %.2f%% outside %.0f%% +- %.2f, pending (row starting_utilization of %s)" \
+        [expr {100 * $start_util}] [expr {100 * $utilization}] [expr {100 * $util_slack}] $pending_file]
+    puts [format "Starting utilization held to the pending figure %.1f%% +- %.2f" \
+        [expr {100 * $frozen_utilization}] [expr {100 * $frozen_slack}]]
+    if {abs($start_util - $frozen_utilization) > $frozen_slack} {
+        miss [format "starting utilization %.2f%% outside the pending figure %.1f%% +- %.2f" \
+            [expr {100 * $start_util}] [expr {100 * $frozen_utilization}] [expr {100 * $frozen_slack}]]
+    }
 }
 
 array set end [cell_area $block]

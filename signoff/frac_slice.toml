@@ -186,6 +186,15 @@ command = "make check-outline FINAL_DB=build/frac_slice/place/4_place.odb"
 says    = "OUTLINE CHECK FAILED"
 needs   = ["build/frac_slice/place/4_place.odb", "build/frac_slice/floorplan/1_floorplan.odb"]
 
+# The starting utilization passes the outline check off plan only while
+# the pending list names it
+[[fault]]
+name    = "unlisted_utilization"
+build   = "sed -i '/^starting_utilization /d' signoff/pending"
+command = "make check-outline FINAL_DB=build/frac_slice/place/4_place.odb"
+says    = "OUTLINE CHECK FAILED"
+needs   = ["build/frac_slice/place/4_place.odb", "build/frac_slice/floorplan/1_floorplan.odb"]
+
 [[fault]]
 name    = "wire_on_reserved_m7"
 build   = "openroad -no_init -no_splash -exit tests/faults/m7_reserved_wire.tcl"
