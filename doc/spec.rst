@@ -1457,6 +1457,22 @@ in run F3, so no nearby leaf is earlier, and the lightly loaded buffer
 switches earlier than the leaf. In run F4 nine such buffers took 29 port
 registers, and the latest port register stood 38.5 ps after the mean at SS.
 
+Clock slew at the registers is held to 60 ps at TT. The tree clusters sinks
+by count and distance at placement, and a few leaves end up driving long
+wires: in run F7 nine register clock pins read up to 74.3 ps at TT, all
+below two BUFx8 leaves, one whose 12 sinks spread over 141 um of the
+clipper's stage-4 clock and one of 24 sinks in the north-west of the core.
+The fastest flavour of the same buffer still gave 71.8 ps there, so the
+slew comes from the wires, not the driver. The routed ECO therefore splits,
+before it balances the port registers, every leaf whose slowest sink reads
+more than 62 ps at SS on the routed parasitics (``flow/eco_slew.tcl``).
+Over the 25 slowest leaves of F7 the slew at TT ran between 0.82 and 0.86
+of the slew at SS, so 62 ps at SS is about 52 ps at TT. The leaf's sinks
+fall into two groups by place, the leaf moves to the middle of the group
+nearer to it, and a second buffer of the same master, on the leaf's input
+net, drives the other group from its middle. On F7's routed layout five
+leaves read over 62 ps at SS, and the next one 59.4 ps.
+
 15.9 Routing and timing
 -----------------------
 
@@ -1741,7 +1757,13 @@ crossing heights are now exact (sections 7.2 to 8.3), the edge builder no
 longer forms the inverse slope (section 3.3), and with it the third queue SRAM
 went (section 6). The outline stays frozen, and the macro places of section
 15.2 follow from it by the floorplan script. The added lane logic raises the
-starting utilization to 54.53% (section 15.1).
+starting utilization to 54.53% (section 15.1). Against the 52% of the
+requirements this stays open in the pending list (row
+``starting_utilization``). The outline check (``make check-outline``)
+accepts a starting utilization off the 52% plan only while that row is
+there, and then holds it to 54.5% within the rounding of the outline rule;
+without the row it fails (fault ``unlisted_utilization`` of the sign-off
+configuration).
 
 Open after the change:
 

@@ -96,11 +96,21 @@ foreach net [signal_nets $block] {
 }
 
 # Port registers clocked late against their clock's mean get a leaf
-# buffer of their own. The sign-off bar is 5% of the period (47 ps).
+# buffer of their own, after the slow leaves below are split. The
+# sign-off bar is 5% of the period (47 ps).
 source flow/clock_balance.tcl
 source flow/eco_ports.tcl
+source flow/eco_slew.tcl
 set port_report $out_dir/port_offsets.rpt
 file delete $port_report
+
+# Clock leaves are split first where their routed slew is high (see
+# eco_slew.tcl): 62 ps at the slow corner is about 52 ps at TT, 8 ps
+# inside the 60 ps bar. Run F7 had five such leaves, with 50.8 ps next.
+foreach clock {core_clk cfg_clk} {
+    split_slow_leaves $clock 62
+}
+step_done "slow clock leaves"
 
 foreach clock {core_clk cfg_clk} {
     report_port_offsets $clock $port_report
@@ -180,15 +190,18 @@ proc same_layout {db name_a name_b} {
 }
 set db [ord::get_db]
 
-# Only new cells and cells of a new layout may move. The others are
-# locked around the legalization and released after it.
+# Only new cells, moved cells and cells of a new layout may move. The
+# others are locked around the legalization and released after it. (The
+# split leaves of eco_slew.tcl move to the middle of their sinks, off the
+# site grid until legalized.)
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} {
         continue
     }
-    if {[same_layout $db [dict get $masters $name] [[$inst getMaster] getName]]} {
+    if {[same_layout $db [dict get $masters $name] [[$inst getMaster] getName]] &&
+        [dict get $places $name] eq [$inst getLocation]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

@@ -166,8 +166,11 @@ not lower it. The count stays at 6 so that F7's stages repeat. `make signoff` re
 hand-off views (`build/frac_slice/views/`: GDS, abstract LEF, Liberty at SS, TT and FF,
 one SPEF for every corner, netlist, the SDC of each mode, and the timing and pin reports;
 `make help-views` lists how each is built), then runs the whole `signoff` and
-`make checks`, the project's own checks of scan shift, reset to known outputs, the SLVT
-share, the outline, the reserved M7 tracks and the abstract LEF. The integration notes
+`make checks`, the project's own checks of scan shift, reset to known outputs (on the
+RTL after the Yosys front end, `scripts/elaborate_rtl.tcl`, since Icarus Verilog cannot
+elaborate some of the RTL's port expressions, and on the synthesized netlist), the SLVT
+share, the outline (the starting utilization is held to the pending row
+`starting_utilization`), the reserved M7 tracks and the abstract LEF. The integration notes
 (`doc/integration.rst`) give the figures of the views for the chip's top level. It runs
 outside CI. Run F3 took about four and a half hours from
 an empty build folder: placement 41 minutes, tree 9, global route 25, detailed route 72,
