@@ -65,7 +65,7 @@ GRT_INPUTS       = $(CTS) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/gr
 ROUTE_INPUTS     = $(GRT) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/drt.tcl
 ECO_INPUTS       = $(ROUTE) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/eco.tcl flow/clock_balance.tcl \
                    flow/eco_ports.tcl flow/eco_slew.tcl flow/eco_pin_ends.py flow/eco_route.tcl
-SWAP_INPUTS      = $(ECO) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/eco_swap.tcl
+SWAP_INPUTS      = $(ECO) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/eco_swap.tcl flow/clock_balance.tcl
 
 $(BUILD_DIR)/synth/inputs.sha: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(VT_LIST))

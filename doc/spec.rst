@@ -1551,6 +1551,25 @@ F7, section 7). That is still short of the 6 ps at FF; the split's clock
 wires must be routed and extracted before the ECO repairs hold, which the
 flow does not yet do.
 
+The slow-leaf split of section 15.8 made this worse in run F8. The ECO
+times a net that it has just made on no wire at all (the resizer warns
+EST-0027 and falls back to wire-load models, of which the kit has none),
+so the four registers moved to one new leaf, about 90 um from its parent
+buffer, seemed 20 ps earlier at FF than before the split, where the routed
+layout clocked them 59 ps later. Estimating the placement's parasitics and
+reading the routed ones again does not mend it, since reading a SPEF
+removes every estimate. After the launch swaps sign-off read hold 1.21 ps
+at FF (run record F8, section 3). The swap stage therefore goes on at the
+capture side: while hold at FF is below 8 ps, the leaf buffer that clocks
+the worst endpoint is made one flavour faster, which clocks its registers
+earlier, and the swap stays only where the design's worst hold rises and
+its worst setup does not fall below the lower of its value before and the
+setup goal. A leaf that clocks a port register is tried only where each of
+its port registers lies after its clock's mean at SS, since an earlier
+clock then brings them nearer to the mean that the port skew is measured
+from. In F8 three leaves became SLVT, and hold at FF rose from 1.21 to
+5.29 ps on the stage's own timing (run record F8, section 4).
+
 The slice is one level with no hardened blocks inside, so its sign-off timing
 is its flat timing.
 

@@ -13,6 +13,7 @@ set out_dir $build_dir/swap
 file mkdir $out_dir
 
 read_db $build_dir/eco/6_eco.odb
+source flow/clock_balance.tcl
 read_repair_cells
 read_corner_libraries
 set ::clock_tree_built 1
@@ -161,6 +162,81 @@ dict for {name cell} $candidates {
 }
 puts "SWAP hold: [dict size $candidates] launching registers below $hold_margin ps, $swapped swapped, $kept kept for setup"
 report_slack hold
+
+# Where hold is still below the margin, the clock leaf that drives the
+# worst endpoint's clock pin is tried one flavour faster: its registers
+# are then clocked earlier, which lifts the hold of the paths they
+# capture. It lowers the hold of the paths they launch and the setup of
+# the paths they capture, so the swap stays only where the design's worst
+# hold rises and its worst setup stays at or above the lower of its value
+# before and the setup goal. A leaf that clocks a port register is tried
+# only if each of its port registers is clocked after its clock's mean
+# at the slow corner, since the port skew is their distance from the mean
+# and an earlier clock then brings them nearer to it. In run F8 the leaf
+# split of eco_slew.tcl, timed on no wire before its route, left the four
+# registers of one new leaf 59 ps later at FF than before the split, and
+# sign-off read hold 1.21 ps at FF after the launch swaps above.
+proc clock_leaf {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return ""
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+        return ""
+    }
+    return [get_cells -of_objects $driver]
+}
+# Leaves with a port register clocked at or before the mean
+set early_port_leaves {}
+foreach clock {core_clk cfg_clk} {
+    lassign [port_registers $clock] registers ports
+    set mean [mean_arrival_ps $registers]
+    dict for {name pin} $ports {
+        set leaf [clock_leaf $pin]
+        if {$leaf ne "" && [clock_arrival_ps $pin] <= $mean} {
+            dict set early_port_leaves [get_full_name $leaf] 1
+        }
+    }
+}
+set leaf_swaps 0
+set tried {}
+for {set round 0} {$round < 20} {incr round} {
+    set hold_before  [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+    if {$hold_before >= $hold_margin} {
+        break
+    }
+    set path [lindex [find_timing_paths -path_delay min -sort_by_slack] 0]
+    set endpoint [get_property $path endpoint]
+    set leaf [clock_leaf [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]]
+    if {$leaf eq "" || [get_full_name $leaf] in $tried || [dict exists $early_port_leaves [get_full_name $leaf]]} {
+        break
+    }
+    lappend tried [get_full_name $leaf]
+    set inst   [sta::sta_to_db_inst $leaf]
+    set master [[$inst getMaster] getName]
+    set faster [faster_flavour $master]
+    if {![string match BUF* $master] || $faster eq "" || [$db findMaster $faster] eq "NULL" ||
+        [llength [get_lib_cells -quiet */$faster]] == 0} {
+        break
+    }
+    replace_cell $leaf $faster
+    set hold_after  [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+    if {$hold_after > $hold_before && $setup_after >= min($setup_before, $setup_goal)} {
+        puts [format "SWAP leaf %s %s -> %s for %s: hold %.2f -> %.2f ps, setup %.2f -> %.2f ps" \
+            [$inst getName] $master $faster [get_full_name $endpoint] $hold_before $hold_after $setup_before $setup_after]
+        incr leaf_swaps
+    } else {
+        replace_cell $leaf $master
+        puts [format "SWAP leaf %s kept: hold %.2f -> %.2f ps, setup %.2f -> %.2f ps" \
+            [$inst getName] $hold_before $hold_after $setup_before $setup_after]
+        break
+    }
+}
+puts "SWAP hold: $leaf_swaps clock leaves made faster"
+report_slack leaves
 
 # ======================================================================
 # Check and write
