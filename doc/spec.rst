@@ -1568,7 +1568,11 @@ setup goal. A leaf that clocks a port register is tried only where each of
 its port registers lies after its clock's mean at SS, since an earlier
 clock then brings them nearer to the mean that the port skew is measured
 from. In F8 three leaves became SLVT, and hold at FF rose from 1.21 to
-5.29 ps on the stage's own timing (run record F8, section 4).
+5.29 ps on the stage's own timing (run record F8, section 4), which
+sign-off read too: met, but 0.71 ps short of the 6 ps asked above, and open.
+Splitting slow leaves at the global-route stage, as the port-leaf split
+was moved there, would let the ECO time their wires on its extraction; the
+flow does not do it yet.
 
 The slice is one level with no hardened blocks inside, so its sign-off timing
 is its flat timing.

@@ -39,12 +39,16 @@ F6     P7 and its route            2      ECO route,        -18.7     -0.078    
                                           stopped
 F7     empty build, 399786d to     2      sign-off          +2.7      0          +7.1       0         0      18,820      154,274
        2603856 (flow scripts)
+F8     F7's route, ECO and swap    2      sign-off,         +2.7      0          +5.29      0         0      18,820      154,274
+       of a18c52f and 107ce38             release
 =====  ==========================  =====  ================  ========  =========  =========  ========  =====  ==========  =========
 
 F5's slack is that of its ECO before repair, on the routed layout, which
 equals F3's, and F6's likewise; its DRC count is the detailed router's. F7's figures are
 its sign-off's, after the routed ECO and the swap stage, and its hold is at FF after
-repair; its source commits changed only flow scripts between stages (run record F7). Area is the synthesized standard-cell area. Hold is the worst hold slack
+repair; its source commits changed only flow scripts between stages (run record F7).
+F8's figures are its sign-off's likewise, on F7's route with a new routed ECO
+and swap stage (run record F8). Area is the synthesized standard-cell area. Hold is the worst hold slack
 before any hold repair. P6's slack is before its setup repair at placement
 (-2.3 ps after it); P6 is the placement of the full pass F3. P1 and P2 were run on the working tree before the
 units were committed, so their source is given as the nearest commit.
@@ -118,3 +122,4 @@ were removed, with 100% of lines and branches covered.
    r3_exact_lanes
    f6_exact_lanes_pass
    f7_final_pass
+   f8_slew_split

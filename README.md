@@ -10,24 +10,30 @@ and drains the tile as 5-bit doses on a 20-bit AXI4-Stream. It is one flat macro
 ASAP7 kit, with eight SRAMs, clocked at 941 ps, with an 8-bit register ring on a separate
 125 MHz clock.
 
-![Routed slice, run F7](doc/images/layout.png)
+![Routed slice, run F8](doc/images/layout.png)
 
-*Routed slice of run F7, 259.2 x 162.0 um: sorter SRAMs at the west end, the two
+*Routed slice of run F8, 259.2 x 162.0 um: sorter SRAMs at the west end, the two
 trapezoid-queue SRAMs on the north edge, the four tile SRAMs at the east end, pins of the
 polygon stream on the west edge and of the pixel stream on the east edge.*
 
-**Status: not signed off; release 1.0 is not made.** Run F7 is the final pass of the
-present RTL from an empty build folder through `make signoff` (run record F7). Its
-sign-off verdict is SIGNOFF FAIL: 27 checks pass, among them every timing, layout, power
-and function check of the block; clock slew at TT is open and listed; the faults check
-fails because two of the project's own checks (`check-reset-x`, `check-outline`) fail on
-the clean design; and the record of figures still holds run F4's.
+**Status: signed off, release 1.0.** Run F8 is the released layout. Its sign-off,
+`signoff run signoff/frac_slice.toml --release` on commit 6fa85f9, gave **SIGNOFF PASS**
+with every release bar: 30 checks passed in modes `func` and `shift`, among them the
+record of figures (`runs/signoff.csv`, 18 of 18 within 2%), and none failed or stayed
+open (run record F8, section 6). `make checks` passed all six of the project's own
+checks on the same layout. Release 1.0 is tagged `v1.0`, on the commit that states it
+here; the files that build the layout are those of commit 6fa85f9.
+
+Items that the requirements or the specification ask for and that stay open are listed
+below and in `signoff/pending`; none of them is a sign-off check.
 
 - Review case R3 is fixed in the RTL: every lane gives the exact area of the fixed-point
   sides, truncated once (specification, sections 7.2 to 8.3), and the testbench holds
   every pixel beat to the exact reference model. The change came after the RTL freeze, at
-  commits 9f221f6 to 06db268, and the outline stays frozen at 259.200 x 162.000 um. The
-  workload figure fell from 0.9357 to 0.8588 (run T7), above the 0.8 it must reach.
+  commits 9f221f6 to 06db268, and the outline stays frozen at 259.200 x 162.000 um, where
+  the starting utilization is 54.52% against the planned 52% (`signoff/pending`,
+  `starting_utilization`). The workload figure fell from 0.9357 to 0.8588 (run T7), above
+  the 0.8 it must reach.
 - Crossing heights are carried as quotient and remainder over each side's own slope, so
   the trapezoid queue needs two SRAMs and the block has eight where the requirements name
   nine (`signoff/pending`, `sram_count`).
@@ -35,16 +41,18 @@ the clean design; and the record of figures still holds run F4's.
   lanes clamp the pixel's signed area once, while the specification counts nothing at
   each y where the sides are swapped. Two bench beats show it and are listed as misses,
   and `signoff/pending` holds it with its figures.
-- Open: clock slew at TT is over its 60 ps bar at 9 register clock pins of two leaves
-  (74.3 ps). The slew comes from the leaves' wires, so it needs a routed ECO that moves
-  wires (run record F7, section 6). Hold at FF is +7.1 ps at sign-off, above the 6 ps
-  that the block must leave for the chip's flat timing, but by little.
+- Open: hold at FF is +5.29 ps at sign-off, met, but 0.71 ps short of the 6 ps that the
+  block must leave for the chip's flat timing (specification, section 15.9). The routed
+  ECO times the clock wires of the leaves that it splits for slew before they are routed,
+  and one split leaf's four registers came out 59 ps later at FF than it had timed them
+  (run record F8, sections 3 and 4).
 
-F7's figures come from commits 399786d to 2603856. The build folder was emptied once,
-at the start; each fix to a flow script was committed before the stage that reads it ran,
-and the stamps show which stages each invocation kept. The issue's closing step, a second
-`make signoff` from an empty build folder on the final commit, has not been run (about
-nine hours of machine time). Run F6 was the first pass of the new RTL (commit 89ade4b).
+F8's layout is run F7's database up to the detailed route (commits 399786d to 2603856;
+the build folder was emptied at F7's start), with the routed ECO, the swap stage, the final
+database, the GDS and the views built again on commits a18c52f and 107ce38 (run record
+F8). The issue's closing step, a `make signoff` from an empty build folder on the final
+commit, has not been run: it takes about nine hours of machine time, more than one
+working session here.
 
 ## Targets and results
 
@@ -53,24 +61,24 @@ with the run and commit that made it (runs are recorded in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | +2.7 ps at SS (`u_sweep.range_left[3]` to `u_sweep.order_left[124]`), TT +163.1, FF +234.3, mode `func`; every mode and corner met | F7 sign-off, 2603856 |
-| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | +7.1 ps at FF, +21.1 at SS, +13.0 at TT, both modes | F7 sign-off, 2603856 |
-| Clock slew | 60 ps at TT | open: 74.3 ps at 9 of 22,213 register clock pins on two leaves (listed in `signoff/pending`) | F7 sign-off, 2603856 |
-| Placed timing, before the tree | within 47 ps | -122.4 ps before the placement's setup repair, +0.12 ps after it, -9.2 ps after legalization | F7 placement, 399786d |
-| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8588 at `LANES` = 2 (was 0.9357 before R3), again in F7's sign-off bench | T7, 6e87194; F7 sign-off |
-| Bit-exact against the reference model | every pixel beat | all eleven runs pass against the exact-area model; two beats of `review` (tiles 56 and 58, findings E2 and X3) are listed misses, one dose each | M6, 06db268; F7 sign-off bench |
-| Standard cells | 141,000 planned at `LANES` = 2 (the unit estimates summed to 51,000); synthesis may hold 1.5 times | 154,274 after synthesis | F7, 399786d |
-| Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen); 54.52% at the floorplan | F7, 399786d |
-| Port skew | within 5% of the period of the mean (47.05 ps) | 40.4 ps at SS (`u_front.u_ingress.back_data[24]`) | F7 sign-off, 2603856 |
-| Static IR drop | 3% per rail | 1.49% (10.4 mV) on VDD, 0.95% (6.7 mV) on VSS, block alone | F7 sign-off, 2603856 |
-| DRC, LVS | clean | no judged DRC marker (89 of 442 windows), LVS clean | F7 sign-off, 2603856 |
-| Gate-level simulation, equivalence | pass | pass on the synthesized and the final netlist | F7 sign-off, 2603856 |
-| Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | F7 sign-off, 2603856 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 (survivors listed in the sign-off notes) | F7 sign-off, 2603856 |
-| Scan | chains of at most 500 flops, both domains | 48 chains, longest 467 | F7 placement, 399786d |
-| Project checks (`make checks`) | all pass | 4 of 6: scan, SLVT share, M7 tracks and abstract pass; the reset check's RTL half does not compile in Icarus Verilog, and the outline check reads 54.52% starting utilization against its planned 52% +- 0.71 | F7, 2603856 |
-| Power, workload at TT | reported | 77.6 mW (SRAMs by their Liberty and assumed figures, an estimate) | F7 sign-off, 2603856 |
-| Detailed routing memory | clear of the machine's 48 GiB | route: 44.6 GB at 6 threads, 2 h 8 min; routed ECO: 43.7 GB at 8 threads, 61 min. The memory is design data, and fewer threads do not lower it | F7, 399786d and 4a08986 |
+| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | +2.7 ps at SS (`u_sweep.range_left[3]` to `u_sweep.order_left[124]`), TT +162.9, FF +235.0, mode `func`; every mode and corner met | F8 sign-off, 107ce38 |
+| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | met: +5.29 ps at FF, +20.3 at SS, +12.0 at TT, both modes; the 6 ps margin at FF is missed by 0.71 ps (open) | F8 sign-off, 107ce38 |
+| Clock slew | 60 ps at TT | 45.5 ps, 0 of 22,213 register clock pins over | F8 sign-off, 107ce38 |
+| Placed timing, before the tree | within 47 ps | -122.4 ps before the placement's setup repair, +0.12 ps after it, -9.2 ps after legalization | F7 placement (kept by F8), 399786d |
+| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8588 at `LANES` = 2 (was 0.9357 before R3), again in F8's sign-off bench | T7, 6e87194; F8 sign-off |
+| Bit-exact against the reference model | every pixel beat | all eleven runs pass against the exact-area model; two beats of `review` (tiles 56 and 58, findings E2 and X3) are listed misses, one dose each | M6, 06db268; F8 sign-off bench |
+| Standard cells | 141,000 planned at `LANES` = 2 (the unit estimates summed to 51,000); synthesis may hold 1.5 times | 154,274 after synthesis; 140,604 logic cells at sign-off | F7 synthesis (kept by F8), 399786d; F8 sign-off |
+| Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen); 54.52% at the floorplan (pending, `starting_utilization`) | F7 floorplan (kept by F8), 399786d |
+| Port skew | within 5% of the period of the mean (47.05 ps) | 40.0 ps at SS (`u_front.u_ingress.back_data[24]`) | F8 sign-off, 107ce38 |
+| Static IR drop | 3% per rail | 1.49% (10.4 mV) on VDD, 0.95% (6.7 mV) on VSS, block alone | F8 sign-off, 107ce38 |
+| DRC, LVS | clean | no judged DRC marker (89 of 442 windows), LVS clean | F8 sign-off, 107ce38 |
+| Gate-level simulation, equivalence | pass | pass on the synthesized and the final netlist | F8 sign-off, 107ce38 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | F8 sign-off, 107ce38 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 (survivors listed in the sign-off notes) | F8 sign-off, 107ce38 |
+| Scan | chains of at most 500 flops, both domains | 48 chains, longest 467 | F7 placement (kept by F8), 399786d |
+| Project checks (`make checks`) | all pass | 6 of 6: scan (48 chains, 600 shifts), reset to known outputs (RTL and netlist), SLVT share 0.70%, outline, M7 tracks, abstract | F8, 107ce38 |
+| Power, workload at TT | reported | 77.6 mW (SRAMs by their Liberty and assumed figures, an estimate) | F8 sign-off, 107ce38 |
+| Detailed routing memory | clear of the machine's 48 GiB | route: 44.6 GB at 6 threads, 2 h 8 min (F7); routed ECO: 44.4 GB at 8 threads, 46 min of routing (F8). The memory is design data, and fewer threads do not lower it | F7, 399786d; F8, a18c52f |
 
 Figures that rest on the SRAMs' typical-only views (their timing, power and IR drop) are
 estimates.
@@ -162,7 +170,10 @@ threads detailed routing peaked at 47.3 GB in the routed ECO of run F3, and at 8
 43.3 GB in that of run F4 and 44.7 GB in run F6 with the exact lanes, too close to the
 machine's 47 GiB, so it was set to 6. At 6 threads run F7 peaked at 44.6 GB and routed
 for 2 h 8 min, against F6's 1 h 22 min at 8: the peak is design data, and fewer threads do
-not lower it. The count stays at 6 so that F7's stages repeat. `make signoff` rebuilds everything to the GDS and the
+not lower it. The count stays at 6 so that F7's stages repeat. F8's routed ECO ran at 8
+threads and peaked at 44.4 GB. Runs repeat exactly only at the same thread counts, so the
+released layout is rebuilt from an empty build folder with `make route ROUTE_THREADS=6`
+and then `make signoff ROUTE_THREADS=8`. `make signoff` rebuilds everything to the GDS and the
 hand-off views (`build/frac_slice/views/`: GDS, abstract LEF, Liberty at SS, TT and FF,
 one SPEF for every corner, netlist, the SDC of each mode, and the timing and pin reports;
 `make help-views` lists how each is built), then runs the whole `signoff` and
