@@ -163,20 +163,24 @@ dict for {name cell} $candidates {
 puts "SWAP hold: [dict size $candidates] launching registers below $hold_margin ps, $swapped swapped, $kept kept for setup"
 report_slack hold
 
-# Where hold is still below the margin, the clock leaf that drives the
-# worst endpoint's clock pin is tried one flavour faster: its registers
-# are then clocked earlier, which lifts the hold of the paths they
-# capture. It lowers the hold of the paths they launch and the setup of
-# the paths they capture, so the swap stays only where the design's worst
-# hold rises and its worst setup stays at or above the lower of its value
-# before and the setup goal. A leaf that clocks a port register is tried
-# only if each of its port registers is clocked after its clock's mean
-# at the slow corner, since the port skew is their distance from the mean
-# and an earlier clock then brings them nearer to it. In run F8 the leaf
-# split of eco_slew.tcl, timed on no wire before its route, left the four
-# registers of one new leaf 59 ps later at FF than before the split, and
-# sign-off read hold 1.21 ps at FF after the launch swaps above.
-proc clock_leaf {pin} {
+# Where hold is still below the margin, the clock buffers that clock the
+# worst endpoint are tried one flavour faster, from its leaf up the tree
+# to the first cell that is no buffer (a clock gate or the port): the
+# registers below the buffer are then clocked earlier, which lifts the
+# hold of the paths they capture. It lowers the hold of the paths they
+# launch and the setup of the paths they capture, so a swap stays only
+# where the design's worst hold rises and its worst setup stays at or
+# above the lower of its value before and the setup goal; otherwise the
+# next buffer up is tried. A buffer is tried only if each port register
+# below it is clocked after its clock's mean at the slow corner, since the
+# port skew is their distance from the mean and an earlier clock then
+# brings them nearer to it. In run F8 the leaf split of eco_slew.tcl,
+# timed on no wire before its route, left the four registers of one new
+# leaf 59 ps later at FF than before the split, and sign-off read hold
+# 1.21 ps at FF after the launch swaps above; leaves alone lifted it to
+# 5.29 ps. On F8's route (run F9) the buffers above the leaves lifted it
+# to 7.91 ps with ten swaps, setup unchanged at 2.67 ps.
+proc clock_driver {pin} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
         return ""
@@ -187,20 +191,34 @@ proc clock_leaf {pin} {
     }
     return [get_cells -of_objects $driver]
 }
-# Leaves with a port register clocked at or before the mean
-set early_port_leaves {}
+proc is_clock_buffer {cell} {
+    return [string match BUF* [get_property $cell ref_name]]
+}
+# The clock buffers above a register's clock pin, leaf first, up to four
+proc clock_buffers_above {pin} {
+    set buffers {}
+    set cell [clock_driver $pin]
+    while {$cell ne "" && [is_clock_buffer $cell] && [llength $buffers] < 4} {
+        lappend buffers $cell
+        set cell [clock_driver [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    return $buffers
+}
+# The names of the clock buffers above each port register clocked at or
+# before its clock's mean; none of them is made faster
+set early_port_buffers {}
 foreach clock {core_clk cfg_clk} {
     lassign [port_registers $clock] registers ports
     set mean [mean_arrival_ps $registers]
     dict for {name pin} $ports {
-        set leaf [clock_leaf $pin]
-        if {$leaf ne "" && [clock_arrival_ps $pin] <= $mean} {
-            dict set early_port_leaves [get_full_name $leaf] 1
+        if {[clock_arrival_ps $pin] <= $mean} {
+            foreach buffer [clock_buffers_above $pin] {
+                dict set early_port_buffers [get_full_name $buffer] 1
+            }
         }
     }
 }
 set leaf_swaps 0
-set tried {}
 for {set round 0} {$round < 20} {incr round} {
     set hold_before  [expr {[sta::worst_slack_cmd min] * 1e12}]
     set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -209,33 +227,35 @@ for {set round 0} {$round < 20} {incr round} {
     }
     set path [lindex [find_timing_paths -path_delay min -sort_by_slack] 0]
     set endpoint [get_property $path endpoint]
-    set leaf [clock_leaf [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]]
-    if {$leaf eq "" || [get_full_name $leaf] in $tried || [dict exists $early_port_leaves [get_full_name $leaf]]} {
-        break
-    }
-    lappend tried [get_full_name $leaf]
-    set inst   [sta::sta_to_db_inst $leaf]
-    set master [[$inst getMaster] getName]
-    set faster [faster_flavour $master]
-    if {![string match BUF* $master] || $faster eq "" || [$db findMaster $faster] eq "NULL" ||
-        [llength [get_lib_cells -quiet */$faster]] == 0} {
-        break
-    }
-    replace_cell $leaf $faster
-    set hold_after  [expr {[sta::worst_slack_cmd min] * 1e12}]
-    set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
-    if {$hold_after > $hold_before && $setup_after >= min($setup_before, $setup_goal)} {
-        puts [format "SWAP leaf %s %s -> %s for %s: hold %.2f -> %.2f ps, setup %.2f -> %.2f ps" \
-            [$inst getName] $master $faster [get_full_name $endpoint] $hold_before $hold_after $setup_before $setup_after]
-        incr leaf_swaps
-    } else {
-        replace_cell $leaf $master
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]
+    set kept_one 0
+    foreach buffer [clock_buffers_above $clock_pin] {
+        set inst   [sta::sta_to_db_inst $buffer]
+        set master [[$inst getMaster] getName]
+        set faster [faster_flavour $master]
+        if {[dict exists $early_port_buffers [get_full_name $buffer]] || $faster eq "" ||
+            [$db findMaster $faster] eq "NULL" || [llength [get_lib_cells -quiet */$faster]] == 0} {
+            continue
+        }
+        replace_cell $buffer $faster
+        set hold_after  [expr {[sta::worst_slack_cmd min] * 1e12}]
+        set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
+        if {$hold_after > $hold_before && $setup_after >= min($setup_before, $setup_goal)} {
+            puts [format "SWAP leaf %s %s -> %s for %s: hold %.2f -> %.2f ps, setup %.2f -> %.2f ps" \
+                [$inst getName] $master $faster [get_full_name $endpoint] $hold_before $hold_after $setup_before $setup_after]
+            incr leaf_swaps
+            set kept_one 1
+            break
+        }
+        replace_cell $buffer $master
         puts [format "SWAP leaf %s kept: hold %.2f -> %.2f ps, setup %.2f -> %.2f ps" \
             [$inst getName] $hold_before $hold_after $setup_before $setup_after]
+    }
+    if {!$kept_one} {
         break
     }
 }
-puts "SWAP hold: $leaf_swaps clock leaves made faster"
+puts "SWAP hold: $leaf_swaps clock buffers made faster"
 report_slack leaves
 
 # ======================================================================
