@@ -1560,19 +1560,25 @@ layout clocked them 59 ps later. Estimating the placement's parasitics and
 reading the routed ones again does not mend it, since reading a SPEF
 removes every estimate. After the launch swaps sign-off read hold 1.21 ps
 at FF (run record F8, section 3). The swap stage therefore goes on at the
-capture side: while hold at FF is below 8 ps, the leaf buffer that clocks
-the worst endpoint is made one flavour faster, which clocks its registers
-earlier, and the swap stays only where the design's worst hold rises and
-its worst setup does not fall below the lower of its value before and the
-setup goal. A leaf that clocks a port register is tried only where each of
-its port registers lies after its clock's mean at SS, since an earlier
-clock then brings them nearer to the mean that the port skew is measured
-from. In F8 three leaves became SLVT, and hold at FF rose from 1.21 to
+capture side: while hold at FF is below 8 ps, the clock buffers that clock
+the worst endpoint are tried one flavour faster, from its leaf up the tree
+to the first cell that is no buffer (a clock gate or the port). A faster
+buffer clocks the registers below it earlier, and the swap stays only where
+the design's worst hold rises and its worst setup does not fall below the
+lower of its value before and the setup goal; otherwise the next buffer up
+is tried. A buffer is tried only where each port register below it lies
+after its clock's mean at SS, since an earlier clock then brings them
+nearer to the mean that the port skew is measured from. In F8 the stage
+tried leaves alone: three became SLVT, and hold at FF rose from 1.21 to
 5.29 ps on the stage's own timing (run record F8, section 4), which
-sign-off read too: met, but 0.71 ps short of the 6 ps asked above, and open.
+sign-off read too, 0.71 ps short of the 6 ps asked above. The new leaf's
+own delay is mostly its input wire, so a faster leaf gains little there,
+while its parent, a BUFx12f, drives that wire. On F8's route (run F9) the
+stage made ten clock buffers faster, among them that parent, and read hold
+7.91 ps at FF with setup unchanged at 2.67 ps (run record F9).
 Splitting slow leaves at the global-route stage, as the port-leaf split
 was moved there, would let the ECO time their wires on its extraction; the
-flow does not do it yet.
+flow does not do it yet, and the swap stage makes up for it.
 
 The slice is one level with no hardened blocks inside, so its sign-off timing
 is its flat timing.

@@ -7,10 +7,10 @@ frac_slice,core_area_um2,40189.5
 frac_slice,die_area_um2,41990.4
 frac_slice,excepted_endpoints,744
 frac_slice,exceptions,10
-frac_slice,hold_slack_ns,0.00529
+frac_slice,hold_slack_ns,0.007912
 frac_slice,max_delays_ns,0.941
 frac_slice,period_ns,0.941
-frac_slice,power_mw,77.5836
+frac_slice,power_mw,77.5902
 frac_slice,setup_slack_ns,0.002666
 frac_slice,synth_cells,150835
 frac_slice,timed_endpoints,90858
