@@ -13,16 +13,24 @@ pixel doses on its east edge to the beam-data formatter, and passes the
 register ring from the slice below (south edge) to the slice above (north
 edge).
 
-Every figure in these notes comes from run F8 (run record F8), the released
-layout. F8 kept run F7's database up to the detailed route (run record F7,
-commits 399786d to 2603856) and reran the routed ECO, the swap stage and
-every view on commits a18c52f and 107ce38. Figures marked "F8 sign-off" are
-from its whole sign-off run, whose verdict is SIGNOFF PASS in modes
-``func`` and ``shift``; the release run (``--release``, commit 6fa85f9)
-passed too, and this layout is release 1.0. Figures marked "F8 views" were measured by ``make
-views`` on F8's final database, which writes them to
-``build/frac_slice/views/timing.rpt`` and ``pins.rpt``. Figures marked "F7
-placement" come from the placement that F8 kept.
+Every figure in these notes comes from run F9 (run record F9). F9 is the
+layout of run F8 (run record F8) with the swap stage rerun on commit 3dcd5c3,
+which made ten more clock buffers SLVT on the capture clock paths of the
+worst hold endpoints. It keeps run F7's database up to the detailed route
+(run record F7, commits 399786d to 2603856) and F8's routed ECO (commit
+a18c52f), and no wire moved. The final database, the GDS and every view were
+rebuilt after the swap stage. Figures marked "F9 sign-off" are from
+``signoff run -j 6 signoff/frac_slice.toml --record`` on commit 3dcd5c3,
+whose verdict is SIGNOFF PASS in modes ``func`` and ``shift``.
+
+A release run on the same layout (``signoff run signoff/frac_slice.toml
+--release`` on commit 372828c, which holds F9's record of figures) also
+passed, with every release bar, and this layout is release 1.1.
+
+Figures marked "F9 views" were measured by ``make views`` on F9's final
+database, which writes them to ``build/frac_slice/views/timing.rpt`` and
+``pins.rpt``. Figures marked "F7 placement" come from the placement that F9
+kept.
 
 1 Views
 =======
@@ -71,7 +79,7 @@ interface pair, so the slice is placed in R0.
 2.2 Macros
 ----------
 
-The SRAMs are placed as below in F8's final database (lower-left corners), as
+The SRAMs are placed as below in F9's final database (lower-left corners), as
 in F7's placement.
 MY faces the pins east and R0 faces them west. The instance names end in
 ``.u_macro``, the macro inside each wrapper.
@@ -103,7 +111,7 @@ A reserved track lies at x = 0.016 + 0.192 k um (k = 0 to 1,349), that is
 track 0 of every group of three at the 0.064 um M7 pitch, counted from the die
 origin. The block's other M7 shapes keep the layer's spacing from every
 reserved track, so a top wire of default width on a reserved track is clean
-against the block. The layers are shared as below (F8 views).
+against the block. The layers are shared as below (F9 views).
 
 =========  ====================================================  ========================================
 Layer      In the abstract                                       Top
@@ -121,7 +129,7 @@ The project's abstract check (``make check-abstract``, also run by
 size of the frozen outline, every port a pin on its planned edge and layer
 with its direction, M1 to M6 obstructed over the whole outline, every M7
 shape of the layout inside an obstruction or a pin shape, and no M7
-obstruction or pin shape within spacing of a reserved track. On F8 it checked
+obstruction or pin shape within spacing of a reserved track. On F9 it checked
 310 signal pins and the layout's 1,650 M7 shapes and passed.
 
 3 Pins and port timing
@@ -131,8 +139,8 @@ obstruction or pin shape within spacing of a reserved track. On F8 it checked
 ----------------
 
 Each pin is 24 nm wide and reaches 84 nm into the outline from its edge. The
-pins are listed below with the range of their centres along the edge (F8
-views) and the budget that F8 was closed to. Port delays count from the mean
+pins are listed below with the range of their centres along the edge (F9
+views) and the budget that F9 was closed to. Port delays count from the mean
 clock arrival at the block's registers. Every input is driven by a
 BUFx4_ASAP7_75t_R and every output drives 5 fF.
 
@@ -158,9 +166,9 @@ the input delay of ``m_axis_pix_*`` to ``m_axis_pix_tready``. Each reset is
 bounded inside the block by ``set_max_delay`` of one core period from its
 pin, and is released through the block's own two-stage synchronizer. The
 half period is that of the chain's clock in the mode (470.5 ps for chains 0
-to 46 and 4 ns for chain 47 in ``func``, 5 ns in ``shift``). F8's worst setup path at SS lies inside the block,
+to 46 and 4 ns for chain 47 in ``func``, 5 ns in ``shift``). F9's worst setup path at SS lies inside the block,
 ``u_sweep.range_left[3]`` to ``u_sweep.order_left[124]``, with +2.7 ps
-(F8 sign-off).
+(F9 sign-off).
 
 3.2 Ring hop
 ------------
@@ -169,7 +177,7 @@ The ring leaves each slice at its north edge and enters the slice above at
 its south edge, with one register stage in each slice. The pins do not line
 up: ``ring_out_*`` lie at x = 135.7 to 141.1 um and ``ring_in_*`` at
 x = 71.3 to 83.7 um, so the top routes about 52 to 70 um along x between
-neighbouring slices. The timing of one hop from the delivered Liberty (F8
+neighbouring slices. The timing of one hop from the delivered Liberty (F9
 views) is given below, with equal ``cfg_clk`` arrival at both clock pins and
 without the wire between the pins. The earliest output is the flat arrival
 with the SDC's derates.
@@ -198,7 +206,7 @@ the same layout flat in the same session, with the same SPEF and SDC, and
 shifts each port arc to the flat figure with the SDC's 5% OCV (10% on the
 SRAMs), which is what sign-off checks. Setup and hold arcs of the tool equal
 the nominal flat figures within 0.5 ps at every port, and clock-to-output
-arcs of the functional ports within 0.8 ps at the 5 fF port load (F8 views:
+arcs of the functional ports within 0.8 ps at the 5 fF port load (F9 views:
 0.28 ps on ``m_axis_pix_*``, 0.74 ps on ``ring_*``). The tool's
 clock-to-output arcs of ``scan_out`` are up to 58.5 ps low at SS, because it
 loads the driver without the long wire to the pin; the delivered view holds
@@ -207,7 +215,7 @@ have no flat counterpart and stay as written. The clock pins' insertion arcs
 (``min_clock_tree_path``, ``max_clock_tree_path``) are the tool's, nominal.
 VDD and VSS are supply pins, and the area is that of the outline.
 
-The table below compares a sample of ports (F8 views). The tool's column is
+The table below compares a sample of ports (F9 views). The tool's column is
 the arc as ``write_timing_model`` wrote it, and the delivered column is the
 derated flat figure that the delivered view holds. Each entry is the worse of
 rise and fall, and clock-to-output is at 5 fF.
@@ -216,14 +224,14 @@ rise and fall, and clock-to-output is at 5 fF.
 Port                        Arc              SS tool    SS         TT tool    TT         FF tool    FF
                                                         delivered             delivered             delivered
 ==========================  ===============  =========  =========  =========  =========  =========  =========
-``s_axis_vtx_tvalid``       setup            -22.5      18.1       -45.6      -15.6      -53.6      -29.4
-``s_axis_vtx_tvalid``       hold             252.3      284.2      214.5      238.1      192.7      211.6
-``s_axis_vtx_tdata[0]``     setup            -163.6     -130.2     -156.5     -132.2     -149.0     -129.6
+``s_axis_vtx_tvalid``       setup            -19.3      20.9       -44.2      -14.5      -52.7      -28.6
+``s_axis_vtx_tvalid``       hold             252.4      284.2      214.6      238.1      192.8      211.7
+``s_axis_vtx_tdata[0]``     setup            -163.6     -130.2     -156.5     -132.2     -149.0     -129.7
 ``s_axis_vtx_tready``       clock to output  835.5      877.1      622.9      653.9      501.9      526.8
-``m_axis_pix_tready``       setup            32.2       74.7       -5.8       25.7       -23.8      1.7
-``m_axis_pix_tready``       hold             241.1      271.8      204.0      226.8      186.8      205.4
+``m_axis_pix_tready``       setup            37.0       79.3       -2.8       28.5       -22.0      3.4
+``m_axis_pix_tready``       hold             235.7      266.2      200.7      223.3      185.0      203.5
 ``m_axis_pix_tvalid``       clock to output  816.4      857.2      614.2      644.9      499.5      524.4
-``m_axis_pix_tdata[0]``     clock to output  583.1      612.3      437.7      459.5      355.0      372.8
+``m_axis_pix_tdata[0]``     clock to output  577.8      606.7      434.4      456.1      353.1      370.8
 ``ring_in_valid``           setup            450.3      481.0      307.5      329.3      224.3      240.9
 ``ring_in_valid``           hold             27.4       36.1       27.0       33.3       31.6       36.6
 ``ring_out_valid``          clock to output  559.1      587.9      395.1      415.3      299.7      315.0
@@ -238,20 +246,20 @@ timed flat.
 A clock-to-output arc has one table, built from the latest path, which the
 top's hold analysis also reads. The earliest flat arrival at the outputs of
 each interface lies below the smallest value of that table, as given below
-(F8 views, derated, at 5 fF). Hold at the far end of a port must therefore be
+(F9 views, derated, at 5 fF). Hold at the far end of a port must therefore be
 checked flat or against the earliest figure.
 
 ========  ===================  ================  ================
 Corner    Outputs              Earliest arrival  Liberty smallest
 ========  ===================  ================  ================
 SS        ``s_axis_vtx_*``     544.5 ps          860.7 ps
-SS        ``m_axis_pix_*``     510.1 ps          587.2 ps
+SS        ``m_axis_pix_*``     505.5 ps          581.6 ps
 SS        ``ring_*``           308.5 ps          356.4 ps
 TT        ``s_axis_vtx_*``     407.8 ps          649.5 ps
-TT        ``m_axis_pix_*``     386.2 ps          443.6 ps
+TT        ``m_axis_pix_*``     383.3 ps          440.2 ps
 TT        ``ring_*``           221.5 ps          255.2 ps
-FF        ``s_axis_vtx_*``     329.2 ps          526.6 ps
-FF        ``m_axis_pix_*``     314.7 ps          362.1 ps
+FF        ``s_axis_vtx_*``     329.3 ps          526.6 ps
+FF        ``m_axis_pix_*``     313.1 ps          360.1 ps
 FF        ``ring_*``           168.3 ps          194.5 ps
 ========  ===================  ================  ================
 
@@ -262,19 +270,19 @@ FF        ``ring_*``           168.3 ps          194.5 ps
 -------------------
 
 The insertion delay of each clock from an ideal edge at its pin to the
-registers is given below (F8 views). Each register's delay is taken midway
+registers is given below (F9 views). Each register's delay is taken midway
 between its early and late arrival with the SDC's derates, as the port budgets
 take it. The SRAM clock pins are left out. Sign-off's mean arrival, with the
-BUFx4 driver of the SDC on the clock pin, is 426.9, 323.1 and 265.6 ps for
+BUFx4 driver of the SDC on the clock pin, is 426.5, 322.9 and 265.4 ps for
 ``core_clk`` and 111.3, 83.3 and 67.9 ps for ``cfg_clk`` at SS, TT and FF
-(F8 sign-off).
+(F9 sign-off).
 
 ========  ==========  =========  ==========  ========  ========
 Corner    Clock       Registers  Earliest    Mean      Latest  
 ========  ==========  =========  ==========  ========  ========
-SS        core_clk    21,923     358.7 ps    403.2 ps  456.8 ps
-TT        core_clk    21,923     276.8 ps    310.2 ps  357.6 ps
-FF        core_clk    21,923     229.0 ps    257.4 ps  302.4 ps
+SS        core_clk    21,923     358.7 ps    402.8 ps  456.8 ps
+TT        core_clk    21,923     276.8 ps    310.0 ps  357.6 ps
+FF        core_clk    21,923     229.0 ps    257.3 ps  302.4 ps
 SS        cfg_clk     290        83.0 ps     93.3 ps   97.0 ps 
 TT        cfg_clk     290        64.8 ps     72.4 ps   76.1 ps 
 FF        cfg_clk     290        54.5 ps     60.6 ps   64.3 ps 
@@ -285,24 +293,24 @@ FF        cfg_clk     290        54.5 ps     60.6 ps   64.3 ps
 
 The registers that face a port must be clocked within 5% of the period of the
 mean arrival (47.05 ps for ``core_clk``, 400 ps for ``cfg_clk``). Their
-spread about the mean is given below for the functional interfaces (F8
+spread about the mean is given below for the functional interfaces (F9
 views). With the 96 registers that face the scan ports, which lie within
--33.7 and +35.8 ps at SS, they are the 445 ``core_clk`` and 155 ``cfg_clk``
-port registers. Sign-off read a largest offset of 40.0 ps for ``core_clk``
+-33.3 and +32.4 ps at SS, they are the 445 ``core_clk`` and 155 ``cfg_clk``
+port registers. Sign-off read a largest offset of 40.4 ps for ``core_clk``
 (``u_front.u_ingress.back_data[24]``) and 10.3 ps for ``cfg_clk`` at SS,
-against 47.05 and 400 ps (F8 sign-off).
+against 47.05 and 400 ps (F9 sign-off).
 
 ========  ===================  =========  ===============  ===============
 Corner    Ports                Registers  Earliest         Latest
 ========  ===================  =========  ===============  ===============
-SS        ``s_axis_vtx_*``     297        +23.5 ps         +39.9 ps
-SS        ``m_axis_pix_*``     54         +22.6 ps         +34.4 ps
+SS        ``s_axis_vtx_*``     297        +22.2 ps         +40.3 ps
+SS        ``m_axis_pix_*``     54         +17.9 ps         +29.7 ps
 SS        ``ring_*``           153        -10.3 ps         +3.7 ps
-TT        ``s_axis_vtx_*``     297        +18.1 ps         +36.7 ps
-TT        ``m_axis_pix_*``     54         +16.7 ps         +29.9 ps
+TT        ``s_axis_vtx_*``     297        +17.4 ps         +37.0 ps
+TT        ``m_axis_pix_*``     54         +14.4 ps         +27.0 ps
 TT        ``ring_*``           153        -7.5 ps          +3.7 ps
-FF        ``s_axis_vtx_*``     297        +15.7 ps         +36.0 ps
-FF        ``m_axis_pix_*``     54         +13.8 ps         +27.8 ps
+FF        ``s_axis_vtx_*``     297        +15.7 ps         +36.1 ps
+FF        ``m_axis_pix_*``     54         +13.3 ps         +26.1 ps
 FF        ``ring_*``           153        -6.1 ps          +3.7 ps
 ========  ===================  =========  ===============  ===============
 
@@ -322,19 +330,16 @@ mode names the register nearest the mean as the reference of its port delays
 4.4 Hold margin at FF
 ---------------------
 
-F8 holds at FF with +5.29 ps, at SS with +20.3 ps and at TT with +12.0 ps
-(F8 sign-off, mode ``func``, the same in ``shift``). The worst hold path at
-FF lies inside the block, from ``u_clip.stage5_eot`` to the scan input of
-``u_clip.stage4_height[3]``, whose clock comes through the split leaf
-``clkslew_core_clk_1``. Hold inside a block has read 4 to 6 ps worse in the
-chip's flat timing than in the block alone, so the specification asks the
-slice to leave at least 6 ps at FF (section 15.9). F8 leaves 5.29 ps, 0.71 ps
-short of it, so the top should time the slice flat for hold at FF rather
-than rely on that margin. The cause is in run record F8, sections 3 and 4:
-the routed ECO timed the clock wires of its new leaf before they were
-routed, and the route clocked that leaf's four registers 59 ps later at FF.
-Run F7, whose ECO split no leaf for slew, left 7.1 ps but missed the 60 ps
-clock slew at TT.
+F9 holds at FF with +7.91 ps, at SS with +21.2 ps and at TT with +13.2 ps
+(F9 sign-off, mode ``func``, the same in ``shift``). The worst hold path at
+FF lies inside the block, from ``u_clip.stage5_step2[42]`` to the scan input
+of ``u_clip.stage5_step[43]``. Hold inside a block has read 4 to 6 ps worse
+in the chip's flat timing than in the block alone, so the specification asks
+the slice to leave at least 6 ps at FF (section 15.9). F9 leaves 7.91 ps,
+which meets that margin. The routed ECO still times the nets that it makes
+on no wire and the swap stage makes up for it by flavour swaps on the clock
+path, whereas splitting slow leaves at the global-route stage would remove
+the cause and was not run (run record F9).
 
 5 Resets
 ========
@@ -388,7 +393,7 @@ specification, section 5.1).
 
 The supply pins are the M7 straps of the block's grid, 32 nm wide, one VDD
 and VSS pair on the two free tracks between two reserved tracks. The top's M8
-straps must land on them with V7 cuts. They are given below (F8 views).
+straps must land on them with V7 cuts. They are given below (F9 views).
 
 ======  ======  ==============================  =========  ================  ======================
 Net     Straps  x of the first strap (centre)   Pitch      Track of three    y (um)
@@ -403,7 +408,7 @@ VDD     24      3.408 um                        10.752 um  2                 2.1
 The static drop budget is 3% of the supply per rail, shared between the
 block and the top's grid, whose drops add. The block's own drop, with the
 supplies held ideal at its 24 M7 pins on each net, is given below with the
-share that it leaves to the top (F8 sign-off, at 0.7 V). These are
+share that it leaves to the top (F9 sign-off, at 0.7 V). These are
 estimates, because the SRAM load is the specification's assumed 3 mW per
 128x64 and 2.5 mW per 256x64 SRAM.
 
@@ -418,7 +423,7 @@ VSS     6.7 mV (0.95%)         14.3 mV (2.05%)
 -------------------------
 
 The slice draws 77.6 mW at TT with the activity of the sustained workload
-(F8 sign-off). The SRAMs' share comes from their typical Liberty view and
+(F9 sign-off). The SRAMs' share comes from their typical Liberty view and
 the specification's assumed figures, so the figure is an estimate.
 
 7 Test
@@ -427,7 +432,7 @@ the specification's assumed figures, so the figure is an estimate.
 The slice has full scan with 48 chains. Each chain runs from ``scan_in[i]``
 on the south edge to ``scan_out[i]`` on the north edge on the rising edge of
 its clock, and inverts data at each flop whose scan cell has only an
-inverted output. The chains are given below (F7 placement, kept by F8; the chain report
+inverted output. The chains are given below (F7 placement, kept by F9; the chain report
 of the placement stage).
 
 =========  ==========  ================  ========
@@ -441,7 +446,7 @@ In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` and
 ``test_mode`` are held high, which opens every clock gate. In mode ``func``
 both are held low. Eight flops stay out of the chains: both stages of each
 reset synchronizer (asynchronous reset, no scan twin) and the first stage of
-each of the four crossing synchronizers. F8's scan check (``make checks``)
+each of the four crossing synchronizers. F9's scan check (``make checks``)
 shifted through all 48 chains of the final netlist, 600 shifts each, with
 no mismatch.
 
@@ -450,7 +455,7 @@ no mismatch.
 
 The sustained-workload run measures 0.8588 pixels per lane per cycle at
 ``LANES`` = 2, against the specification's bound of 0.8: 48 tiles in 28,618
-cycles (run T7, commit 6e87194, and again by F8 sign-off's bench on the same RTL). Every pixel
+cycles (run T7, commit 6e87194, and again by F9 sign-off's bench on the same RTL). Every pixel
 beat matched the exact-area reference model but the two listed misses of
 section 9, which lie in the bench's review cases and not in the workload.
 
@@ -474,9 +479,6 @@ The items below are open at hand-off.
 ==================================  =====================================================================
 Item                                State
 ==================================  =====================================================================
-Hold margin at FF                   +5.29 ps at FF against the 6 ps that the specification asks the block
-                                    to leave for flat chip timing (section 4.4); hold itself is met at
-                                    every corner.
 Rounded sides crossing in a slice   Where the rounded sides of a span cross inside a slice (review
                                     findings E2 and X3) a lane clamps the pixel's signed area once, one
                                     unit below the specification's rule in 7 of 7 directed pixels and 0

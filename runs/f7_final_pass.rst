@@ -432,7 +432,7 @@ on VSS.
 ==========
 
 - The clock slew at TT (section 6) needs a routed ECO that moves wires.
-- The issue's last step, a second ``make signoff`` from an empty build folder
+- The closing step, a second ``make signoff`` from an empty build folder
   on the final commit, has not been run. F7 spans commits 399786d to
   2603856; only flow scripts changed between its stages, and each was
   committed before the stage that reads it ran.

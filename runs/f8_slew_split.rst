@@ -211,7 +211,7 @@ This is release 1.0, tagged ``v1.0``.
 =================
 
 - Hold at FF is 0.71 ps short of the 6 ps margin (section 5).
-- The issue's closing step, a ``make signoff`` from an empty build folder
+- The closing step, a ``make signoff`` from an empty build folder
   on the final commit, was not run: F8 kept F7's stages up to the route,
   and a whole pass takes about nine hours, more than one working session.
 - ``signoff run`` was not run a second time on the same commit to show that

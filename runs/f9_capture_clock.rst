@@ -124,7 +124,7 @@ The figures below compare it with F8's sign-off (run record F8, section 5).
 Figure                          F8                      F9
 ==============================  ======================  ======================
 Setup, SS                       +2.67 ps                +2.67 ps (same path)
-Setup, TT and FF                +162.9, +235.0 ps       +162.2, +236.3 ps
+Setup, TT and FF                +162.9, +235.0 ps       +162.2, +234.3 ps
 Hold, FF                        +5.29 ps                +7.91 ps
 Hold, SS and TT                 +20.3, +12.0 ps         +21.2, +13.2 ps
 Clock slew at TT                45.5 ps                 45.5 ps
@@ -143,7 +143,27 @@ the F8 endpoint ``u_clip.stage4_height[3]`` is no longer among the worst.
 Hold at FF now leaves the 6 ps of section 15.9 of the specification with
 1.91 ps to spare. ``runs/signoff.csv`` holds F9's figures.
 
-5 What stays open
+5 Release sign-off
+==================
+
+``signoff run -j 6 signoff/frac_slice.toml --release --out
+build/signoff/release`` on the same layout, with the tree at commit 372828c
+(the record of section 4 committed), from 02:13 UTC:
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 765 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS frac_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its report gives ``release: true`` and the figures of section 4. ``make
+checks`` on the same layout passed all six checks: scan (48 chains, 600
+shifts each), reset to known outputs (RTL and synthesized netlist), SLVT
+share 0.70% of all standard-cell instances, outline, M7 tracks (1,650
+shapes) and abstract (310 signal pins). This is release 1.1, tagged
+``v1.1``.
+
+6 What stays open
 =================
 
 - Hold at FF now leaves more than 6 ps. The ECO still times the nets that

@@ -10,19 +10,21 @@ and drains the tile as 5-bit doses on a 20-bit AXI4-Stream. It is one flat macro
 ASAP7 kit, with eight SRAMs, clocked at 941 ps, with an 8-bit register ring on a separate
 125 MHz clock.
 
-![Routed slice, run F8](doc/images/layout.png)
+![Routed slice, run F9](doc/images/layout.png)
 
-*Routed slice of run F8, 259.2 x 162.0 um: sorter SRAMs at the west end, the two
+*Routed slice of run F9, 259.2 x 162.0 um: sorter SRAMs at the west end, the two
 trapezoid-queue SRAMs on the north edge, the four tile SRAMs at the east end, pins of the
 polygon stream on the west edge and of the pixel stream on the east edge.*
 
-**Status: signed off, release 1.0.** Run F8 is the released layout. Its sign-off,
-`signoff run signoff/frac_slice.toml --release` on commit 6fa85f9, gave **SIGNOFF PASS**
+**Status: signed off, release 1.1.** Run F9 is the released layout. Its sign-off,
+`signoff run signoff/frac_slice.toml --release` on commit 372828c, gave **SIGNOFF PASS**
 with every release bar: 30 checks passed in modes `func` and `shift`, among them the
 record of figures (`runs/signoff.csv`, 18 of 18 within 2%), and none failed or stayed
-open (run record F8, section 6). `make checks` passed all six of the project's own
-checks on the same layout. Release 1.0 is tagged `v1.0`, on the commit that states it
-here; the files that build the layout are those of commit 6fa85f9.
+open (run record F9, section 4). Hold at FF leaves +7.91 ps, above the 6 ps that the block
+must leave for the chip's flat timing. `make checks` passed all six of the project's own
+checks on the same layout. Release 1.1 is tagged `v1.1`, on the commit that states it
+here; the files that build the layout are those of commit 372828c. Release 1.0 (run F8,
+tag `v1.0`) left hold at FF at +5.29 ps.
 
 Items that the requirements or the specification ask for and that stay open are listed
 below and in `signoff/pending`; none of them is a sign-off check.
@@ -41,18 +43,14 @@ below and in `signoff/pending`; none of them is a sign-off check.
   lanes clamp the pixel's signed area once, while the specification counts nothing at
   each y where the sides are swapped. Two bench beats show it and are listed as misses,
   and `signoff/pending` holds it with its figures.
-- Open: hold at FF is +5.29 ps at sign-off, met, but 0.71 ps short of the 6 ps that the
-  block must leave for the chip's flat timing (specification, section 15.9). The routed
-  ECO times the clock wires of the leaves that it splits for slew before they are routed,
-  and one split leaf's four registers came out 59 ps later at FF than it had timed them
-  (run record F8, sections 3 and 4).
-
-F8's layout is run F7's database up to the detailed route (commits 399786d to 2603856;
-the build folder was emptied at F7's start), with the routed ECO, the swap stage, the final
-database, the GDS and the views built again on commits a18c52f and 107ce38 (run record
-F8). The issue's closing step, a `make signoff` from an empty build folder on the final
-commit, has not been run: it takes about nine hours of machine time, more than one
-working session here.
+F9's layout is run F7's database up to the detailed route (commits 399786d to 2603856;
+the build folder was emptied at F7's start), with run F8's routed ECO (commit a18c52f) and
+the swap stage, the final database, the GDS and the views built again on commit 3dcd5c3
+(run records F8 and F9). The closing pass, a `make signoff` from an empty build
+folder on the final commit, is run F10: it started on commit 3dcd5c3 in a build folder of
+its own and repeated F7's synthesis, floorplan and placement to the byte, but a whole pass
+takes about nine hours, more than one working session here, and it had not ended when
+this was written (run record F10).
 
 ## Targets and results
 
@@ -61,23 +59,23 @@ with the run and commit that made it (runs are recorded in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | +2.7 ps at SS (`u_sweep.range_left[3]` to `u_sweep.order_left[124]`), TT +162.9, FF +235.0, mode `func`; every mode and corner met | F8 sign-off, 107ce38 |
-| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | met: +5.29 ps at FF, +20.3 at SS, +12.0 at TT, both modes; the 6 ps margin at FF is missed by 0.71 ps (open) | F8 sign-off, 107ce38 |
-| Clock slew | 60 ps at TT | 45.5 ps, 0 of 22,213 register clock pins over | F8 sign-off, 107ce38 |
-| Placed timing, before the tree | within 47 ps | -122.4 ps before the placement's setup repair, +0.12 ps after it, -9.2 ps after legalization | F7 placement (kept by F8), 399786d |
-| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8588 at `LANES` = 2 (was 0.9357 before R3), again in F8's sign-off bench | T7, 6e87194; F8 sign-off |
-| Bit-exact against the reference model | every pixel beat | all eleven runs pass against the exact-area model; two beats of `review` (tiles 56 and 58, findings E2 and X3) are listed misses, one dose each | M6, 06db268; F8 sign-off bench |
-| Standard cells | 141,000 planned at `LANES` = 2 (the unit estimates summed to 51,000); synthesis may hold 1.5 times | 154,274 after synthesis; 140,604 logic cells at sign-off | F7 synthesis (kept by F8), 399786d; F8 sign-off |
-| Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen); 54.52% at the floorplan (pending, `starting_utilization`) | F7 floorplan (kept by F8), 399786d |
-| Port skew | within 5% of the period of the mean (47.05 ps) | 40.0 ps at SS (`u_front.u_ingress.back_data[24]`) | F8 sign-off, 107ce38 |
-| Static IR drop | 3% per rail | 1.49% (10.4 mV) on VDD, 0.95% (6.7 mV) on VSS, block alone | F8 sign-off, 107ce38 |
-| DRC, LVS | clean | no judged DRC marker (89 of 442 windows), LVS clean | F8 sign-off, 107ce38 |
-| Gate-level simulation, equivalence | pass | pass on the synthesized and the final netlist | F8 sign-off, 107ce38 |
-| Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | F8 sign-off, 107ce38 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 (survivors listed in the sign-off notes) | F8 sign-off, 107ce38 |
-| Scan | chains of at most 500 flops, both domains | 48 chains, longest 467 | F7 placement (kept by F8), 399786d |
-| Project checks (`make checks`) | all pass | 6 of 6: scan (48 chains, 600 shifts), reset to known outputs (RTL and netlist), SLVT share 0.70%, outline, M7 tracks, abstract | F8, 107ce38 |
-| Power, workload at TT | reported | 77.6 mW (SRAMs by their Liberty and assumed figures, an estimate) | F8 sign-off, 107ce38 |
+| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | +2.7 ps at SS (`u_sweep.range_left[3]` to `u_sweep.order_left[124]`), TT +162.2, FF +234.3, mode `func`; every mode and corner met | F9 sign-off, 3dcd5c3 |
+| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | met with the margin: +7.91 ps at FF (`u_clip.stage5_step2[42]` to the scan input of `u_clip.stage5_step[43]`), +21.2 at SS, +13.2 at TT, both modes | F9 sign-off, 3dcd5c3 |
+| Clock slew | 60 ps at TT | 45.5 ps, 0 of 22,213 register clock pins over | F9 sign-off, 3dcd5c3 |
+| Placed timing, before the tree | within 47 ps | -122.4 ps before the placement's setup repair, +0.12 ps after it, -9.2 ps after legalization | F7 placement (kept by F9), 399786d |
+| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8588 at `LANES` = 2 (was 0.9357 before R3), again in F9's sign-off bench | T7, 6e87194; F9 sign-off |
+| Bit-exact against the reference model | every pixel beat | all eleven runs pass against the exact-area model; two beats of `review` (tiles 56 and 58, findings E2 and X3) are listed misses, one dose each | M6, 06db268; F9 sign-off bench |
+| Standard cells | 141,000 planned at `LANES` = 2 (the unit estimates summed to 51,000); synthesis may hold 1.5 times | 154,274 after synthesis; 140,604 logic cells at sign-off | F7 synthesis (kept by F9), 399786d; F9 sign-off |
+| Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen); 54.52% at the floorplan (pending, `starting_utilization`) | F7 floorplan (kept by F9), 399786d |
+| Port skew | within 5% of the period of the mean (47.05 ps) | 40.4 ps at SS (`u_front.u_ingress.back_data[24]`) | F9 sign-off, 3dcd5c3 |
+| Static IR drop | 3% per rail | 1.49% (10.4 mV) on VDD, 0.95% (6.7 mV) on VSS, block alone | F9 sign-off, 3dcd5c3 |
+| DRC, LVS | clean | no judged DRC marker (89 of 442 windows), LVS clean | F9 sign-off, 3dcd5c3 |
+| Gate-level simulation, equivalence | pass | pass on the synthesized and the final netlist | F9 sign-off, 3dcd5c3 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | F9 sign-off, 3dcd5c3 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 (survivors listed in the sign-off notes) | F9 sign-off, 3dcd5c3 |
+| Scan | chains of at most 500 flops, both domains | 48 chains, longest 467 | F7 placement (kept by F9), 399786d |
+| Project checks (`make checks`) | all pass | 6 of 6: scan (48 chains, 600 shifts), reset to known outputs (RTL and netlist), SLVT share 0.70%, outline, M7 tracks, abstract | F9, 3dcd5c3 |
+| Power, workload at TT | reported | 77.6 mW (SRAMs by their Liberty and assumed figures, an estimate) | F9 sign-off, 3dcd5c3 |
 | Detailed routing memory | clear of the machine's 48 GiB | route: 44.6 GB at 6 threads, 2 h 8 min (F7); routed ECO: 44.4 GB at 8 threads, 46 min of routing (F8). The memory is design data, and fewer threads do not lower it | F7, 399786d; F8, a18c52f |
 
 Figures that rest on the SRAMs' typical-only views (their timing, power and IR drop) are
