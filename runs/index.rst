@@ -43,6 +43,7 @@ F8     F7's route, ECO and swap    2      sign-off,         +2.7      0         
        of a18c52f and 107ce38             release
 F9     F8's routed ECO, swap of    2      sign-off          +2.7      0          +7.91      0         0      18,820      154,274
        3dcd5c3
+F10    empty build, 3dcd5c3        2      views             +2.7      0          +7.91      0         0      18,820      154,274
 =====  ==========================  =====  ================  ========  =========  =========  ========  =====  ==========  =========
 
 F5's slack is that of its ECO before repair, on the routed layout, which
@@ -51,7 +52,9 @@ its sign-off's, after the routed ECO and the swap stage, and its hold is at FF a
 repair; its source commits changed only flow scripts between stages (run record F7).
 F8's figures are its sign-off's likewise, on F7's route with a new routed ECO
 and swap stage (run record F8), and F9's on F8's routed ECO with a new swap
-stage (run record F9). Area is the synthesized standard-cell area. Hold is the worst hold slack
+stage (run record F9). F10 is the pass of ``make signoff`` from an empty build
+folder on F9's flow, and its layout is F9's to the byte, so its slack is F9's
+sign-off's; its own sign-off had not run (run record F10). Area is the synthesized standard-cell area. Hold is the worst hold slack
 before any hold repair. P6's slack is before its setup repair at placement
 (-2.3 ps after it); P6 is the placement of the full pass F3. P1 and P2 were run on the working tree before the
 units were committed, so their source is given as the nearest commit.
@@ -127,3 +130,4 @@ were removed, with 100% of lines and branches covered.
    f7_final_pass
    f8_slew_split
    f9_capture_clock
+   f10_clean_pass

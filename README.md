@@ -43,14 +43,16 @@ below and in `signoff/pending`; none of them is a sign-off check.
   lanes clamp the pixel's signed area once, while the specification counts nothing at
   each y where the sides are swapped. Two bench beats show it and are listed as misses,
   and `signoff/pending` holds it with its figures.
+
 F9's layout is run F7's database up to the detailed route (commits 399786d to 2603856;
 the build folder was emptied at F7's start), with run F8's routed ECO (commit a18c52f) and
 the swap stage, the final database, the GDS and the views built again on commit 3dcd5c3
 (run records F8 and F9). The closing pass, a `make signoff` from an empty build
-folder on the final commit, is run F10: it started on commit 3dcd5c3 in a build folder of
-its own and repeated F7's synthesis, floorplan and placement to the byte, but a whole pass
-takes about nine hours, more than one working session here, and it had not ended when
-this was written (run record F10).
+folder on the final flow, is run F10, on commit 3dcd5c3 in a build folder of its own. It
+built every stage from synthesis to the final database in 4 h 53 min, and each stage's
+database has the same SHA-256 as the one that F7, F8 or F9 built, so F10's layout is F9's
+to the byte. Its own sign-off run and `make checks` had not been run when this was written
+(run record F10).
 
 ## Targets and results
 
