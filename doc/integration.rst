@@ -13,24 +13,25 @@ pixel doses on its east edge to the beam-data formatter, and passes the
 register ring from the slice below (south edge) to the slice above (north
 edge).
 
-Every figure in these notes comes from run F9 (run record F9). F9 is the
-layout of run F8 (run record F8) with the swap stage rerun on commit 3dcd5c3,
-which made ten more clock buffers SLVT on the capture clock paths of the
-worst hold endpoints. It keeps run F7's database up to the detailed route
-(run record F7, commits 399786d to 2603856) and F8's routed ECO (commit
-a18c52f), and no wire moved. The final database, the GDS and every view were
-rebuilt after the swap stage. Figures marked "F9 sign-off" are from
-``signoff run -j 6 signoff/frac_slice.toml --record`` on commit 3dcd5c3,
-whose verdict is SIGNOFF PASS in modes ``func`` and ``shift``.
+Every figure in these notes comes from run F10 (run record F10). F10 is the
+clean pass of the final flow: ``make signoff`` from an empty build folder
+built every stage, from synthesis to the views, on commit 3dcd5c3, and a
+second ``make signoff`` in the same build folder, on commit 6626077 with
+every stage kept by its content stamps, ran the sign-off and ``make
+checks``. Figures marked "F10 sign-off" are from that
+``signoff run -j 8 signoff/frac_slice.toml``, whose verdict is SIGNOFF
+PASS in modes ``func`` and ``shift`` (30 checks). Figures marked "F10
+views" were measured by ``make views`` on F10's final database, which
+writes them to ``build/frac_slice/views/timing.rpt`` and ``pins.rpt``.
+Figures marked "F10 placement" come from F10's placement stage.
 
-A release run on the same layout (``signoff run signoff/frac_slice.toml
---release`` on commit 372828c, which holds F9's record of figures) also
-passed, with every release bar, and this layout is release 1.1.
-
-Figures marked "F9 views" were measured by ``make views`` on F9's final
-database, which writes them to ``build/frac_slice/views/timing.rpt`` and
-``pins.rpt``. Figures marked "F7 placement" come from the placement that F9
-kept.
+F10's layout is the same to the byte as that of run F9 (run record F9),
+which was built step by step from run F7's database up to the detailed
+route, run F8's routed ECO and F9's swap stage, and which was released as
+release 1.1 (``signoff run signoff/frac_slice.toml --release`` on commit
+372828c). Every view and report of F10 equals F9's but for the dates in the
+GDS, SPEF and SDC files, and F10's sign-off gave F9's figures (run record
+F10, section 3).
 
 1 Views
 =======
@@ -79,8 +80,8 @@ interface pair, so the slice is placed in R0.
 2.2 Macros
 ----------
 
-The SRAMs are placed as below in F9's final database (lower-left corners), as
-in F7's placement.
+The SRAMs are placed as below in F10's final database (lower-left corners), as
+in its placement.
 MY faces the pins east and R0 faces them west. The instance names end in
 ``.u_macro``, the macro inside each wrapper.
 
@@ -111,7 +112,7 @@ A reserved track lies at x = 0.016 + 0.192 k um (k = 0 to 1,349), that is
 track 0 of every group of three at the 0.064 um M7 pitch, counted from the die
 origin. The block's other M7 shapes keep the layer's spacing from every
 reserved track, so a top wire of default width on a reserved track is clean
-against the block. The layers are shared as below (F9 views).
+against the block. The layers are shared as below (F10 views).
 
 =========  ====================================================  ========================================
 Layer      In the abstract                                       Top
@@ -129,7 +130,7 @@ The project's abstract check (``make check-abstract``, also run by
 size of the frozen outline, every port a pin on its planned edge and layer
 with its direction, M1 to M6 obstructed over the whole outline, every M7
 shape of the layout inside an obstruction or a pin shape, and no M7
-obstruction or pin shape within spacing of a reserved track. On F9 it checked
+obstruction or pin shape within spacing of a reserved track. On F10 it checked
 310 signal pins and the layout's 1,650 M7 shapes and passed.
 
 3 Pins and port timing
@@ -139,8 +140,8 @@ obstruction or pin shape within spacing of a reserved track. On F9 it checked
 ----------------
 
 Each pin is 24 nm wide and reaches 84 nm into the outline from its edge. The
-pins are listed below with the range of their centres along the edge (F9
-views) and the budget that F9 was closed to. Port delays count from the mean
+pins are listed below with the range of their centres along the edge (F10
+views) and the budget that the layout was closed to. Port delays count from the mean
 clock arrival at the block's registers. Every input is driven by a
 BUFx4_ASAP7_75t_R and every output drives 5 fF.
 
@@ -166,9 +167,9 @@ the input delay of ``m_axis_pix_*`` to ``m_axis_pix_tready``. Each reset is
 bounded inside the block by ``set_max_delay`` of one core period from its
 pin, and is released through the block's own two-stage synchronizer. The
 half period is that of the chain's clock in the mode (470.5 ps for chains 0
-to 46 and 4 ns for chain 47 in ``func``, 5 ns in ``shift``). F9's worst setup path at SS lies inside the block,
+to 46 and 4 ns for chain 47 in ``func``, 5 ns in ``shift``). F10's worst setup path at SS lies inside the block,
 ``u_sweep.range_left[3]`` to ``u_sweep.order_left[124]``, with +2.7 ps
-(F9 sign-off).
+(F10 sign-off).
 
 3.2 Ring hop
 ------------
@@ -177,7 +178,7 @@ The ring leaves each slice at its north edge and enters the slice above at
 its south edge, with one register stage in each slice. The pins do not line
 up: ``ring_out_*`` lie at x = 135.7 to 141.1 um and ``ring_in_*`` at
 x = 71.3 to 83.7 um, so the top routes about 52 to 70 um along x between
-neighbouring slices. The timing of one hop from the delivered Liberty (F9
+neighbouring slices. The timing of one hop from the delivered Liberty (F10
 views) is given below, with equal ``cfg_clk`` arrival at both clock pins and
 without the wire between the pins. The earliest output is the flat arrival
 with the SDC's derates.
@@ -206,7 +207,7 @@ the same layout flat in the same session, with the same SPEF and SDC, and
 shifts each port arc to the flat figure with the SDC's 5% OCV (10% on the
 SRAMs), which is what sign-off checks. Setup and hold arcs of the tool equal
 the nominal flat figures within 0.5 ps at every port, and clock-to-output
-arcs of the functional ports within 0.8 ps at the 5 fF port load (F9 views:
+arcs of the functional ports within 0.8 ps at the 5 fF port load (F10 views:
 0.28 ps on ``m_axis_pix_*``, 0.74 ps on ``ring_*``). The tool's
 clock-to-output arcs of ``scan_out`` are up to 58.5 ps low at SS, because it
 loads the driver without the long wire to the pin; the delivered view holds
@@ -215,7 +216,7 @@ have no flat counterpart and stay as written. The clock pins' insertion arcs
 (``min_clock_tree_path``, ``max_clock_tree_path``) are the tool's, nominal.
 VDD and VSS are supply pins, and the area is that of the outline.
 
-The table below compares a sample of ports (F9 views). The tool's column is
+The table below compares a sample of ports (F10 views). The tool's column is
 the arc as ``write_timing_model`` wrote it, and the delivered column is the
 derated flat figure that the delivered view holds. Each entry is the worse of
 rise and fall, and clock-to-output is at 5 fF.
@@ -246,7 +247,7 @@ timed flat.
 A clock-to-output arc has one table, built from the latest path, which the
 top's hold analysis also reads. The earliest flat arrival at the outputs of
 each interface lies below the smallest value of that table, as given below
-(F9 views, derated, at 5 fF). Hold at the far end of a port must therefore be
+(F10 views, derated, at 5 fF). Hold at the far end of a port must therefore be
 checked flat or against the earliest figure.
 
 ========  ===================  ================  ================
@@ -270,12 +271,12 @@ FF        ``ring_*``           168.3 ps          194.5 ps
 -------------------
 
 The insertion delay of each clock from an ideal edge at its pin to the
-registers is given below (F9 views). Each register's delay is taken midway
+registers is given below (F10 views). Each register's delay is taken midway
 between its early and late arrival with the SDC's derates, as the port budgets
 take it. The SRAM clock pins are left out. Sign-off's mean arrival, with the
 BUFx4 driver of the SDC on the clock pin, is 426.5, 322.9 and 265.4 ps for
 ``core_clk`` and 111.3, 83.3 and 67.9 ps for ``cfg_clk`` at SS, TT and FF
-(F9 sign-off).
+(F10 sign-off).
 
 ========  ==========  =========  ==========  ========  ========
 Corner    Clock       Registers  Earliest    Mean      Latest  
@@ -293,12 +294,12 @@ FF        cfg_clk     290        54.5 ps     60.6 ps   64.3 ps
 
 The registers that face a port must be clocked within 5% of the period of the
 mean arrival (47.05 ps for ``core_clk``, 400 ps for ``cfg_clk``). Their
-spread about the mean is given below for the functional interfaces (F9
+spread about the mean is given below for the functional interfaces (F10
 views). With the 96 registers that face the scan ports, which lie within
 -33.3 and +32.4 ps at SS, they are the 445 ``core_clk`` and 155 ``cfg_clk``
 port registers. Sign-off read a largest offset of 40.4 ps for ``core_clk``
 (``u_front.u_ingress.back_data[24]``) and 10.3 ps for ``cfg_clk`` at SS,
-against 47.05 and 400 ps (F9 sign-off).
+against 47.05 and 400 ps (F10 sign-off).
 
 ========  ===================  =========  ===============  ===============
 Corner    Ports                Registers  Earliest         Latest
@@ -330,12 +331,12 @@ mode names the register nearest the mean as the reference of its port delays
 4.4 Hold margin at FF
 ---------------------
 
-F9 holds at FF with +7.91 ps, at SS with +21.2 ps and at TT with +13.2 ps
-(F9 sign-off, mode ``func``, the same in ``shift``). The worst hold path at
+F10 holds at FF with +7.91 ps, at SS with +21.2 ps and at TT with +13.2 ps
+(F10 sign-off, mode ``func``, the same in ``shift``). The worst hold path at
 FF lies inside the block, from ``u_clip.stage5_step2[42]`` to the scan input
 of ``u_clip.stage5_step[43]``. Hold inside a block has read 4 to 6 ps worse
 in the chip's flat timing than in the block alone, so the specification asks
-the slice to leave at least 6 ps at FF (section 15.9). F9 leaves 7.91 ps,
+the slice to leave at least 6 ps at FF (section 15.9). F10 leaves 7.91 ps,
 which meets that margin. The routed ECO still times the nets that it makes
 on no wire and the swap stage makes up for it by flavour swaps on the clock
 path, whereas splitting slow leaves at the global-route stage would remove
@@ -393,7 +394,7 @@ specification, section 5.1).
 
 The supply pins are the M7 straps of the block's grid, 32 nm wide, one VDD
 and VSS pair on the two free tracks between two reserved tracks. The top's M8
-straps must land on them with V7 cuts. They are given below (F9 views).
+straps must land on them with V7 cuts. They are given below (F10 views).
 
 ======  ======  ==============================  =========  ================  ======================
 Net     Straps  x of the first strap (centre)   Pitch      Track of three    y (um)
@@ -408,7 +409,7 @@ VDD     24      3.408 um                        10.752 um  2                 2.1
 The static drop budget is 3% of the supply per rail, shared between the
 block and the top's grid, whose drops add. The block's own drop, with the
 supplies held ideal at its 24 M7 pins on each net, is given below with the
-share that it leaves to the top (F9 sign-off, at 0.7 V). These are
+share that it leaves to the top (F10 sign-off, at 0.7 V). These are
 estimates, because the SRAM load is the specification's assumed 3 mW per
 128x64 and 2.5 mW per 256x64 SRAM.
 
@@ -423,7 +424,7 @@ VSS     6.7 mV (0.95%)         14.3 mV (2.05%)
 -------------------------
 
 The slice draws 77.6 mW at TT with the activity of the sustained workload
-(F9 sign-off). The SRAMs' share comes from their typical Liberty view and
+(F10 sign-off). The SRAMs' share comes from their typical Liberty view and
 the specification's assumed figures, so the figure is an estimate.
 
 7 Test
@@ -432,7 +433,7 @@ the specification's assumed figures, so the figure is an estimate.
 The slice has full scan with 48 chains. Each chain runs from ``scan_in[i]``
 on the south edge to ``scan_out[i]`` on the north edge on the rising edge of
 its clock, and inverts data at each flop whose scan cell has only an
-inverted output. The chains are given below (F7 placement, kept by F9; the chain report
+inverted output. The chains are given below (F10 placement; the chain report
 of the placement stage).
 
 =========  ==========  ================  ========
@@ -446,7 +447,7 @@ In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` and
 ``test_mode`` are held high, which opens every clock gate. In mode ``func``
 both are held low. Eight flops stay out of the chains: both stages of each
 reset synchronizer (asynchronous reset, no scan twin) and the first stage of
-each of the four crossing synchronizers. F9's scan check (``make checks``)
+each of the four crossing synchronizers. F10's scan check (``make checks``)
 shifted through all 48 chains of the final netlist, 600 shifts each, with
 no mismatch.
 
@@ -455,7 +456,7 @@ no mismatch.
 
 The sustained-workload run measures 0.8588 pixels per lane per cycle at
 ``LANES`` = 2, against the specification's bound of 0.8: 48 tiles in 28,618
-cycles (run T7, commit 6e87194, and again by F9 sign-off's bench on the same RTL). Every pixel
+cycles (run T7, commit 6e87194, and again by F10 sign-off's bench on the same RTL). Every pixel
 beat matched the exact-area reference model but the two listed misses of
 section 9, which lie in the bench's review cases and not in the workload.
 

@@ -1576,6 +1576,9 @@ own delay is mostly its input wire, so a faster leaf gains little there,
 while its parent, a BUFx12f, drives that wire. On F8's route (run F9) the
 stage made ten clock buffers faster, among them that parent, and read hold
 7.91 ps at FF with setup unchanged at 2.67 ps (run record F9).
+Run F10, the clean pass of the final flow from an empty build folder,
+built the same layout and its sign-off read the same 7.91 ps (run record
+F10).
 Splitting slow leaves at the global-route stage, as the port-leaf split
 was moved there, would let the ECO time their wires on its extraction; the
 flow does not do it yet, and the swap stage makes up for it.

@@ -77,16 +77,95 @@ stage then made the same 107 swaps as in F9 and read the same slack (setup
 +2.67 ps, hold +7.91 ps at FF), and the final database is F9's. F10's
 layout is therefore F9's layout, built from an empty build folder.
 
-2 State
-=======
+2 Sign-off
+==========
 
 The views' abstract check passed (``ABSTRACT CHECK PASSED``). The GDS was
 compared record by record with F9's: the two hold the same 21,955,206
 records, and differ only in the dates of the library and cell records.
 
-``make signoff`` was stopped at 06:12 UTC, as its sign-off run began, since
-the run and ``make checks`` (about an hour) would not have ended in the
-working session. Every stage is built in F10's build folder, and a second
-``make signoff`` there keeps them all by their stamps and runs only the
-sign-off and ``make checks``. That step is open. F9's sign-off and ``make
-checks`` (run record F9) read a layout of the same SHA-256.
+The first ``make signoff`` was stopped at 06:12 UTC, as its sign-off run
+began, since the run and ``make checks`` would not have ended in the working
+session. A second ``make signoff`` in the same clone and build folder, with
+the clone brought to commit 6626077 (which changes only documents and the
+record of figures after 3dcd5c3), ran from 06:35 to 07:26 UTC on an
+otherwise idle machine, at the default thread counts. Every stage was kept
+by its stamps: no stage reported changed inputs and no Yosys or OpenROAD
+stage ran, so the target ran the views' checks, ``signoff run -j 8
+signoff/frac_slice.toml`` and ``make checks``, and exited 0 after
+50 min 45 s, with a peak of 13.5 GB for any one process. Its lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 561 s
+   PASS  rtl          6 of 6 items passed, 1716 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 764 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS frac_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The run read the locked limits (``lock``) and compared its figures with
+the record in ``runs/signoff.csv`` (``record``, 18 of 18 within the
+record's tolerance). ``make checks`` then passed all six of the project's
+own checks:
+
+.. code-block:: text
+
+   SCAN CHECK PASSED: 48 chains, 600 shifts each
+   RESET X CHECK PASSED (RTL): 6 outputs known for 320 cfg_clk cycles after reset
+   RESET X CHECK PASSED (build/frac_slice/synth/frac_slice.v): 6 outputs known for 320 cfg_clk cycles after reset
+   VT CHECK PASSED
+   OUTLINE CHECK PASSED
+   M7 TRACK CHECK PASSED
+   ABSTRACT CHECK PASSED
+
+The outline check passes with the pending row ``starting_utilization``
+(54.52% against 52%), as in F8 and F9.
+
+3 F10 against F9
+================
+
+Sign-off's report of F10 was compared figure by figure with that of F9's
+record run (run record F9, section 4): all 97 figures are equal, except
+the RTL simulation time (1.19 s against 1.04 s). Its 44 input digests are
+equal except the GDS's, whose bytes differ in the dates alone (section 2).
+The timing reports of each mode and corner differ only in the path of the
+SDC file that their command lines name. The build folders of F10 and F9
+each hold 162 files outside the logs; they are equal to the byte except
+the dates in the GDS, the three SPEF files and the two view SDCs, and the
+compiled simulations of ``make checks``, which hold their own addresses.
+
+The figures of F10, therefore the same as F9's:
+
+==============================  ==============================================
+Figure                          F10 sign-off
+==============================  ==============================================
+Setup, SS                       +2.67 ps (``u_sweep.range_left[3]`` to
+                                ``u_sweep.order_left[124]``), mode ``func``
+Setup, TT and FF                +162.2, +234.3 ps
+Hold, FF                        +7.91 ps, both modes
+Hold, SS and TT                 +21.2, +13.2 ps, both modes
+Clock slew at TT                45.5 ps, 0 of 22,213 register clock pins over
+Port skew, ``core_clk``, SS     40.4 ps
+Mean clock arrival, SS, TT, FF  426.5, 322.9, 265.4 ps
+Static IR drop, VDD and VSS     1.49% (10.4 mV), 0.95%
+Power at TT, workload           77.59 mW
+DRC, LVS                        0, clean
+Mutants                         26 of 30, 18 of 20
+Coverage                        100% of lines and branches
+Throughput, workload            0.8588 pixels per lane per cycle
+Cells                           150,835 after synthesis, 140,604 logic cells
+Wire                            782,594 um, 1,573,336 vias
+==============================  ==============================================
+
+4 State
+=======
+
+F10 is the clean pass of the final flow: one ``make signoff`` invocation
+built every stage from an empty build folder on commit 3dcd5c3, and a
+second one on commit 6626077, with every stage kept by its content stamps,
+gave SIGNOFF PASS in modes ``func`` and ``shift`` and passed ``make
+checks``. The flow files, the RTL, the constraints and the sign-off
+configuration are the same in both commits and in every later one up to
+the commit that records this section. The README's figures are F10's.

@@ -43,7 +43,8 @@ F8     F7's route, ECO and swap    2      sign-off,         +2.7      0         
        of a18c52f and 107ce38             release
 F9     F8's routed ECO, swap of    2      sign-off          +2.7      0          +7.91      0         0      18,820      154,274
        3dcd5c3
-F10    empty build, 3dcd5c3        2      views             +2.7      0          +7.91      0         0      18,820      154,274
+F10    empty build, 3dcd5c3;       2      sign-off          +2.7      0          +7.91      0         0      18,820      154,274
+       sign-off on 6626077
 =====  ==========================  =====  ================  ========  =========  =========  ========  =====  ==========  =========
 
 F5's slack is that of its ECO before repair, on the routed layout, which
@@ -53,8 +54,9 @@ repair; its source commits changed only flow scripts between stages (run record 
 F8's figures are its sign-off's likewise, on F7's route with a new routed ECO
 and swap stage (run record F8), and F9's on F8's routed ECO with a new swap
 stage (run record F9). F10 is the pass of ``make signoff`` from an empty build
-folder on F9's flow, and its layout is F9's to the byte, so its slack is F9's
-sign-off's; its own sign-off had not run (run record F10). Area is the synthesized standard-cell area. Hold is the worst hold slack
+folder on F9's flow; its layout is F9's to the byte, and its own sign-off,
+on commit 6626077 with every stage kept by its stamps, gave F9's figures
+(run record F10). Area is the synthesized standard-cell area. Hold is the worst hold slack
 before any hold repair. P6's slack is before its setup repair at placement
 (-2.3 ps after it); P6 is the placement of the full pass F3. P1 and P2 were run on the working tree before the
 units were committed, so their source is given as the nearest commit.

@@ -10,21 +10,25 @@ and drains the tile as 5-bit doses on a 20-bit AXI4-Stream. It is one flat macro
 ASAP7 kit, with eight SRAMs, clocked at 941 ps, with an 8-bit register ring on a separate
 125 MHz clock.
 
-![Routed slice, run F9](doc/images/layout.png)
+![Routed slice, run F10](doc/images/layout.png)
 
-*Routed slice of run F9, 259.2 x 162.0 um: sorter SRAMs at the west end, the two
-trapezoid-queue SRAMs on the north edge, the four tile SRAMs at the east end, pins of the
+*Routed slice of run F10, 259.2 x 162.0 um (the picture is the same to the byte as run
+F9's): sorter SRAMs at the west end, the two trapezoid-queue SRAMs on the north edge, the four tile SRAMs at the east end, pins of the
 polygon stream on the west edge and of the pixel stream on the east edge.*
 
-**Status: signed off, release 1.1.** Run F9 is the released layout. Its sign-off,
-`signoff run signoff/frac_slice.toml --release` on commit 372828c, gave **SIGNOFF PASS**
-with every release bar: 30 checks passed in modes `func` and `shift`, among them the
-record of figures (`runs/signoff.csv`, 18 of 18 within 2%), and none failed or stayed
-open (run record F9, section 4). Hold at FF leaves +7.91 ps, above the 6 ps that the block
-must leave for the chip's flat timing. `make checks` passed all six of the project's own
-checks on the same layout. Release 1.1 is tagged `v1.1`, on the commit that states it
-here; the files that build the layout are those of commit 372828c. Release 1.0 (run F8,
-tag `v1.0`) left hold at FF at +5.29 ps.
+**Status: signed off from one clean pass (run F10); release 1.1 is the released
+layout.** F10 is `make signoff` from an empty build folder on the final flow: it built
+every stage from synthesis to the GDS and the views on commit 3dcd5c3, and a second `make
+signoff` in the same build folder, on commit 6626077 with every stage kept by its content
+stamps, ran the whole sign-off and `make checks`. The sign-off gave **SIGNOFF PASS** in
+modes `func` and `shift`: 30 checks passed, among them the locked limits and the record of
+figures (`runs/signoff.csv`, 18 of 18), and none failed or stayed open. `make checks`
+passed all six of the project's own checks (run record F10). Hold at FF leaves +7.91 ps,
+above the 6 ps that the block must leave for the chip's flat timing. The RTL, constraints,
+flow and sign-off configuration have not changed since 3dcd5c3, and F10's layout is the
+same to the byte as run F9's, which was released as release 1.1 (tag `v1.1`, sign-off
+with `--release` on commit 372828c, run record F9). Release 1.0 (run F8, tag `v1.0`) left
+hold at FF at +5.29 ps.
 
 Items that the requirements or the specification ask for and that stay open are listed
 below and in `signoff/pending`; none of them is a sign-off check.
@@ -44,15 +48,12 @@ below and in `signoff/pending`; none of them is a sign-off check.
   each y where the sides are swapped. Two bench beats show it and are listed as misses,
   and `signoff/pending` holds it with its figures.
 
-F9's layout is run F7's database up to the detailed route (commits 399786d to 2603856;
-the build folder was emptied at F7's start), with run F8's routed ECO (commit a18c52f) and
-the swap stage, the final database, the GDS and the views built again on commit 3dcd5c3
-(run records F8 and F9). The closing pass, a `make signoff` from an empty build
-folder on the final flow, is run F10, on commit 3dcd5c3 in a build folder of its own. It
-built every stage from synthesis to the final database in 4 h 53 min, and each stage's
-database has the same SHA-256 as the one that F7, F8 or F9 built, so F10's layout is F9's
-to the byte. Its own sign-off run and `make checks` had not been run when this was written
-(run record F10).
+Every figure below comes from F10 unless its row names another run. F10's build folder
+holds 162 files besides its logs, and each is the same to the byte as the one that runs
+F7, F8 and F9 built step by step (F7's database up to the detailed route, F8's routed ECO
+and F9's swap stage, final database, GDS and views), except for dates in the GDS, SPEF and
+view SDC files and the compiled simulations of `make checks`; its sign-off report equals F9's in all 97 figures but the RTL simulation
+time (run record F10, section 3).
 
 ## Targets and results
 
@@ -61,24 +62,24 @@ with the run and commit that made it (runs are recorded in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | +2.7 ps at SS (`u_sweep.range_left[3]` to `u_sweep.order_left[124]`), TT +162.2, FF +234.3, mode `func`; every mode and corner met | F9 sign-off, 3dcd5c3 |
-| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | met with the margin: +7.91 ps at FF (`u_clip.stage5_step2[42]` to the scan input of `u_clip.stage5_step[43]`), +21.2 at SS, +13.2 at TT, both modes | F9 sign-off, 3dcd5c3 |
-| Clock slew | 60 ps at TT | 45.5 ps, 0 of 22,213 register clock pins over | F9 sign-off, 3dcd5c3 |
-| Placed timing, before the tree | within 47 ps | -122.4 ps before the placement's setup repair, +0.12 ps after it, -9.2 ps after legalization | F7 placement (kept by F9), 399786d |
-| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8588 at `LANES` = 2 (was 0.9357 before R3), again in F9's sign-off bench | T7, 6e87194; F9 sign-off |
-| Bit-exact against the reference model | every pixel beat | all eleven runs pass against the exact-area model; two beats of `review` (tiles 56 and 58, findings E2 and X3) are listed misses, one dose each | M6, 06db268; F9 sign-off bench |
-| Standard cells | 141,000 planned at `LANES` = 2 (the unit estimates summed to 51,000); synthesis may hold 1.5 times | 154,274 after synthesis; 140,604 logic cells at sign-off | F7 synthesis (kept by F9), 399786d; F9 sign-off |
-| Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen); 54.52% at the floorplan (pending, `starting_utilization`) | F7 floorplan (kept by F9), 399786d |
-| Port skew | within 5% of the period of the mean (47.05 ps) | 40.4 ps at SS (`u_front.u_ingress.back_data[24]`) | F9 sign-off, 3dcd5c3 |
-| Static IR drop | 3% per rail | 1.49% (10.4 mV) on VDD, 0.95% (6.7 mV) on VSS, block alone | F9 sign-off, 3dcd5c3 |
-| DRC, LVS | clean | no judged DRC marker (89 of 442 windows), LVS clean | F9 sign-off, 3dcd5c3 |
-| Gate-level simulation, equivalence | pass | pass on the synthesized and the final netlist | F9 sign-off, 3dcd5c3 |
-| Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | F9 sign-off, 3dcd5c3 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 (survivors listed in the sign-off notes) | F9 sign-off, 3dcd5c3 |
-| Scan | chains of at most 500 flops, both domains | 48 chains, longest 467 | F7 placement (kept by F9), 399786d |
-| Project checks (`make checks`) | all pass | 6 of 6: scan (48 chains, 600 shifts), reset to known outputs (RTL and netlist), SLVT share 0.70%, outline, M7 tracks, abstract | F9, 3dcd5c3 |
-| Power, workload at TT | reported | 77.6 mW (SRAMs by their Liberty and assumed figures, an estimate) | F9 sign-off, 3dcd5c3 |
-| Detailed routing memory | clear of the machine's 48 GiB | route: 44.6 GB at 6 threads, 2 h 8 min (F7); routed ECO: 44.4 GB at 8 threads, 46 min of routing (F8). The memory is design data, and fewer threads do not lower it | F7, 399786d; F8, a18c52f |
+| Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | +2.7 ps at SS (`u_sweep.range_left[3]` to `u_sweep.order_left[124]`), TT +162.2, FF +234.3, mode `func`; every mode and corner met | F10 sign-off, 6626077 |
+| Hold | met at SS and FF, with at least 6 ps at FF for flat chip timing (specification, 15.9) | met with the margin: +7.91 ps at FF (`u_clip.stage5_step2[42]` to the scan input of `u_clip.stage5_step[43]`), +21.2 at SS, +13.2 at TT, both modes | F10 sign-off, 6626077 |
+| Clock slew | 60 ps at TT | 45.5 ps, 0 of 22,213 register clock pins over | F10 sign-off, 6626077 |
+| Placed timing, before the tree | within 47 ps | -122.4 ps before the placement's setup repair, +0.12 ps after it, -9.2 ps after legalization | F10 placement, 3dcd5c3 |
+| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8588 at `LANES` = 2 (was 0.9357 before R3), again in F10's sign-off bench | T7, 6e87194; F10 sign-off, 6626077 |
+| Bit-exact against the reference model | every pixel beat | all eleven runs pass against the exact-area model; two beats of `review` (tiles 56 and 58, findings E2 and X3) are listed misses, one dose each | M6, 06db268; F10 sign-off bench, 6626077 |
+| Standard cells | 141,000 planned at `LANES` = 2 (the unit estimates summed to 51,000); synthesis may hold 1.5 times | 154,274 after synthesis; 140,604 logic cells at sign-off | F10 synthesis, 3dcd5c3; F10 sign-off, 6626077 |
+| Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen); 54.52% at the floorplan (pending, `starting_utilization`) | F10 floorplan, 3dcd5c3 |
+| Port skew | within 5% of the period of the mean (47.05 ps) | 40.4 ps at SS (`u_front.u_ingress.back_data[24]`) | F10 sign-off, 6626077 |
+| Static IR drop | 3% per rail | 1.49% (10.4 mV) on VDD, 0.95% (6.7 mV) on VSS, block alone | F10 sign-off, 6626077 |
+| DRC, LVS | clean | no judged DRC marker (89 of 442 windows), LVS clean | F10 sign-off, 6626077 |
+| Gate-level simulation, equivalence | pass | pass on the synthesized and the final netlist | F10 sign-off, 6626077 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | F10 sign-off, 6626077 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 (survivors listed in the sign-off notes) | F10 sign-off, 6626077 |
+| Scan | chains of at most 500 flops, both domains | 48 chains, longest 467 | F10 placement, 3dcd5c3 |
+| Project checks (`make checks`) | all pass | 6 of 6: scan (48 chains, 600 shifts), reset to known outputs (RTL and netlist), SLVT share 0.70%, outline, M7 tracks, abstract | F10, 6626077 |
+| Power, workload at TT | reported | 77.6 mW (SRAMs by their Liberty and assumed figures, an estimate) | F10 sign-off, 6626077 |
+| Detailed routing memory | clear of the machine's 48 GiB | route: 44.2 GB at 6 threads, 1 h 42 min by the router's log; routed ECO: 43.8 GB at 6 threads, 51 min 33 s of routing (F10). F8's routed ECO peaked at 44.4 GB at 8 threads: the memory is design data, and fewer threads do not lower it | F10, 3dcd5c3; F8, a18c52f |
 
 Figures that rest on the SRAMs' typical-only views (their timing, power and IR drop) are
 estimates.
@@ -171,9 +172,10 @@ threads detailed routing peaked at 47.3 GB in the routed ECO of run F3, and at 8
 machine's 47 GiB, so it was set to 6. At 6 threads run F7 peaked at 44.6 GB and routed
 for 2 h 8 min, against F6's 1 h 22 min at 8: the peak is design data, and fewer threads do
 not lower it. The count stays at 6 so that F7's stages repeat. F8's routed ECO ran at 8
-threads and peaked at 44.4 GB. Runs repeat exactly only at the same thread counts, so the
-released layout is rebuilt from an empty build folder with `make route ROUTE_THREADS=6`
-and then `make signoff ROUTE_THREADS=8`. `make signoff` rebuilds everything to the GDS and the
+threads and peaked at 44.4 GB. Runs are held to repeat only at a fixed thread count, but
+run F10 showed that plain `make signoff` at the default counts rebuilds the released
+layout from an empty build folder: its routed ECO at 6 threads came out the same to the
+byte as F8's at 8 (run record F10); no other pair of counts was compared. `make signoff` rebuilds everything to the GDS and the
 hand-off views (`build/frac_slice/views/`: GDS, abstract LEF, Liberty at SS, TT and FF,
 one SPEF for every corner, netlist, the SDC of each mode, and the timing and pin reports;
 `make help-views` lists how each is built), then runs the whole `signoff` and
@@ -183,8 +185,8 @@ elaborate some of the RTL's port expressions, and on the synthesized netlist), t
 share, the outline (the starting utilization is held to the pending row
 `starting_utilization`), the reserved M7 tracks and the abstract LEF. The integration notes
 (`doc/integration.rst`) give the figures of the views for the chip's top level. It runs
-outside CI. Run F3 took about four and a half hours from
-an empty build folder: placement 41 minutes, tree 9, global route 25, detailed route 72,
-ECO 51, final and GDS 5, and the whole sign-off 60 with the own checks and views beside
-it. The ECO of run F4 took 57 minutes: 7 for the repair and 50 for routing and the
-extraction after it.
+outside CI. Run F10 took 5 h 3 min from an empty build folder to the views, with the
+detailed route held for 14 minutes while another sign-off used the memory: synthesis 4
+minutes, floorplan 1, placement 35, tree 13, global route 35, detailed route 2 h 6 min,
+ECO repair 6, routed ECO 67, swap stage 3, final database and GDS 3, views 10; the
+sign-off and `make checks` then took 51 minutes (run record F10).
