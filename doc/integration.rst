@@ -20,7 +20,9 @@ second ``make signoff`` in the same build folder, on commit 6626077 with
 every stage kept by its content stamps, ran the sign-off and ``make
 checks``. Figures marked "F10 sign-off" are from that
 ``signoff run -j 8 signoff/frac_slice.toml``, whose verdict is SIGNOFF
-PASS in modes ``func`` and ``shift`` (30 checks). Figures marked "F10
+PASS in modes ``func`` and ``shift`` (30 checks). A release run on the
+same build folder (``--release``, commit 1e3b8df) also passed with every
+release bar, and this layout is release 1.2. Figures marked "F10
 views" were measured by ``make views`` on F10's final database, which
 writes them to ``build/frac_slice/views/timing.rpt`` and ``pins.rpt``.
 Figures marked "F10 placement" come from F10's placement stage.

@@ -159,7 +159,26 @@ Cells                           150,835 after synthesis, 140,604 logic cells
 Wire                            782,594 um, 1,573,336 vias
 ==============================  ==============================================
 
-4 State
+4 Release sign-off
+==================
+
+``signoff run -j 8 signoff/frac_slice.toml --release --out
+build/signoff/release`` in the same clone and build folder, with the tree at
+commit 1e3b8df (the documents of sections 2 and 3 committed), from 07:33
+to 08:12 UTC:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 544 s
+   PASS  faults       8 of 8 items passed, 614 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS frac_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its report gives ``release: true``, nothing left unrun, and the figures of
+section 3. This is release 1.2, tagged ``v1.2``.
+
+5 State
 =======
 
 F10 is the clean pass of the final flow: one ``make signoff`` invocation

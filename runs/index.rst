@@ -43,8 +43,8 @@ F8     F7's route, ECO and swap    2      sign-off,         +2.7      0         
        of a18c52f and 107ce38             release
 F9     F8's routed ECO, swap of    2      sign-off          +2.7      0          +7.91      0         0      18,820      154,274
        3dcd5c3
-F10    empty build, 3dcd5c3;       2      sign-off          +2.7      0          +7.91      0         0      18,820      154,274
-       sign-off on 6626077
+F10    empty build, 3dcd5c3;       2      sign-off,         +2.7      0          +7.91      0         0      18,820      154,274
+       sign-off on 6626077                release
 =====  ==========================  =====  ================  ========  =========  =========  ========  =====  ==========  =========
 
 F5's slack is that of its ECO before repair, on the routed layout, which

@@ -16,19 +16,20 @@ ASAP7 kit, with eight SRAMs, clocked at 941 ps, with an 8-bit register ring on a
 F9's): sorter SRAMs at the west end, the two trapezoid-queue SRAMs on the north edge, the four tile SRAMs at the east end, pins of the
 polygon stream on the west edge and of the pixel stream on the east edge.*
 
-**Status: signed off from one clean pass (run F10); release 1.1 is the released
-layout.** F10 is `make signoff` from an empty build folder on the final flow: it built
-every stage from synthesis to the GDS and the views on commit 3dcd5c3, and a second `make
+**Status: signed off from one clean pass, release 1.2 (run F10).** F10 is `make
+signoff` from an empty build folder on the final flow: it built every stage from synthesis to the GDS and the views on commit 3dcd5c3, and a second `make
 signoff` in the same build folder, on commit 6626077 with every stage kept by its content
 stamps, ran the whole sign-off and `make checks`. The sign-off gave **SIGNOFF PASS** in
 modes `func` and `shift`: 30 checks passed, among them the locked limits and the record of
 figures (`runs/signoff.csv`, 18 of 18), and none failed or stayed open. `make checks`
-passed all six of the project's own checks (run record F10). Hold at FF leaves +7.91 ps,
-above the 6 ps that the block must leave for the chip's flat timing. The RTL, constraints,
-flow and sign-off configuration have not changed since 3dcd5c3, and F10's layout is the
-same to the byte as run F9's, which was released as release 1.1 (tag `v1.1`, sign-off
-with `--release` on commit 372828c, run record F9). Release 1.0 (run F8, tag `v1.0`) left
-hold at FF at +5.29 ps.
+passed all six of the project's own checks (run record F10). A release run on the same build
+folder, `signoff run signoff/frac_slice.toml --release` on commit 1e3b8df, passed with
+every release bar, 30 checks, `release: true` (run record F10, section 4). Release 1.2 is
+tagged `v1.2`, on the commit that states it here. Hold at FF leaves +7.91 ps, above the
+6 ps that the block must leave for the chip's flat timing. The RTL, constraints, flow and
+sign-off configuration have not changed since 3dcd5c3, and F10's layout is the same to the
+byte as run F9's, released as release 1.1 (tag `v1.1`). Release 1.0 (run F8, tag `v1.0`)
+left hold at FF at +5.29 ps.
 
 Items that the requirements or the specification ask for and that stay open are listed
 below and in `signoff/pending`; none of them is a sign-off check.
