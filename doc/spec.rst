@@ -516,6 +516,45 @@ each as a quotient and a remainder below ``|S|``. The rasterizer gives every
 boundary before the walk start the height ``(0, 0)``. The slice is held in the
 clipper's last stage until the rasterizer has issued its last pixel group.
 
+7.4 Crossing sides
+------------------
+
+The rounded sides of a slice can cross inside it (section 5.3). The clipper
+compares them at both ends, from the unclipped ``xa`` and ``xb`` of section
+7.1:
+
+.. code-block:: text
+
+   g0 = xa_R - xa_L,   g1 = xb_R - xb_L
+   crossing = (g0 < 0 < g1) or (g1 < 0 < g0)
+
+A crossing slice has one inverted end ``E``, the row ``y0`` when ``g0 < 0``
+and ``y1`` otherwise. Counting ``t`` in sixteenths from ``E`` into the slice,
+the sides are ``x_R(t) = r0 + rho t`` and ``x_L(t) = l0 + lambda t``, where
+``r0`` and ``l0`` are the sides' x at ``E``, ``rho = S_R`` and
+``lambda = S_L`` when ``E`` is ``y0``, and both change sign when ``E`` is
+``y1``. The inversion depth ``delta = l0 - r0`` and the closing rate
+``sigma = rho - lambda`` are positive integers, so the sides meet at the apex
+``t* = delta / sigma``, below ``h``, and
+
+.. code-block:: text
+
+   xc = r0 + rho delta / sigma = r0 + xq + xr / sigma,   (xq, xr) = floor division of rho delta by sigma
+
+The inverted triangle ``T`` has the base ``r0 .. l0`` at ``E`` and the apex
+``(xc, t*)``. Nothing of the slice is covered inside ``T``.
+
+Because each rounded side lies within ``2^-13 + 2^-21`` sixteenth of its exact
+edge (section 3.2) and the exact sides of a simple polygon never cross,
+``delta`` is at most 257. A slice with ``delta`` of 512 or more cannot come
+from a simple polygon, and the clipper does not mark it as crossing. The
+clipper hands the rasterizer, with the slice, the crossing flag, ``r0``
+saturated to 55-bit signed, ``delta`` (9 bits), the signs of ``rho`` and
+``lambda`` and ``sigma`` (50 bits). The magnitudes ``|rho| = |S_R|`` and
+``|lambda| = |S_L|`` are the divisors it already hands over. Saturating
+``r0`` changes no test of section 8.5, because a boundary ``X`` of the field
+lies inside a span of ``T`` only within ``|rho| h < 2^52`` of ``r0``.
+
 8 Rasterizer
 ============
 
@@ -588,7 +627,8 @@ The lane forms ``D = W_R - W_L`` at full width and splits it at the unit
 
    m = floor(D / 2^37),   k = D - m 2^37,   result = max(0, m)
 
-The exact result is ``max(0, floor((D - d_R + d_L) / 2^37))`` with
+In a slice whose rounded sides do not cross, the exact result is
+``max(0, floor((D - d_R + d_L) / 2^37))`` with
 ``d = w e / |S|`` below ``2^25``, so it differs from ``max(0, m)`` only in
 the two windows below, which the lane flags.
 
@@ -621,16 +661,17 @@ cross inside the slice. The model check of the lane arithmetic found no
 difference in 3,655,497 random such pixels, of which 12,253 were resolved by
 the serial compare.
 
-Where the two rounded sides cross inside a slice, the lanes clamp the pixel's
-signed area once, while this section counts nothing at each ``y`` where the
-right side lies left of the left one. For the sides of a simple polygon this
-happens at a V bottom, where both rounded sides end within ``2^-12``
-sixteenth of the shared vertex, or at a notch, where a vertex of one side
-lies within ``2^-12`` sixteenth of the other side. The two definitions then
-differ by less than ``2^-5`` unit, and the lanes' result is one unit below
-``floor(4096 a)`` where ``4096 a`` lies that close above a whole number. This
-is open (design review, findings E2 and X3). Review tiles 56 and 58 show it
-in the bench as two listed misses.
+Where the two rounded sides cross inside a slice (section 7.4), the lanes'
+difference counts the pixel's part of the inverted triangle ``T`` as negative
+area, while this section counts nothing there. Such a pixel is corrected by
+section 8.5.
+
+The area is defined slice by slice. When the inner sides of two different
+spans of one polygon cross after rounding, as in a U shape whose two arms
+come within ``2^-13`` sixteenth of each other, each slice counts its own
+covered area and the pixel sums both, so the thin overlap, below ``2^-12``
+sixteenth wide, is counted twice. The reference model sums the same way, and
+the testbench holds the result of such a case (section 16.3).
 
 8.4 Pipeline
 ------------
@@ -641,6 +682,113 @@ the shared products (while the lanes form the crossed columns), and the lane
 result with its window flags. The heights at the ``E + 1`` boundaries of a
 group are the walk's base plus zero to ``E`` steps, each one add and one
 compare against ``|S|``. The pixel port's skid register follows.
+
+8.5 Crossing correction
+-----------------------
+
+For a pixel of a crossing slice the exact area is the lanes' signed area
+plus the area ``C`` of ``T`` inside the pixel's column. With
+``F(X)`` the area of ``T`` left of ``x = X``, ``C = F(X1) - F(X0)``. A
+vertical line through a triangle cuts off a smaller triangle at one vertex,
+so ``F`` is a sum of at most three terms, each over one denominator:
+
+.. code-block:: text
+
+   2 F(X) = [X in span_R] (X - r0)^2 / |rho|  -  [X in span_L] (X - l0)^2 / |lambda|  +  [X > xc] delta^2 / sigma
+
+   span_R = (r0, xc]   if rho > 0,      (xc, r0)   if rho < 0,      empty if rho = 0
+   span_L = (l0, xc]   if lambda > 0,   (xc, l0)   if lambda < 0,   empty if lambda = 0
+
+in units of ``2^-20`` square sixteenth. The half-open spans make ``F``
+continuous at ``X = xc``. With ``xc = r0 + xq + xr / sigma`` and ``X``, ``r0``
+integers, ``X > xc`` exactly when ``X - r0 > xq``, so every test is an integer
+compare. Where ``T`` lies wholly on one side of ``X`` the terms give ``0`` or
+``delta^2 / (2 sigma)``, the area of ``T``. The area of ``T`` is at most
+``delta t* / 2 < 257 * 16 / 2`` units of ``2^-20`` square sixteenth, so in the
+lanes' units of ``2^-40``
+
+.. code-block:: text
+
+   c = 2^20 (2 F(X1) - 2 F(X0)),   0 <= c <= 257 * 2^24 < 2^33 - 2^25
+
+Twice the exact area is ``D + n_L / |S_L| - n_R / |S_R| + c`` with
+``n = w e`` of section 8.2 (a vertical side's ``|S|`` taken as 1). With
+``m`` and ``k`` as in section 8.3, a crossing slice flags a lane result in
+one of two windows:
+
+==============  ============================================  =================================
+Window          Condition                                     Result
+==============  ============================================  =================================
+Crossing upper  ``k >= 2^37 - 2^33``, ``m >= 0``              ``m + 1`` when ``Ec >= 0``, else ``m``
+Lower           ``k < 2^25``, ``m >= 1``, ``e_R > 0``          ``m - 1`` when ``Ec < 0``, else ``m``
+==============  ============================================  =================================
+
+where
+
+.. code-block:: text
+
+   Ec = N_L / |S_L| + N_R / |S_R| + N_s / sigma + T_K
+   N_L = n_L + 2^20 ([X0 in span_L] (X0 - l0)^2 - [X1 in span_L] (X1 - l0)^2)
+   N_R = 2^20 ([X1 in span_R] (X1 - r0)^2 - [X0 in span_R] (X0 - r0)^2) - n_R
+   N_s = 2^20 delta^2 ([X1 > xc] - [X0 > xc])
+   T_K = k - 2^37 (upper window),   k (lower window)
+
+Twice the exact area is ``(m + 1) 2^37 + Ec`` in the upper window and
+``m 2^37 + Ec`` in the lower one, so the result is ``floor(4096 a)`` in both.
+Outside the two windows the remainders and ``c`` together move ``k`` by more
+than ``-2^25`` and less than ``2^33 - 2^25``, which keeps it inside
+``0 .. 2^37``, so ``max(0, m)`` is exact. A pixel with ``m < 0`` has an exact
+area below one unit and gives 0. The serial compare of section 8.3 is not
+used in a crossing slice, and the slice's other pixels keep the lanes'
+result.
+
+When both boundaries lie in one span, the two squares of that side collapse to
+one product, ``(X1 - r0)^2 - (X0 - r0)^2 = 2^24 (X0 + X1 - 2 r0)``, so each of
+``N_L`` and ``N_R`` is two products at most: ``w e`` and one of
+``x^2``, ``-x^2`` or ``2^24 (x0 + x1)`` with ``x = X - r0`` or ``X - l0``.
+Inside a span ``|X - r0| <= |rho| t* < 2^52``, so the products stay below
+``2^104`` and ``N_L`` and ``N_R`` below ``2^125`` in magnitude.
+
+8.6 Crossing resolver
+---------------------
+
+One serial unit, ``frac_cross_resolve`` (``u_raster.u_cross``), decides a
+flagged pixel of a crossing slice and holds the rasterizer meanwhile, as the
+serial compare of section 8.3 does. It takes the lane's ``w``, ``e``, ``k``
+and window, the column, and the slice's crossing record, and runs four
+phases:
+
+===========  ======  ==========================================================
+Phase        Cycles  Work
+===========  ======  ==========================================================
+Apex         57      ``(xq, xr)`` of ``|rho| delta / sigma`` by restoring
+                     division, one quotient bit a cycle, with floor rounding for
+                     negative ``rho``; the span and apex tests of both
+                     boundaries
+Numerators   53      ``N_L`` and ``N_R``, each in one Horner pass over 53
+                     multiplier bits: ``N <- 2 N + b_i a - b'_i (w e)`` with the
+                     ``w e`` term aligned to end in the same cycle
+Compare      274     ``Ec`` by three restoring dividers and an online sign
+                     test, one bit position a cycle from ``2^125`` down to
+                     ``2^-148``
+Result       1       ``Ec >= 0``
+===========  ======  ==========================================================
+
+The compare works on the terms as sign and magnitude. In each cycle every
+divider gives the quotient bit of ``|N| / d`` at the weight ``2^j``, and
+``T_K`` its bit there, and a 5-bit signed register takes
+``Dj <- 2 Dj + sum of signed bits``. The tails below ``2^j`` of the four terms
+lie strictly between ``-4`` and ``4`` units of ``2^j``, so ``Ec > 0`` once
+``Dj >= 4`` and ``Ec < 0`` once ``Dj <= -4``. Undecided, ``Dj`` lies within
+``-3 .. 3`` and stays within 5 bits. ``Ec`` is a multiple of
+``1 / (|S_L| |S_R| sigma)``, which is at least ``2^-145``. If the test is still
+undecided at ``2^-148``, then ``|Ec| < 7 * 2^-148 < 2^-145`` and so
+``Ec = 0``. The decision is therefore exact without any product of the
+denominators. A term with a zero numerator is left out.
+
+A flagged crossing pixel holds the rasterizer for about 390 cycles. Crossing
+slices occur only at V bottoms and notches, and only about one of their
+pixels in sixteen falls in the upper window.
 
 
 9 Accumulator and drain
@@ -1797,9 +1945,13 @@ there, and then holds it to 54.5% within the rounding of the outline rule;
 without the row it fails (fault ``unlisted_utilization`` of the sign-off
 configuration).
 
-Open after the change:
+A second functional change followed, for findings E2 and X3 of the design
+review: where the rounded sides cross inside a slice, the lanes counted the
+inverted triangle as negative area and gave one unit less than section 8.3
+in rare pixels (review tiles 56 and 58 were listed misses). The clipper now
+marks crossing slices (section 7.4), and one serial unit corrects their
+flagged pixels (sections 8.5 and 8.6). The outline, the pins and the macro
+places stay as released. The added logic raises the starting utilization
+again, and the row ``starting_utilization`` gives the new figure.
 
-- findings E2 and X3 (section 8.3), where the rounded sides cross inside a
-  slice. They stay in the open lists (``lane_crossing_sides`` and the listed
-  misses of review tiles 56 and 58);
-- whatever the sign-off run still lists as open.
+Open after the changes: whatever the sign-off run still lists as open.
