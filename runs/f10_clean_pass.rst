@@ -43,6 +43,9 @@ Views            06:12         10 min      Liberty, LEF, netlist and timing repo
                                            differ only in their dates
 ===============  ============  ==========  ==========================================
 
+From the empty build folder to the views, F10 took 5 h 3 min, the holds of
+the detailed route included.
+
 Synthesis to the detailed route repeat F7 to the byte, so the flow gives one
 layout for one set of inputs at one thread count, and F9's layout up to the
 detailed route is the layout that this commit builds.
@@ -135,8 +138,17 @@ SDC file that their command lines name. The build folders of F10 and F9
 each hold 162 files outside the logs; they are equal to the byte except
 the dates in the GDS, the three SPEF files and the two view SDCs, and the
 compiled simulations of ``make checks``, which hold their own addresses.
+The layout picture that the final stage draws, the one in the README, is
+the same to the byte as F9's.
 
-The figures of F10, therefore the same as F9's:
+The figures of F10, therefore the same as F9's, are given below. Sign-off
+counts the standard cells of the flat synthesized netlist, the SRAMs aside,
+and its logic cells leave out buffers and tie cells. The flow's synthesis
+report gives 154,274 cells for the same synthesis, counted unit by unit
+before the netlist is flattened and with the eight SRAMs (run record F7,
+section 2). Once the units are flattened, the cleanup that follows removes
+the cells that drive nothing read in the whole slice, so the written
+netlist holds 3,431 standard cells fewer.
 
 ==============================  ==============================================
 Figure                          F10 sign-off
@@ -155,7 +167,8 @@ DRC, LVS                        0, clean
 Mutants                         26 of 30, 18 of 20
 Coverage                        100% of lines and branches
 Throughput, workload            0.8588 pixels per lane per cycle
-Cells                           150,835 after synthesis, 140,604 logic cells
+Cells                           150,835 in the flat synthesized netlist,
+                                140,604 of them logic cells
 Wire                            782,594 um, 1,573,336 vias
 ==============================  ==============================================
 

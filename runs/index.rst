@@ -56,7 +56,13 @@ and swap stage (run record F8), and F9's on F8's routed ECO with a new swap
 stage (run record F9). F10 is the pass of ``make signoff`` from an empty build
 folder on F9's flow; its layout is F9's to the byte, and its own sign-off,
 on commit 6626077 with every stage kept by its stamps, gave F9's figures
-(run record F10). Area is the synthesized standard-cell area. Hold is the worst hold slack
+(run record F10). Area is the synthesized standard-cell area. Cells of the
+P runs and of F6 to F10 are the flow's synthesis report, counted unit by
+unit before the netlist is flattened and with the SRAMs. Cells of F1 to F4
+are sign-off's count of the flat netlist's standard cells (run records F1
+and F3), which is lower, and F5 repeats F3's. F10's sign-off counts
+150,835 where the flow reports 154,274 (run record F10, section 3). Hold
+is the worst hold slack
 before any hold repair. P6's slack is before its setup repair at placement
 (-2.3 ps after it); P6 is the placement of the full pass F3. P1 and P2 were run on the working tree before the
 units were committed, so their source is given as the nearest commit.
@@ -133,3 +139,5 @@ were removed, with 100% of lines and branches covered.
    f8_slew_split
    f9_capture_clock
    f10_clean_pass
+   route_threads
+   ci_times
