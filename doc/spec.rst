@@ -555,6 +555,26 @@ saturated to 55-bit signed, ``delta`` (9 bits), the signs of ``rho`` and
 ``r0`` changes no test of section 8.5, because a boundary ``X`` of the field
 lies inside a span of ``T`` only within ``|rho| h < 2^52`` of ``r0``.
 
+The apex lies on both sides inside the slice, so ``xc`` lies between
+``max(lo_L, lo_R)`` and ``min(hi_L, hi_R)``, taken from ``min(xa, xb)`` and
+``max(xa, xb)`` of section 7.1 before the field cut, and ``T`` lies
+within
+
+.. code-block:: text
+
+   xt_lo = min(r0, max(lo_L, lo_R)),   xt_hi = max(l0, min(hi_L, hi_R))
+
+The clipper hands over the columns that this range touches, from
+``floor(xt_lo / 16 F)`` to ``ceil(xt_hi / 16 F) - 1``, clamped to the field. A
+crossing slice whose range touches no column of the field is not marked. The
+range needs only compares, and it is exact where it matters: a column outside
+it has ``c = 0``.
+
+A slice whose rounded sides cross by 512 or more units comes only from a
+polygon whose exact sides cross, which the interface excludes. The lanes then
+give ``max(0, m)`` with the windows of section 8.3, which can differ from
+section 8.3, and the testbench has no such case.
+
 8 Rasterizer
 ============
 
@@ -714,7 +734,7 @@ lanes' units of ``2^-40``
 Twice the exact area is ``D + n_L / |S_L| - n_R / |S_R| + c`` with
 ``n = w e`` of section 8.2 (a vertical side's ``|S|`` taken as 1). With
 ``m`` and ``k`` as in section 8.3, a crossing slice flags a lane result in
-one of two windows:
+a column of its range (section 7.4) in one of two windows:
 
 ==============  ============================================  =================================
 Window          Condition                                     Result
@@ -738,9 +758,9 @@ Twice the exact area is ``(m + 1) 2^37 + Ec`` in the upper window and
 Outside the two windows the remainders and ``c`` together move ``k`` by more
 than ``-2^25`` and less than ``2^33 - 2^25``, which keeps it inside
 ``0 .. 2^37``, so ``max(0, m)`` is exact. A pixel with ``m < 0`` has an exact
-area below one unit and gives 0. The serial compare of section 8.3 is not
-used in a crossing slice, and the slice's other pixels keep the lanes'
-result.
+area below one unit and gives 0. A column outside the range has ``c = 0``,
+so it keeps the windows and the serial compare of section 8.3, which are
+exact there.
 
 When both boundaries lie in one span, the two squares of that side collapse to
 one product, ``(X1 - r0)^2 - (X0 - r0)^2 = 2^24 (X0 + X1 - 2 r0)``, so each of
@@ -766,11 +786,13 @@ Apex         57      ``(xq, xr)`` of ``|rho| delta / sigma`` by restoring
                      negative ``rho``; the span and apex tests of both
                      boundaries
 Numerators   53      ``N_L`` and ``N_R``, each in one Horner pass over 53
-                     multiplier bits: ``N <- 2 N + b_i a - b'_i (w e)`` with the
-                     ``w e`` term aligned to end in the same cycle
-Compare      274     ``Ec`` by three restoring dividers and an online sign
+                     multiplier bits: ``N <- 2 N + b_i a + s b'_i e``, with
+                     ``b`` the square's multiplier, ``b'`` the bits of ``w``
+                     aligned to end in the same cycle, ``s = +1`` for ``N_L``
+                     and ``-1`` for ``N_R``
+Compare      to 274  ``Ec`` by three restoring dividers and an online sign
                      test, one bit position a cycle from ``2^125`` down to
-                     ``2^-148``
+                     ``2^-148``, ending at the decision
 Result       1       ``Ec >= 0``
 ===========  ======  ==========================================================
 
@@ -786,9 +808,11 @@ undecided at ``2^-148``, then ``|Ec| < 7 * 2^-148 < 2^-145`` and so
 ``Ec = 0``. The decision is therefore exact without any product of the
 denominators. A term with a zero numerator is left out.
 
-A flagged crossing pixel holds the rasterizer for about 390 cycles. Crossing
-slices occur only at V bottoms and notches, and only about one of their
-pixels in sixteen falls in the upper window.
+The compare ends in the cycle that decides, and only a tie runs to
+``2^-148``. A flagged crossing pixel holds the rasterizer for the 111 cycles
+of the first two phases and the compare, about 100 to 120 cycles on V bottoms
+and stars, and 385 cycles for a tie. Crossing slices occur only at V bottoms
+and notches, and only pixels of the columns that ``T`` can touch are flagged.
 
 
 9 Accumulator and drain
