@@ -27,6 +27,7 @@
     "rtl/frac_area_product.sv",
     "rtl/frac_lane.sv",
     "rtl/frac_area_resolve.sv",
+    "rtl/frac_cross_resolve.sv",
     "rtl/frac_raster.sv",
     "rtl/frac_drain.sv",
     "rtl/frac_accum.sv",
@@ -59,6 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=review",
+      "+test=crossing",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=backpressure",

@@ -233,12 +233,13 @@ there.
        form and the present lanes clamp the pixel's signed area once. The
        result differed in 3 of 280,881 such columns.
      - serious
-     - Open. The specification keeps section 8.3, and the lanes clamp
-       once per pixel. For a simple polygon the two differ by less than
-       ``2^-5`` unit, at V bottoms only (specification, section 8.3).
-     - Review tile 56 (one listed miss of ``+test=review``); model check
-       ``lane_crossing`` (six V bottoms one unit low, none of 482,191
-       random crossing pixels); pending row ``lane_crossing_sides``
+     - The clipper marks crossing slices, and one serial unit adds the
+       inverted triangle's share of the pixel exactly in the columns that
+       it can touch (specification, sections 7.4, 8.5 and 8.6; section 5
+       below).
+     - Review tile 56 of ``+test=review``, now with no listed miss;
+       ``+test=crossing``; model check ``lane_crossing`` (directed, aimed
+       and random crossing pixels)
    * - E3
      - In the ``lo`` column a negative remainder gave 192 where 191 is
        right (20 of 40,066 such pixels), and ``max(0, .)`` was missing from
@@ -330,12 +331,96 @@ cross differed, and every stated bound held (largest start quotient
        A five-vertex simple polygon (review tile 58) gives 1 by section 8.3
        in pixel (12, 45) and 0 from the lanes.
      - minor
-     - Section 8.3 and finding E2 name both cases. Open with E2.
-     - Review tile 58 (listed miss); model check ``lane_crossing``
+     - Section 8.3 and finding E2 name both cases, and the crossing
+       correction covers both.
+     - Review tile 58 of ``+test=review``, now with no listed miss; the
+       notch tiles of ``+test=crossing``; model check ``lane_crossing``
    * - X4
      - Not checked: the inner edges of two different spans of one polygon
        (a U shape) that cross after rounding would each count the overlap.
      - note
-     - None. The model and the lanes compute each slice alike, so the bench
-       cannot see it, and the overlap is below ``2^-12`` sixteenth wide.
-     - Not covered
+     - Section 8.3 states that each slice counts its own area, so the
+       pixel sums both and the overlap, below ``2^-12`` sixteenth wide, is
+       counted twice, as the model does.
+     - The U-shaped tile of ``+test=crossing``, whose pixel (6, 20) holds
+       1,408 units (dose 6) with the overlap counted twice and would hold
+       1,407 (dose 5) with it counted once
+
+5 Review of the crossing correction
+===================================
+
+The crossing correction of findings E2 and X3 (specification, sections 7.4,
+8.3, 8.5 and 8.6) was written into the specification before any RTL. A
+separate review pass then got only the requirements and sections 1, 2, 3.2,
+5.3, 7 and 8 of the specification. It built its own exact reference, which
+integrates the covered width piece by piece, and its own integer copy of the
+method as written, with the online sign test bit by bit. It compared them on
+7,340,122 pixels of 63,781 simple polygons (V bottoms, thin nearly parallel
+wedges, notches of both orientations, stars) and 45,000 raw side pairs with
+``delta`` from 1 to 511, and on 20,032 pixels of 313 directed slices: the
+apex on a column boundary, ``r0`` and ``l0`` on a boundary, the apex on a
+sub-row boundary and in the first and last sub-row from both ends, ``h = 1``,
+vertical sides, ``T`` across both field edges, ``r0`` saturated, a thin ``T``
+across 60 columns and 272 exact-tie slices. Each directed slice ran with six
+lane-enable patterns, and none changed a result. Apart from finding X8 no
+pixel differed, and every stated bound held (largest ``delta`` of a simple
+polygon 230, largest numerator ``2^123.8``, the 5-bit register within 8, and
+every test still undecided at ``2^-148`` a tie). Its findings are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X5
+     - The crossing upper window flagged every pixel of a crossing slice in
+       the top sixteenth of a unit, also in columns that ``T`` never
+       reaches. The triangle (0, 0), (1024, 0), (518, 15) flags seven
+       pixels, six of them with ``c = 0``, and holds the rasterizer 2,695
+       cycles for a 32-cycle slice. On 2,151 random star polygons the holds
+       would give 0.67 pixel per lane per cycle.
+     - serious
+     - The clipper hands over the columns that ``T`` can touch, from
+       compares alone, and only those take the crossing windows
+       (specification, 7.4 and 8.5). Other columns keep section 8.3.
+     - The triangle as tile 13 of ``+test=crossing``, whose 64 columns
+       take the crossing windows in column 32 alone (model); the workload
+       figure of ``+test=workload``
+   * - X6
+     - The Horner step of section 8.6 subtracted ``w e`` for both
+       numerators, while ``N_L`` adds ``n_L``. Triangle (85, 125),
+       (231, -215), (193, 140), column 11, gives ``Ec = +12,815,929``
+       exactly and ``-46,370,361`` by the step as written.
+     - minor
+     - The step adds ``w e`` for ``N_L`` and subtracts it for ``N_R``
+       (specification, 8.6).
+     - The triangle as tile 14 of ``+test=crossing``; the aimed pixels of
+       model check ``lane_crossing`` in both windows, of which 5,441 of
+       100,002 differ with the sign of ``n_L`` turned (plant
+       ``crossing_left_sign``)
+   * - X7
+     - The compare's cycle count did not say whether it ends at the
+       decision, so the hold per flagged pixel was either 385 or about 210
+       cycles. Decisions came by cycle 111 of the compare on every raw
+       pair, 98 on average on V bottoms and 120 on stars, and only ties ran
+       the full 274.
+     - note
+     - The compare ends at its decision (specification, 8.6).
+     - Resolver cycle counts of the unit test of the RTL (decided and tie),
+       run record X2; the workload figure
+   * - X8
+     - A slice whose sides cross by 512 units or more is not marked, and
+       its result was not stated. A raw pair with ``delta = 65,536`` gives 0
+       where section 8.3 gives 4. Only a polygon whose exact sides cross
+       gives such a slice.
+     - note
+     - Stated as outside the interface (specification, 7.4). For
+       ``delta`` from 258 to 511 the method stayed exact in 14,967 raw
+       slices.
+     - Not covered: the interface excludes such input, and no test
+       drives it

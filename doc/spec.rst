@@ -514,7 +514,8 @@ For each side the clipper hands the rasterizer ``p``, ``q``, ``|S|``, the
 walk start's lag behind ``c_first``, the start height, and one to four steps,
 each as a quotient and a remainder below ``|S|``. The rasterizer gives every
 boundary before the walk start the height ``(0, 0)``. The slice is held in the
-clipper's last stage until the rasterizer has issued its last pixel group.
+clipper's last stage until the rasterizer has issued its last pixel group,
+and a crossing slice until its groups have left the pipeline (section 8.6).
 
 7.4 Crossing sides
 ------------------
@@ -546,12 +547,14 @@ The inverted triangle ``T`` has the base ``r0 .. l0`` at ``E`` and the apex
 
 Because each rounded side lies within ``2^-13 + 2^-21`` sixteenth of its exact
 edge (section 3.2) and the exact sides of a simple polygon never cross,
-``delta`` is at most 257. A slice with ``delta`` of 512 or more cannot come
-from a simple polygon, and the clipper does not mark it as crossing. The
+``delta`` is at most 257. A slice with ``delta`` of 384 or more cannot come
+from a simple polygon, and the clipper does not mark it as crossing, which
+keeps ``c`` within the bound of section 8.5. The
 clipper hands the rasterizer, with the slice, the crossing flag, ``r0``
 saturated to 55-bit signed, ``delta`` (9 bits), the signs of ``rho`` and
-``lambda`` and ``sigma`` (50 bits). The magnitudes ``|rho| = |S_R|`` and
-``|lambda| = |S_L|`` are the divisors it already hands over. Saturating
+``lambda`` and the column range below. The magnitudes ``|rho| = |S_R|`` and
+``|lambda| = |S_L|`` are the divisors it already hands over, and the
+resolver forms ``sigma``, below ``2^49``, from them and the two signs. Saturating
 ``r0`` changes no test of section 8.5, because a boundary ``X`` of the field
 lies inside a span of ``T`` only within ``|rho| h < 2^52`` of ``r0``.
 
@@ -570,7 +573,7 @@ crossing slice whose range touches no column of the field is not marked. The
 range needs only compares, and it is exact where it matters: a column outside
 it has ``c = 0``.
 
-A slice whose rounded sides cross by 512 or more units comes only from a
+A slice whose rounded sides cross by 384 or more units comes only from a
 polygon whose exact sides cross, which the interface excludes. The lanes then
 give ``max(0, m)`` with the windows of section 8.3, which can differ from
 section 8.3, and the testbench has no such case.
@@ -723,13 +726,13 @@ in units of ``2^-20`` square sixteenth. The half-open spans make ``F``
 continuous at ``X = xc``. With ``xc = r0 + xq + xr / sigma`` and ``X``, ``r0``
 integers, ``X > xc`` exactly when ``X - r0 > xq``, so every test is an integer
 compare. Where ``T`` lies wholly on one side of ``X`` the terms give ``0`` or
-``delta^2 / (2 sigma)``, the area of ``T``. The area of ``T`` is at most
-``delta t* / 2 < 257 * 16 / 2`` units of ``2^-20`` square sixteenth, so in the
+``delta^2 / (2 sigma)``, the area of ``T``. The area of ``T`` is
+``delta t* / 2 < 383 * 16 / 2`` units of ``2^-20`` square sixteenth, so in the
 lanes' units of ``2^-40``
 
 .. code-block:: text
 
-   c = 2^20 (2 F(X1) - 2 F(X0)),   0 <= c <= 257 * 2^24 < 2^33 - 2^25
+   c = 2^20 (2 F(X1) - 2 F(X0)),   0 <= c < 383 * 2^24 < 2^33 - 2^25
 
 Twice the exact area is ``D + n_L / |S_L| - n_R / |S_R| + c`` with
 ``n = w e`` of section 8.2 (a vertical side's ``|S|`` taken as 1). With
@@ -781,15 +784,19 @@ phases:
 ===========  ======  ==========================================================
 Phase        Cycles  Work
 ===========  ======  ==========================================================
-Apex         57      ``(xq, xr)`` of ``|rho| delta / sigma`` by restoring
-                     division, one quotient bit a cycle, with floor rounding for
-                     negative ``rho``; the span and apex tests of both
-                     boundaries
-Numerators   53      ``N_L`` and ``N_R``, each in one Horner pass over 53
-                     multiplier bits: ``N <- 2 N + b_i a + s b'_i e``, with
-                     ``b`` the square's multiplier, ``b'`` the bits of ``w``
-                     aligned to end in the same cycle, ``s = +1`` for ``N_L``
-                     and ``-1`` for ``N_R``
+Apex         68      ``|rho| delta`` in 9 cycles, then ``(xq, xr)`` of
+                     ``|rho| delta / sigma`` by restoring division, one
+                     quotient bit a cycle, with floor rounding for negative
+                     ``rho`` (``xq`` is 53-bit signed), and the span and apex
+                     tests of both boundaries
+Numerators   108     ``N_L`` and then ``N_R``, each in one Horner pass over 53
+                     multiplier bits on one shared carry-save level and
+                     126-bit adder: ``N <- 2 N + b_i a + s b'_i e``, with
+                     the multiplicand ``a = +-2^20 |x|`` and multiplier bits
+                     ``b_i`` of ``|x|`` (``a = +-2^44``, ``b = |x0 + x1|``
+                     when both boundaries lie in the span), ``b'`` the 25
+                     bits of ``w`` aligned to end in the same cycle, and
+                     ``s = +1`` for ``N_L`` and ``-1`` for ``N_R``
 Compare      to 274  ``Ec`` by three restoring dividers and an online sign
                      test, one bit position a cycle from ``2^125`` down to
                      ``2^-148``, ending at the decision
@@ -809,10 +816,18 @@ undecided at ``2^-148``, then ``|Ec| < 7 * 2^-148 < 2^-145`` and so
 denominators. A term with a zero numerator is left out.
 
 The compare ends in the cycle that decides, and only a tie runs to
-``2^-148``. A flagged crossing pixel holds the rasterizer for the 111 cycles
-of the first two phases and the compare, about 100 to 120 cycles on V bottoms
-and stars, and 385 cycles for a tie. Crossing slices occur only at V bottoms
-and notches, and only pixels of the columns that ``T`` can touch are flagged.
+``2^-148``. With the operand and test cycles, a job takes 177 cycles before
+the compare, 273 to 379 cycles (291 on average) when the compare decides and
+452 cycles for a tie, measured on the unit. Crossing slices occur only at V
+bottoms and notches, and only pixels of the columns that ``T`` can touch are
+flagged.
+
+The resolver reads the crossing record from the clipper's last stage, so a
+crossing slice stays there until its pixel groups have left the rasterizer's
+pipeline, not only until the last group is issued. The clipper keeps one
+crossing record for its last two stages, and a second crossing slice waits in
+stage 4 until the first has left. A stream without crossing slices runs
+cycle for cycle as before.
 
 
 9 Accumulator and drain
@@ -1360,10 +1375,13 @@ A slice whose sides need a division waits 15 cycles for the walk starts and
 15 more when a side also needs its step (section 7.2). The rasterizer issues
 one pixel group a cycle, so a slice takes ``ceil((c_last - c_first + 1) / E)``
 cycles and an end-of-tile entry one cycle. A pixel flagged for the serial
-compare of section 8.3 holds the rasterizer for about 80 cycles. On the
-sustained workload 311 of the 5,822 slices wait for a division (375 sides),
-36 of them also for a step, and 12 of the 28,849 lane results are flagged.
-These counts come from the reference model.
+compare of section 8.3 holds the rasterizer for about 80 cycles, and one for
+the crossing resolver of section 8.6 for 273 to 452 cycles. On the sustained
+workload 311 of the 5,822 slices wait for a division (375 sides), 36 of them
+also for a step, and 12 of the 28,849 lane results are flagged for the
+serial compare. 29 slices cross, with 51 lane results, of which 2 are
+flagged for the crossing resolver. These counts come from the reference
+model.
 
 14.8 Accumulator and drain
 --------------------------
@@ -1418,12 +1436,16 @@ the rasterizer. Over the whole workload the front end takes 14,812 cycles
 against 30,720 for 48 tiles at 640 cycles, the sweep 12,361 and the
 rasterizer 16,355 lane cycles at ``E`` = 2.
 
-The sustained-workload run of the slice at ``LANES`` = 2 with exact lanes
-(run T7, on the RTL of commit 6e87194) measured 0.8588 pixels per lane per
-cycle, with every pixel beat matching the reference model. Its 48 tiles took
-28,618 cycles, 596.2 a tile on average, so the average meets the budget of
-640 cycles and the figure meets the bound of 0.8. Before the change, run T6
-on commit 83105ce measured 0.9357 and 26,266 cycles. A tile's cycles run from
+The sustained-workload run of the slice at ``LANES`` = 2 with the crossing
+correction (run T8) measured 0.8404 pixels per lane per cycle, with every
+pixel beat matching the reference model. Its 48 tiles took 29,242 cycles,
+609.2 a tile on average, so the average meets the budget of 640 cycles and
+the figure meets the bound of 0.8. Two lane results of the workload go to
+the crossing resolver (reference model). Against run T7, tiles 31, 32, 35
+and 37 took 312, 272, 13 and 14 cycles more, tile 34 one cycle less, and the
+other tiles 14 cycles more in all. Run T7 (exact lanes, commit 6e87194)
+measured 0.8588 and 28,618 cycles, and run T6 on commit 83105ce, before the
+exact lanes, 0.9357 and 26,266 cycles. A tile's cycles run from
 the last pixel beat of the tile before it, and for tile 0 from the first beat
 accepted, so tile 0 includes the fill of the pipeline. The tiles that took
 more than 640 cycles are listed below.
@@ -1432,9 +1454,9 @@ more than 640 cycles are listed below.
 Tiles      Kind                   Cycles
 =========  =====================  ================
 0          Dense fill             810
-31, 32     45-degree and general  826, 1,021
-34, 35     45-degree and general  1,283, 1,111
-37         45-degree and general  831
+31, 32     45-degree and general  1,138, 1,293
+34, 35     45-degree and general  1,282, 1,124
+37         45-degree and general  845
 41, 42     Ellipse                838, 833
 43         Comb                   1,029
 44 to 47   Comb                   1,507 to 1,553
@@ -1474,6 +1496,8 @@ Standard-cell area, run P5     17,553.7 um2: 52.06% starting utilization
 Standard-cell area, run F3     17,523.8 um2: 51.99% starting utilization
 Standard-cell area, run P7     18,824.9 um2: 54.53% starting utilization,
                                with the exact lanes and eight macros
+Standard-cell area, run X3     19,905.3 um2: 57.22% starting utilization,
+                               with the crossing correction
 =============================  ===========================================
 
 15.2 Macros
@@ -1635,15 +1659,21 @@ wires: in run F7 nine register clock pins read up to 74.3 ps at TT, all
 below two BUFx8 leaves, one whose 12 sinks spread over 141 um of the
 clipper's stage-4 clock and one of 24 sinks in the north-west of the core.
 The fastest flavour of the same buffer still gave 71.8 ps there, so the
-slew comes from the wires, not the driver. The routed ECO therefore splits,
-before it balances the port registers, every leaf whose slowest sink reads
-more than 62 ps at SS on the routed parasitics (``flow/eco_slew.tcl``).
-Over the 25 slowest leaves of F7 the slew at TT ran between 0.82 and 0.86
-of the slew at SS, so 62 ps at SS is about 52 ps at TT. The leaf's sinks
-fall into two groups by place, the leaf moves to the middle of the group
-nearer to it, and a second buffer of the same master, on the leaf's input
-net, drives the other group from its middle. On F7's routed layout five
-leaves read over 62 ps at SS, and the next one 59.4 ps.
+slew comes from the wires, not the driver. The global-route stage therefore
+splits, after its repair and before the port-leaf split, every leaf whose
+slowest sink reads more than 60 ps at SS on the global routes
+(``flow/eco_slew.tcl``), and routes the new nets again, so that the routed
+ECO times their wires on its extraction. Over the 25 slowest leaves of F7
+the slew at TT ran between 0.82 and 0.86 of the slew at SS, so 60 ps at SS
+is at most 51.6 ps at TT, and the rest of the 60 ps covers what detailed
+routing adds. The leaf's sinks fall into two groups by place, the leaf moves
+to the middle of the group nearer to it, and a second buffer of the same
+master, on the leaf's input net, drives the other group from its middle. On
+release 1.2's clock tree the stage split eight leaves, the five that the
+routed ECO of F8 to F10 split and three of the clipper's stage-6 clock gate,
+and the worst clock pin fell from 89.1 to 46.4 ps at TT (run record G1).
+Until release 1.2 the routed ECO made this split, at 62 ps at SS on the
+routed parasitics.
 
 15.9 Routing and timing
 -----------------------
@@ -1751,9 +1781,11 @@ stage made ten clock buffers faster, among them that parent, and read hold
 Run F10, the clean pass of the final flow from an empty build folder,
 built the same layout and its sign-off read the same 7.91 ps (run record
 F10).
-Splitting slow leaves at the global-route stage, as the port-leaf split
-was moved there, would let the ECO time their wires on its extraction; the
-flow does not do it yet, and the swap stage makes up for it.
+After release 1.2 the slow-leaf split moved to the global-route stage
+(section 15.8), so the routed ECO times those wires on its extraction. The
+ECO's own port-leaf split, from 35 ps on the routed layout, still times its
+new nets on no wire, because it exists to catch the port registers that
+detailed routing makes late and can only run after the route.
 
 The slice is one level with no hardened blocks inside, so its sign-off timing
 is its flat timing.
@@ -1818,10 +1850,12 @@ Check                  Comparison                                         Measur
 ``lane_method``        The lanes' integers against the exact area over    None of 3,655,497 pixels whose rounded
                        501,000 random slices (1,002,000 sides), pixels    sides do not cross differ; 12,253 of
                        whose rounded sides cross counted apart            them went to the serial compare
-``lane_crossing``      The same for the 482,191 random pixels whose       Open (findings E2, X3): none of the
-                       rounded sides cross inside the slice, six V        random pixels differ, all seven
-                       bottoms found by a search over edge pairs, and     directed pixels lie one unit below
-                       the notch of review tile 58                        section 8.3
+``lane_crossing``      The lanes with the crossing correction against     None of 7 directed, 100,002 aimed and
+                       the exact area where the rounded sides cross: the  1,000,002 random pixels differ; without the
+                       seven directed pixels of findings E2 and X3,       correction 7, 52,069 and 0 of them are one
+                       pixels aimed within 2^-5 unit above a whole        unit low (run record X2)
+                       number and random crossing pixels, from
+                       ``model/gen_crossing.py``
 ``exact_form``         The exact form of the R3 study against the exact   None of 917,286 random and 70,801 case
                        area over 126,000 random slices and every lane     pixels differ. Pixels of sides crossing
                        result of eight cases. Pixels whose rounded sides  inside the slice: none of 121,553 and 269
@@ -1854,7 +1888,9 @@ fixed-point edges. Two doses change, both in pixels that hold exactly
 The lanes give the model's area in every workload pixel.
 
 The option ``--plant NAME`` breaks one step of the model in memory, and
-every plant fails at least one check. ``lane_single_height`` takes each side
+every plant fails at least one check. ``crossing_no_apex`` drops the term
+``N_s`` of section 8.5 and ``crossing_left_sign`` turns the sign of ``n_L``
+in the Horner step of section 8.6, and both fail ``lane_crossing``. ``lane_single_height`` takes each side
 at its mid height, which is exact unless the side meets a column boundary
 inside the slice, and ``lane_unresolved`` drops the serial compare of
 section 8.3 from the lanes' integers and fails ``lane_method``.
@@ -1894,6 +1930,12 @@ Run                                  Covers                                     
                                      sides cross (E2, X3), and tile 57 ties in both windows of
                                      section 8.3 (X1) and a side that starts on a column
                                      boundary (X2)
+``+test=crossing``                   Pixels whose rounded sides cross inside a slice, bit-exact:      E2, X3, X4,
+                                     a V bottom, notches at the bottom, at the top and mirrored,      X5, X6
+                                     crossings next to a column boundary and a sub-row boundary,
+                                     in the first and the last sub-row, sides cut by the field's
+                                     left and right edges, a vertical side, an exact tie, a
+                                     three-row slice, and the U of finding X4
 ``+test=random +seed=1``, ``2``      Random simple polygons over the field and band edges             1
 ``+test=backpressure``               Random gaps on the polygon stream and random runs of 1 to 16
                                      cycles of ``tready`` on the pixel stream
@@ -1920,25 +1962,28 @@ Run                                  Covers                                     
                                      coincident edges (sections 5.2 and 5.4)
 ===================================  ===============================================================  ==============
 
-The lanes differ from the exact model only where the rounded sides cross
-inside a slice (finding E2, section 8.3), and the testbench accepts such
-pixels only as listed misses. For each case, ``model/gen_cases.py`` writes a
-list (``tests/cases/NAME.miss.hex``) of the pixel beats whose doses the
-model's copy of the lanes' integers changes. Each entry holds the beat's
-index among the case's pixel beats and the whole beat as the lanes give it.
-The list starts with its count, so a case without misses has a list of count
-0, and a missing list fails the run. A pixel beat that differs from the exact
-one passes only if its index is listed and it equals the listed beat exactly.
-Every other pixel beat is held to the exact model. At its end a run fails if
-a listed beat arrived other than as listed, or if the run played the whole
-case and a listed beat never arrived. Each run prints the listed beats it
-saw, and the doses in them, on the line before ``BENCH PASS``. The review
-case holds the two listed beats: a V bottom in tile 56 and a notch in tile
-58, whose pixels hold 129 units by section 8.3 and 128 from the lanes, which
-a filler of 128 units turns into dose 1 against 0. The lists of the other
-seven cases are empty.
+The testbench keeps a list of accepted pixel beats for each case
+(``tests/cases/NAME.miss.hex``), which ``model/gen_cases.py`` writes from the
+model's copy of the lanes' integers, with the crossing correction of section
+8.5. Each entry holds the beat's index among the case's pixel beats and the
+whole beat as the lanes give it. The list starts with its count, and a
+missing list fails the run. A pixel beat that differs from the exact one
+passes only if its index is listed and it equals the listed beat exactly.
+At its end a run fails if a listed beat arrived other than as listed, or if
+the run played the whole case and a listed beat never arrived. Every list
+now has the count 0, so every pixel beat is held to the exact model. Review
+tiles 56 and 58, a V bottom and a notch whose pixels hold 129 units by
+section 8.3, were listed misses of 128 units until the crossing correction.
 
-The eleven runs cover every line and branch of the RTL but one, measured by
+The run ``crossing`` holds twelve directed tiles made by
+``model/gen_crossing.py`` (written to ``model/crossing_cases.py``), each a
+simple polygon with one pixel that the lanes without the correction give one
+unit low across a dose step, and a U-shaped polygon of finding X4. Its
+arms' rounded inner sides overlap by 95 to 111 units of ``2^-20`` sixteenth
+across one slice, and pixel (6, 20) sums both slices to 1,408 units (dose 6),
+where counting the overlap once would give 1,407 (dose 5).
+
+The twelve runs cover every line and branch of the RTL but one, measured by
 the coverage check of sign-off. The saturation of ``ERR_OVERFLOW`` at 65,535
 needs 65,536 overflowed pixels, over 500,000 cycles, and is excluded with
 that reason.
@@ -1975,7 +2020,8 @@ inverted triangle as negative area and gave one unit less than section 8.3
 in rare pixels (review tiles 56 and 58 were listed misses). The clipper now
 marks crossing slices (section 7.4), and one serial unit corrects their
 flagged pixels (sections 8.5 and 8.6). The outline, the pins and the macro
-places stay as released. The added logic raises the starting utilization
-again, and the row ``starting_utilization`` gives the new figure.
+places stay as released. The added logic, 1,080 um2 of cells, raises the
+starting utilization to 57.22% (section 15.1), and the row
+``starting_utilization`` and the outline check now hold it to 57.2%.
 
 Open after the changes: whatever the sign-off run still lists as open.

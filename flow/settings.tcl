@@ -80,8 +80,9 @@ set die_width    259.200
 set die_height   162.000
 
 # Starting utilization in the frozen outline once the exact lanes of review
-# case R3 were in (run P7), which the floorplan check holds within 2 points
-set frozen_utilization 0.545
+# case R3 and the crossing correction of findings E2 and X3 were in, which
+# the floorplan check holds within 2 points
+set frozen_utilization 0.572
 
 # Macro keep-outs, in um
 set macro_halo   2.0

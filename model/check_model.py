@@ -66,6 +66,17 @@ def planted_plain_compare(left, right):
     return left.remainder > right.remainder
 
 
+def planted_no_apex(record, beyond):
+    return 0
+
+
+HORNER = frac_model.horner
+
+
+def planted_left_sign(multiplicand, multiplier, weight, excess, sign):
+    return HORNER(multiplicand, multiplier, weight, excess, -1)
+
+
 PLANTS = {
     "lane_single_height": ("side_integral", planted_single_height,  "random_exact, exact_polygons, workload_exact"),
     "lane_unresolved":    ("lane_near",     planted_lane_near,      "lane_method"),
@@ -76,6 +87,8 @@ PLANTS = {
     "dose_half_up":       ("dose",          planted_dose_half_up,   "drain"),
     "lo_without_borrow":  ("form_lo_rule",  planted_lo_without_borrow, "exact_form"),
     "plain_compare":      ("form_left_larger", planted_plain_compare, "exact_form"),
+    "crossing_no_apex":   ("apex_term",     planted_no_apex,        "lane_crossing"),
+    "crossing_left_sign": ("horner",        planted_left_sign,      "lane_crossing"),
 }
 
 
@@ -417,10 +430,11 @@ def lane_method_job(arguments):
     for number, left, right, y0, y1, column in random_pixels(seed, slices):
         if number != slice_number:
             crossing = rounded_sides_cross(left, right, y0, y1)
+            record = frac_model.crossing_record(left, right, y0, y1)
             slice_number = number
         sides = (frac_model.clip_side(left, y0, y1), frac_model.clip_side(right, y0, y1))
         exact = frac_model.covered_area(left, right, y0, y1, column)
-        lane = frac_model.lane_method_area(sides[0], sides[1], column)
+        lane = frac_model.lane_method_area(sides[0], sides[1], column, record)
         tally["count"] += 1
 
         # mix of the pixels compared
@@ -501,13 +515,16 @@ def exact_form_job(arguments):
     return tally, examples
 
 
-PROCESSES    = 3
-LANE_SLICES  = 501_000
-EXACT_SLICES = 9_000
-FORM_SLICES  = 126_000
-LANE_SEED    = 20
-EXACT_SEED   = 40
-FORM_SEED    = 60
+PROCESSES       = 3
+LANE_SLICES     = 501_000
+EXACT_SLICES    = 9_000
+FORM_SLICES     = 126_000
+CROSSING_COUNTS = (100_000, 1_000_000)
+LANE_SEED       = 20
+EXACT_SEED      = 40
+FORM_SEED       = 60
+AIMED_SEED      = 80
+CROSSING_SEED   = 90
 
 # ----------------------------------------------------------------------
 # Checks
@@ -559,25 +576,124 @@ E2_PAIRS = (
 )
 
 
-def check_lane_crossing(plant):
-    """Design review E2: pixels whose rounded sides cross inside the slice."""
-    slices, tally, examples = lane_results(plant)
-    directed = 0
+def crossing_window(left, right, y0, y1, column):
+    """Window of the crossing resolver that a lane result falls in, or None."""
+    sides = [frac_model.clip_side(definition, y0, y1) for definition in (left, right)]
+    terms = [frac_model.lane_side(side, column) for side in sides]
+    units, rest = divmod(terms[1][0] - terms[0][0], 1 << frac_model.UNIT_BITS)
+    return frac_model.crossing_window(units, rest, terms[1][2]), sides, terms, rest
+
+
+def new_crossing_tally():
+    return {key: 0 for key in ("count", "differ", "largest", "present_differ", "present_largest",
+                               "present_doses", "upper", "lower", "zero", "unmarked", "off_field",
+                               "off_range", "delta_largest")}
+
+
+def inversion_depth(left, right, y0, y1):
+    """delta of section 7.4, the rounded sides' inversion at the inverted end."""
+    gaps = [frac_model.side_x(right, y) - frac_model.side_x(left, y) for y in (y0, y1)]
+    return -min(gaps)
+
+
+def crossing_tally(tally, examples, pixel):
+    """One crossing pixel: the lanes with and without the resolver against the exact area."""
+    left, right, y0, y1, column = pixel.left, pixel.right, pixel.y0, pixel.y1, pixel.column
+    record = frac_model.crossing_record(left, right, y0, y1)
+    window, sides, terms, rest = crossing_window(left, right, y0, y1, column)
+    exact = frac_model.covered_area(left, right, y0, y1, column)
+    lane = frac_model.lane_method_area(sides[0], sides[1], column, record)
+    present = frac_model.lane_method_area(sides[0], sides[1], column)
+    tally["count"] += 1
+    delta = inversion_depth(left, right, y0, y1)
+    tally["delta_largest"] = max(tally["delta_largest"], delta)
+    if record is None:
+        # a slice is left unmarked by delta only beyond a simple polygon's bound
+        tally["unmarked" if delta >= frac_model.DELTA_LIMIT else "off_field"] += 1
+    elif not record.first <= column <= record.last:
+        tally["off_range"] += 1
+    elif window:
+        tally[window] += 1
+        tally["zero"] += frac_model.cross_resolve(record, sides[0], sides[1], column, terms, window, rest) == 0
+    if lane != exact:
+        tally["differ"] += 1
+        tally["largest"] = max(tally["largest"], abs(lane - exact))
+        if len(examples) < 2:
+            examples.append((pixel.kind, left, right, y0, y1, column, exact, lane))
+    if present != exact:
+        tally["present_differ"] += 1
+        tally["present_largest"] = max(tally["present_largest"], abs(present - exact))
+        tally["present_doses"] += dose_of(present) != dose_of(exact)
+
+
+def lane_crossing_job(arguments):
+    """Crossing pixels of one worker, aimed or random, from the crossing generator."""
+    import gen_crossing
+    kind, seed, count, plant = arguments
+    apply_plant(plant)
+    tally = new_crossing_tally()
+    examples = []
+    pixels = gen_crossing.aimed_pixels if kind == "aimed" else gen_crossing.random_pixels
+    for pixel in pixels(seed, count, processes=1):
+        crossing_tally(tally, examples, pixel)
+    return tally, examples
+
+
+def merge_tally(total, part):
+    for key, value in part.items():
+        total[key] = max(total[key], value) if key.endswith("largest") else total[key] + value
+
+
+def crossing_line(name, tally):
+    return (f"{name}: {tally['differ']} of {tally['count']} differ (largest {tally['largest']}/4096); "
+            f"{tally['upper']} upper and {tally['lower']} lower window, {tally['zero']} with Ec = 0, "
+            f"{tally['off_range']} outside the range of T, {tally['off_field']} in slices whose T misses the "
+            f"field, {tally['unmarked']} not marked by delta, delta at most {tally['delta_largest']}; present lanes "
+            f"{tally['present_differ']} differ (largest {tally['present_largest']}/4096, "
+            f"{tally['present_doses']} doses)")
+
+
+def check_lane_crossing(plant, counts):
+    """Design review E2: lanes with the crossing resolver where the rounded sides cross."""
+    # gen_crossing imports this module, so it can only be imported once this one is loaded
+    import gen_crossing
+    aimed_count, random_count = counts
+    directed = new_crossing_tally()
+    examples = []
     lines = []
-    for first, second, y0, y1, column in E2_PAIRS:
-        left, right = definition_of(*first), definition_of(*second)
-        if frac_model.side_x(right, y0) < frac_model.side_x(left, y0):
-            left, right = right, left
-        exact = frac_model.covered_area(left, right, y0, y1, column)
-        lane = frac_model.lane_method_area(frac_model.clip_side(left, y0, y1),
-                                           frac_model.clip_side(right, y0, y1), column)
-        directed += exact != lane
-        lines.append(f"rows {y0}..{y1} column {column}: section 8.3 {exact}, lanes {lane}")
-    detail = (f"{tally['crossing_differ']} of {tally['crossing']} random pixels whose rounded sides cross "
-              f"inside the slice differ from section 8.3 (largest {tally['crossing_largest']}/4096, "
-              f"{tally['dose_changes']} single-piece dose changes); {directed} of {len(E2_PAIRS)} "
-              f"directed crossings differ\n      " + "\n      ".join(lines))
-    return tally["crossing_differ"] == 0 and directed == 0 and tally["crossing"] > 0, detail
+    for pixel in gen_crossing.e2_pixels():
+        before = directed["differ"], directed["present_differ"]
+        crossing_tally(directed, examples, pixel)
+        lines.append(f"rows {pixel.y0}..{pixel.y1} column {pixel.column}: "
+                     f"{'differs' if directed['differ'] > before[0] else 'equal'}, present lanes "
+                     f"{'differ' if directed['present_differ'] > before[1] else 'equal'}")
+
+    # aimed and random pixels, a fixed share and seed per worker
+    groups = []
+    with multiprocessing.get_context("fork").Pool(PROCESSES) as pool:
+        for kind, seed, count in (("aimed", AIMED_SEED, aimed_count), ("random", CROSSING_SEED, random_count)):
+            share = -(-count // PROCESSES)
+            jobs = [(kind, seed + k, share, plant) for k in range(PROCESSES)]
+            tally = new_crossing_tally()
+            for part, part_examples in pool.map(lane_crossing_job, jobs):
+                merge_tally(tally, part)
+                examples += part_examples
+            groups.append((kind, tally, count))
+
+    lane_tally = lane_results(plant)[1]
+    detail = (f"{crossing_line('directed', directed)}\n      "
+              + "\n      ".join(crossing_line(kind, tally) for kind, tally, count in groups)
+              + f"\n      random pixels of lane_method whose rounded sides cross: "
+              f"{lane_tally['crossing_differ']} of {lane_tally['crossing']} differ\n      "
+              + "\n      ".join(lines))
+    for kind, left, right, y0, y1, column, exact, lane in examples[:3]:
+        detail += (f"\n      miss: {kind} rows {y0}..{y1} column {column}: exact {exact} lanes {lane}, "
+                   f"left XA {left.xa} S {left.s} ys {left.ys}, right XA {right.xa} S {right.s} ys {right.ys}")
+    passed = (directed["differ"] == 0 and directed["count"] == len(E2_PAIRS)
+              and all(tally["differ"] == 0 and tally["unmarked"] == 0 and tally["count"] >= count
+                      for kind, tally, count in groups)
+              and lane_tally["crossing_differ"] == 0)
+    return passed, detail
 
 
 def check_exact_form(plant, tile_results):
@@ -790,9 +906,21 @@ def check_workload_exact(workload):
     lane_worst = 0
     lane_dose_changes = 0
     lane_examples = []
+    crossing = {key: 0 for key in ("slices", "pixels", "upper", "lower")}
     for tile_result in result.tiles:
         fixed, lane_misses = fixed_point_pixels(tile_result)
-        lane_buffer = frac_model.lane_method_buffer(tile_result)
+        lane_buffer = frac_model.lane_method_buffer(tile_result, resolver=True)
+        for item, left, right in slices_with_sides(tile_result):
+            y0, y1 = slice_rows(item.entry)
+            record = frac_model.crossing_record(left, right, y0, y1)
+            if record is None:
+                continue
+            crossing["slices"] += 1
+            for column, area in item.lanes:
+                crossing["pixels"] += 1
+                window = crossing_window(left, right, y0, y1, column)[0]
+                if window and record.first <= column <= record.last:
+                    crossing[window] += 1
         pixels = pixel_comparison(tile_result)
         truncation, fixed_point = legitimate_differences(tile_result, pixels)
         truncation_count += len(truncation)
@@ -818,7 +946,10 @@ def check_workload_exact(workload):
               f"{polygon_worst}/4096, {polygon_dose_changes} dose changes; {truncation_count} pixels "
               f"from truncation by slice, {fixed_point_count} from fixed-point edges"
               f"\n      lane method: {lane_differ} pixels differ, largest {lane_worst}/4096, "
-              f"{lane_dose_changes} dose changes")
+              f"{lane_dose_changes} dose changes; {crossing['slices']} of "
+              f"{sum(len(tile_result.slices) for tile_result in result.tiles)} slices cross, "
+              f"{crossing['pixels']} lane results, {crossing['upper']} in the upper and "
+              f"{crossing['lower']} in the lower window of the crossing resolver")
     for tile, pixel, model, lane, changed in lane_examples[:3]:
         detail += f"\n      lane method: tile {tile} pixel {pixel} exact {model} lane {lane}"
     for miss in fixed_misses[:5]:
@@ -944,7 +1075,7 @@ def main():
         ("exact_polygons",  check_exact_polygons),
         ("workload_exact",  lambda: check_workload_exact(workload)),
         ("lane_method",     lambda: check_lane_method(arguments.plant)),
-        ("lane_crossing",   lambda: check_lane_crossing(arguments.plant)),
+        ("lane_crossing",   lambda: check_lane_crossing(arguments.plant, CROSSING_COUNTS)),
         ("exact_form",      lambda: check_exact_form(arguments.plant, form_results)),
         ("entry_x",         check_entry_x),
         ("ordering",        check_ordering),

@@ -524,10 +524,23 @@ def lane_near(left, right, column):
     return None
 
 
-def lane_method_area(left, right, column):
-    """Pixel area as the lanes form it, from clipped sides, clamped once per pixel."""
+def lane_method_area(left, right, column, crossing=None):
+    """Pixel area as the lanes form it, from clipped sides, clamped once per pixel.
+
+    crossing is the slice's crossing record (crossing_record), or None for a
+    slice whose rounded sides do not cross, or to model lanes without the
+    crossing resolver.
+    """
     terms = [lane_side(side, column) for side in (left, right)]
     units, rest = divmod(terms[1][0] - terms[0][0], 1 << UNIT_BITS)
+    if crossing is not None and crossing.first <= column <= crossing.last:
+        window = crossing_window(units, rest, terms[1][2])
+        if window == "upper":
+            units += cross_resolve(crossing, left, right, column, terms, window, rest) >= 0
+        elif window == "lower":
+            units -= cross_resolve(crossing, left, right, column, terms, window, rest) < 0
+        return max(0, units)
+
     near = lane_near(left, right, column)
     if near:
         # gap against the excess of each side, over both |S|, as the resolver
@@ -541,17 +554,30 @@ def lane_method_area(left, right, column):
     return max(0, units)
 
 
-def lane_method_slice(entry, slots):
+def lane_method_slice(entry, slots, resolver=False):
+    """Lane results of one slice, with the crossing resolver or without it."""
     y0 = ROW_HEIGHT * entry.row + entry.sub_row
     y1 = y0 + entry.height
+    crossing = crossing_record(slots[entry.left], slots[entry.right], y0, y1) if resolver else None
     left = clip_side(slots[entry.left], y0, y1)
     right = clip_side(slots[entry.right], y0, y1)
     first, last = column_span(left, right)
-    return [(column, lane_method_area(left, right, column)) for column in range(first, last + 1)]
+    return [(column, lane_method_area(left, right, column, crossing)) for column in range(first, last + 1)]
 
 
-def lane_method_buffer(tile_result):
-    """Tile buffer as the lanes would fill it from the tile's queue entries."""
+def lane_method_pixel(left, right, y0, y1, column):
+    """Lane result of one pixel from the slot definitions, with the crossing resolver."""
+    return lane_method_area(clip_side(left, y0, y1), clip_side(right, y0, y1), column,
+                            crossing_record(left, right, y0, y1))
+
+
+def lane_method_buffer(tile_result, resolver=False):
+    """Tile buffer as the lanes would fill it from the tile's queue entries.
+
+    Without the resolver these are the lanes before the crossing
+    correction; with it, the lanes from which the testbench's accepted beats
+    are written.
+    """
     buffer = [0] * (ROWS * COLUMNS)
     slots = [None] * SLOTS
     for word in tile_result.entries:
@@ -560,9 +586,241 @@ def lane_method_buffer(tile_result):
             slots[slot] = definition
         elif entry_kind(word) == KIND_SLICE:
             entry = unpack_slice(word)
-            for column, area in lane_method_slice(entry, slots):
+            for column, area in lane_method_slice(entry, slots, resolver):
                 accumulate(buffer, entry.row, column, area)
     return buffer
+
+
+# ----------------------------------------------------------------------
+# Crossing correction
+# ----------------------------------------------------------------------
+
+# The clipper's crossing record and the serial crossing resolver, bit by
+# bit, with every register width asserted. Used by the model's checks, never
+# for an expected result.
+
+R0_BITS          = 55
+DELTA_BITS       = 9
+DELTA_LIMIT      = 384
+SIGMA_BITS       = 50
+APEX_BITS        = 57
+MULTIPLIER_BITS  = 53
+WEIGHT_BITS      = 25
+EXCESS_BITS      = 49
+NUMERATOR_BITS   = 125
+SPAN_BITS        = 52
+TOP_WEIGHT       = 125
+BOTTOM_WEIGHT    = -148
+DIGIT_BITS       = 5
+DENOMINATOR_BITS = 145
+CROSS_WINDOW     = 1 << 33
+SQUARE_SHIFT     = 20
+PAIR_SHIFT       = 44
+
+
+@dataclass
+class CrossingRecord:
+    r0: int
+    delta: int
+    right_negative: bool
+    left_negative: bool
+    sigma: int
+    first: int
+    last: int
+
+
+def fits_signed(value, width):
+    return -(1 << (width - 1)) <= value < (1 << (width - 1))
+
+
+def saturate(value, width):
+    limit = 1 << (width - 1)
+    return max(-limit, min(limit - 1, value))
+
+
+def crossing_record(left, right, y0, y1):
+    """Crossing record of a slice from its slot definitions, None when the sides do not cross."""
+    gap_start = side_x(right, y0) - side_x(left, y0)
+    gap_end = side_x(right, y1) - side_x(left, y1)
+    if not (gap_start < 0 < gap_end or gap_end < 0 < gap_start):
+        return None
+
+    # inverted end and the sides counted from it
+    if gap_start < 0:
+        end, rho, lam = y0, right.s, left.s
+    else:
+        end, rho, lam = y1, -right.s, -left.s
+    r0 = side_x(right, end)
+    delta = side_x(left, end) - r0
+    sigma = rho - lam
+    if delta >= DELTA_LIMIT:
+        return None
+    assert 0 < delta and 0 < sigma < 1 << SIGMA_BITS, (delta, sigma)
+    assert delta < sigma * (y1 - y0)
+
+    # columns that the inverted triangle can touch, from compares alone
+    ends = [(min(side_x(side, y0), side_x(side, y1)), max(side_x(side, y0), side_x(side, y1)))
+            for side in (left, right)]
+    low = min(r0, max(ends[0][0], ends[1][0]))
+    high = max(r0 + delta, min(ends[0][1], ends[1][1]))
+    if high <= 0 or low >= FIELD_WIDTH * F:
+        return None
+    first = max(0, low // (ROW_HEIGHT * F))
+    last = min(COLUMNS - 1, -(-high // (ROW_HEIGHT * F)) - 1)
+    return CrossingRecord(saturate(r0, R0_BITS), delta, rho < 0, lam < 0, sigma, first, last)
+
+
+def crossing_window(units, rest, right_excess):
+    """Window of a lane result in a crossing slice: None, "upper" or "lower"."""
+    if rest >= (1 << UNIT_BITS) - CROSS_WINDOW and units >= 0:
+        return "upper"
+    if rest < NEAR_WINDOW and units >= 1 and right_excess > 0:
+        return "lower"
+    return None
+
+
+def restoring_division(dividend, divisor, bits):
+    """Quotient and remainder, one quotient bit a step from bit bits - 1 down."""
+    assert 0 <= dividend < 1 << bits and divisor > 0
+    quotient = 0
+    remainder = 0
+    for position in reversed(range(bits)):
+        remainder = 2 * remainder + ((dividend >> position) & 1)
+        bit = remainder >= divisor
+        if bit:
+            remainder -= divisor
+        quotient = 2 * quotient + bit
+    return quotient, remainder
+
+
+def cross_apex(record, rho_magnitude):
+    """(xq, xr), the floor division of rho delta by sigma."""
+    product = rho_magnitude * record.delta
+    assert product < 1 << APEX_BITS
+    quotient, remainder = restoring_division(product, record.sigma, APEX_BITS)
+    if record.right_negative and remainder:
+        quotient, remainder = -quotient - 1, record.sigma - remainder
+    elif record.right_negative:
+        quotient = -quotient
+    assert fits_signed(quotient, SPAN_BITS + 1) and 0 <= remainder < record.sigma
+    return quotient, remainder
+
+
+def cross_tests(record, rho_magnitude, lambda_magnitude, apex, x):
+    """Apex test and both span tests of boundary x, as integer compares against r0."""
+    offset = x - record.r0
+    assert fits_signed(offset, R0_BITS + 1)
+    beyond = offset > apex
+    if record.right_negative:
+        in_right = beyond and offset < 0
+    else:
+        in_right = rho_magnitude > 0 and offset > 0 and not beyond
+    if record.left_negative:
+        in_left = beyond and offset < record.delta
+    else:
+        in_left = lambda_magnitude > 0 and offset > record.delta and not beyond
+    return beyond, in_right, in_left
+
+
+def square_term(offsets, inside, sign):
+    """Multiplicand and multiplier of sign 2^20 ([X1 in span] x1^2 - [X0 in span] x0^2)."""
+    for offset, within in zip(offsets, inside):
+        assert not within or abs(offset) < 1 << SPAN_BITS, offset
+    if inside[0] and inside[1]:
+        # x1^2 - x0^2 = 2^24 (x0 + x1), as X1 - X0 = 2^24
+        total = offsets[0] + offsets[1]
+        return (sign if total >= 0 else -sign) << PAIR_SHIFT, abs(total)
+    if inside[1]:
+        return sign * abs(offsets[1]) << SQUARE_SHIFT, abs(offsets[1])
+    if inside[0]:
+        return -sign * abs(offsets[0]) << SQUARE_SHIFT, abs(offsets[0])
+    return 0, 0
+
+
+def horner(multiplicand, multiplier, weight, excess, sign):
+    """multiplicand multiplier + sign weight excess, one multiplier bit a step.
+
+    The weight's bits enter in the last WEIGHT_BITS steps, so both products
+    end in the same step.
+    """
+    assert 0 <= multiplier < 1 << MULTIPLIER_BITS
+    assert 0 <= weight < 1 << WEIGHT_BITS and 0 <= excess < 1 << EXCESS_BITS
+    total = 0
+    for position in reversed(range(MULTIPLIER_BITS)):
+        total = (2 * total + ((multiplier >> position) & 1) * multiplicand
+                 + sign * ((weight >> position) & 1) * excess)
+        assert fits_signed(total, NUMERATOR_BITS + 1)
+    assert abs(total) < 1 << NUMERATOR_BITS, total
+    return total
+
+
+def apex_term(record, beyond):
+    """N_s, the whole of T between the boundaries when only X1 lies past the apex."""
+    term = (record.delta * record.delta << SQUARE_SHIFT) * (beyond[1] - beyond[0])
+    assert 0 <= term < 1 << (2 * DELTA_BITS + SQUARE_SHIFT)
+    return term
+
+
+def online_sign(terms, constant):
+    """Sign of the sum of numerator / divisor over terms, plus an integer constant.
+
+    Each term is a restoring divider in sign and magnitude, and the signed
+    quotient bits of one weight are summed into a 5-bit register, from
+    2^125 down to 2^-148. Returns 1, -1, or 0 when still undecided at 2^-148.
+    """
+    dividers = [[numerator < 0, abs(numerator), divisor, 0] for numerator, divisor in terms if numerator]
+    denominator = 1
+    for negative, magnitude, divisor, remainder in dividers:
+        assert magnitude < 1 << NUMERATOR_BITS and divisor > 0
+        denominator *= divisor
+    assert denominator < 1 << DENOMINATOR_BITS
+    assert abs(constant) < 1 << UNIT_BITS
+
+    digits = 0
+    for weight in range(TOP_WEIGHT, BOTTOM_WEIGHT - 1, -1):
+        total = 0
+        for divider in dividers:
+            negative, magnitude, divisor, remainder = divider
+            remainder = 2 * remainder + ((magnitude >> weight) & 1 if weight >= 0 else 0)
+            bit = remainder >= divisor
+            divider[3] = remainder - divisor if bit else remainder
+            total += -bit if negative else bit
+        if weight >= 0:
+            bit = (abs(constant) >> weight) & 1
+            total += -bit if constant < 0 else bit
+        digits = 2 * digits + total
+        assert fits_signed(digits, DIGIT_BITS), digits
+        if digits >= 4:
+            return 1
+        if digits <= -4:
+            return -1
+    return 0
+
+
+def cross_resolve(record, left, right, column, terms, window, rest):
+    """Sign of Ec for a lane result of a crossing slice flagged in a window."""
+    x0 = ROW_HEIGHT * column * F
+    x1 = x0 + ROW_HEIGHT * F
+
+    # apex
+    apex = cross_apex(record, right.magnitude)[0]
+    tests = [cross_tests(record, right.magnitude, left.magnitude, apex, x) for x in (x0, x1)]
+    beyond = [test[0] for test in tests]
+
+    # numerators
+    right_offsets = [x - record.r0 for x in (x0, x1)]
+    left_offsets = [offset - record.delta for offset in right_offsets]
+    multiplicand, multiplier = square_term(right_offsets, [test[1] for test in tests], 1)
+    right_numerator = horner(multiplicand, multiplier, terms[1][1], terms[1][2], -1)
+    multiplicand, multiplier = square_term(left_offsets, [test[2] for test in tests], -1)
+    left_numerator = horner(multiplicand, multiplier, terms[0][1], terms[0][2], 1)
+    apex_numerator = apex_term(record, beyond)
+
+    # compare
+    constant = rest - (1 << UNIT_BITS) if window == "upper" else rest
+    return online_sign([(left_numerator, max(left.magnitude, 1)),
+                        (right_numerator, max(right.magnitude, 1)),
+                        (apex_numerator, record.sigma)], constant)
 
 
 # ----------------------------------------------------------------------

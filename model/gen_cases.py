@@ -11,7 +11,9 @@ import random
 import sys
 import tempfile
 
-from frac_model import dose, drain, lane_method_buffer, run, tile_frame, tile_statistics
+from crossing_cases import CROSSING_CASES
+from frac_model import (KIND_EDGE, KIND_SLICE, ROW_HEIGHT, SLOTS, dose, drain, entry_kind, lane_method_buffer, run,
+                        side_x, tile_frame, tile_statistics, unpack_edge, unpack_slice)
 from geometry import is_simple
 from stream import (FLAG_TILE, SLOT_MASK, Beat, Case, Segment, pack_slot, polygon_beats, tile_beats, write_case,
                     write_misses)
@@ -448,6 +450,34 @@ NOTCH_FIELD_ORIGIN = 2_000_000 - 64 * NOTCH_TILE
 NOTCH_POLYGON = [(90530678, -77043644), (-20624624, 17553031), (824, 300), (724, 208), (15435901, -13121844)]
 NOTCH_FILLER  = [(722, 194), (724, 194), (724, 198), (722, 198)]
 
+# Review finding X4: a U whose arms come within 2 / 67,725,652 sixteenth of
+# each other at the left arm's inner vertex V = (328, 112). The arms' inner
+# sides have slopes 0.01 unit apart that round to 41,574 and 41,573, so in
+# slice 96 to 112 the left arm's rounded right side lies 95 to 111 units of
+# 2^-20 sixteenth right of the right arm's rounded left side. Both slices
+# count the overlap, 103/4096 of an area unit in pixel (6, 20), which holds
+# 918 + 362 + 128 = 1408 and dose 6. The left arm's slice holds 918.0164
+# there, so with the overlap taken out of that slice the pixel would hold
+# 917 + 362 + 128 = 1407 and dose 5. Tile-local coordinates in a frame at
+# band_y0 = 80,000,000 and field_x0 = 32,000,000, with a filler of 128 units.
+U_BAND_TOP     = 5_000_000
+U_TILE         = 12
+U_FIELD_ORIGIN = 2_000_000 - 64 * U_TILE
+U_OVERLAP_ROW  = 6
+U_POLYGON = [(-2816594, -71048828), (-2816591, -71048828), (328, 112), (334, 339), (337, 339),
+             (-2684821, -67725313), (-2684817, -67725313), (340, 379), (335, 379)]
+U_FILLER  = [(320, 98), (322, 98), (322, 102), (320, 102)]
+
+# Review findings X5 and X6, tile-local. The triangle of X5 crosses at the
+# top of its one slice with the inverted triangle inside column 32, the only
+# column that takes the crossing windows; the other 63 keep section 8.3. In
+# the triangle of X6, column 11 lies in the upper window of section 8.3 next
+# to the crossing in column 12, and went wrong when the sign of n_L was.
+X5_TILE     = 13
+X6_TILE     = 14
+X5_TRIANGLE = [(0, 0), (1024, 0), (518, 15)]
+X6_TRIANGLE = [(85, 125), (231, -215), (193, 140)]
+
 # Review finding R3: pixels where a side crosses a column boundary inside the
 # slice, so that crossing heights from the rounded inverse slope can miss the
 # exact area. Shapes are tile-local and start at a row top. The comments give
@@ -643,6 +673,55 @@ def review_case():
     return builder.case
 
 
+def span_overlaps(vertices, band_top, field_origin, tuser):
+    """Slices of one polygon where a span's rounded right side passes the next span's left side.
+
+    Yields the slice rows and the overlap at both ends, in units of 2^-20
+    sixteenth, as the model's queue entries give the sides.
+    """
+    band_y0, field_x0 = tile_frame(band_top, field_origin, tuser)
+    beats = tile_beats(tuser, [[(x + field_x0, y + band_y0) for x, y in vertices]])
+    tile_result = run(beats, [Segment(band_top, field_origin, ALL_LANES, 0, len(beats))]).tiles[0]
+    slots = [None] * SLOTS
+    spans_by_rows = {}
+    for word in tile_result.entries:
+        if entry_kind(word) == KIND_EDGE:
+            slot, definition = unpack_edge(word)
+            slots[slot] = definition
+        elif entry_kind(word) == KIND_SLICE:
+            entry = unpack_slice(word)
+            y0 = ROW_HEIGHT * entry.row + entry.sub_row
+            spans_by_rows.setdefault((y0, y0 + entry.height), []).append((slots[entry.left], slots[entry.right]))
+    for (y0, y1), spans in spans_by_rows.items():
+        for (_, inner_left), (inner_right, _) in zip(spans, spans[1:]):
+            widths = [side_x(inner_left, y) - side_x(inner_right, y) for y in (y0, y1)]
+            if max(widths) > 0:
+                yield y0, y1, widths[0], widths[1]
+
+
+def crossing_case():
+    builder = Builder("crossing")
+
+    # directed crossings, each tile in a frame of its own
+    for entry in CROSSING_CASES:
+        builder.segment(entry["band_top"], entry["field_origin"])
+        builder.tile(entry["tile"], entry["polygons"])
+
+    # review finding X4, a U whose arms overlap after rounding across a whole slice
+    assert is_simple(U_POLYGON)
+    overlaps = [(y0, y1) for y0, y1, first, last in span_overlaps(U_POLYGON, U_BAND_TOP, U_FIELD_ORIGIN, U_TILE)
+                if first > 0 and last > 0]
+    assert (16 * U_OVERLAP_ROW, 16 * U_OVERLAP_ROW + 16) in overlaps, overlaps
+    builder.segment(U_BAND_TOP, U_FIELD_ORIGIN)
+    builder.tile(U_TILE, [U_POLYGON, U_FILLER])
+
+    # review findings X5 and X6
+    builder.segment(1000, 5000)
+    builder.tile(X5_TILE, [X5_TRIANGLE])
+    builder.tile(X6_TILE, [X6_TRIANGLE])
+    return builder.case
+
+
 def random_case(seed):
     rng = Random(seed)
     builder = Builder(f"random{seed}")
@@ -796,7 +875,7 @@ def errors_case():
 
 
 def all_cases():
-    return ([workload_case(), review_case()] + [random_case(seed) for seed in (1, 2, 3)]
+    return ([workload_case(), review_case(), crossing_case()] + [random_case(seed) for seed in (1, 2, 3)]
             + [config_case(), lanes_case(), errors_case()])
 
 
@@ -816,11 +895,11 @@ def workload_summary(result):
     return rows
 
 
-def lane_method_differences(result):
+def lane_method_differences(result, resolver):
     """Pixels where the lane arithmetic would change the expected area."""
     differences = []
     for tile_result in result.tiles:
-        lane = lane_method_buffer(tile_result)
+        lane = lane_method_buffer(tile_result, resolver)
         for pixel, (exact, approximate) in enumerate(zip(tile_result.buffer, lane)):
             if exact != approximate:
                 differences.append((tile_result.tile.index, divmod(pixel, 64), exact, approximate))
@@ -828,10 +907,10 @@ def lane_method_differences(result):
 
 
 def listed_misses(result):
-    """Pixel beats whose doses the lane arithmetic changes, as (index, lane beat)."""
+    """Pixel beats whose doses the lanes with the crossing resolver change, as (index, lane beat)."""
     misses = []
     for number, tile_result in enumerate(result.tiles):
-        beats, overflow = drain(lane_method_buffer(tile_result), tile_result.tile.index)
+        beats, overflow = drain(lane_method_buffer(tile_result, resolver=True), tile_result.tile.index)
 
         # Only pixel beats can be listed, so ERR_OVERFLOW must not change
         assert overflow == tile_result.overflow, tile_result.tile.index
@@ -843,18 +922,24 @@ def listed_misses(result):
 
 
 def print_lane_method(case, result, misses):
-    differences = lane_method_differences(result)
-    doses = [item for item in differences if dose(item[2]) != dose(item[3])]
-    print(f"  lane method: {len(differences)} pixels differ, {len(doses)} doses, "
-          f"{len(misses)} listed pixel beats")
-    if case.name != "review":
+    """Pixels that the lanes change, without and with the crossing resolver."""
+    lanes = {}
+    for resolver in (False, True):
+        differences = lane_method_differences(result, resolver)
+        doses = [item for item in differences if dose(item[2]) != dose(item[3])]
+        label = "with resolver" if resolver else "present lanes"
+        print(f"  {label}: {len(differences)} pixels differ, {len(doses)} doses")
+        for tile, pixel, exact, approximate in differences:
+            lanes.setdefault((tile, pixel), {"exact": exact})[resolver] = approximate
+    print(f"  {len(misses)} listed pixel beats")
+    if case.name not in ("review", "crossing"):
         return
-    for tile, (row, column), exact, approximate in differences:
-        changed = "same dose"
-        if dose(exact) != dose(approximate):
-            changed = f"dose {dose(exact)} against {dose(approximate)}"
-        print(f"    tile {tile:3} pixel ({row:2}, {column:2}): exact {exact:4} "
-              f"lane method {approximate:4}, {changed}")
+    for (tile, (row, column)), values in lanes.items():
+        exact = values["exact"]
+        present = values.get(False, exact)
+        resolved = values.get(True, exact)
+        print(f"    tile {tile:3} pixel ({row:2}, {column:2}): exact {exact:4} dose {dose(exact):2}, "
+              f"present lanes {present:4} dose {dose(present):2}, with resolver {resolved:4} dose {dose(resolved):2}")
 
 
 def generate(folder, quiet=False):

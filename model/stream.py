@@ -160,11 +160,11 @@ def write_case(folder, case, result):
 
 
 MISS_HEADER = """\
-// Listed misses of review finding R3. The present lanes take crossing heights
-// from the rounded inverse slope (specification, sections 7.2 and 8.2), and
-// their doses differ from the exact areas of section 8.3 in these pixel beats.
-// The first word is the number of beats. Each line after it holds the index
-// of a beat in the case's pixel beats and that beat as the lanes give it.
+// Accepted pixel beats where the lanes' integers, with the crossing
+// correction (specification, sections 8.3 and 8.5), give other doses than
+// the exact areas of section 8.3. The first word is the number of beats.
+// Each line after it holds the index of a beat in the case's pixel beats
+// and that beat as the lanes give it.
 """
 
 

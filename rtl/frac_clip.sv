@@ -23,7 +23,15 @@ module frac_clip (
     output logic [1:0][48:0]  span_divisor,
     output logic [1:0][6:0]   span_lag,
     output logic [1:0][73:0]  span_start,
-    output logic [1:0][4:1][73:0] span_step
+    output logic [1:0][4:1][73:0] span_step,
+
+    output logic              span_cross,
+    output logic [5:0]        span_cross_first,
+    output logic [5:0]        span_cross_last,
+    output logic [54:0]       span_r0,
+    output logic [8:0]        span_delta,
+    output logic              span_rho_sign,
+    output logic              span_lambda_sign
 );
 
     // ==================================================================
@@ -64,10 +72,11 @@ module frac_clip (
     logic [6:1]     stage_valid;
 
     logic           dividing;
+    logic           crossing_hold;
 
     assign entry_pass = entry_valid & ((entry[191:190] == KIND_SLICE) | (entry[191:190] == KIND_END));
     assign drain      = !stage_valid[6] | span_ready;
-    assign advance    = drain & !dividing;
+    assign advance    = drain & !dividing & !crossing_hold;
 
     // Edge definitions never wait for the pipeline, because they only write a slot.
     assign entry_free = !entry_pass | advance;
@@ -281,6 +290,7 @@ module frac_clip (
     logic [1:0][57:0]   stage3_low;
     logic [1:0][57:0]   stage3_high;
     logic [1:0][48:0]   stage3_divisor;
+    logic [1:0]         stage3_falling;
     logic [4:0]         stage3_height;
     logic [17:0]        stage3_tag;
     logic               stage3_eot;
@@ -304,6 +314,7 @@ module frac_clip (
             stage3_low[side]     <= falling ? x_bottom : x_top;
             stage3_high[side]    <= falling ? x_top : x_bottom;
             stage3_divisor[side] <= falling ? -stage2_slope[side] : stage2_slope[side];
+            stage3_falling[side] <= falling;
         end
     end
 
@@ -311,6 +322,116 @@ module frac_clip (
         stage3_height <= stage2_height;
         stage3_tag    <= stage2_tag;
         stage3_eot    <= stage2_eot;
+    end
+
+    // ==================================================================
+    // Crossing sides
+    // ==================================================================
+
+    // The sides cross when the gap between them changes sign from the
+    // slice top to its bottom. The inverted end E is the one with the
+    // negative gap, and the sides are taken from E into the slice.
+    logic [1:0][57:0]   x_top;
+    logic [1:0][57:0]   x_bottom;
+    logic signed [58:0] gap_top;
+    logic signed [58:0] gap_bottom;
+    logic               top_inverted;
+    logic signed [58:0] gap_inverted;
+    logic               crossing;
+    logic [57:0]        base;
+    logic [54:0]        base_saturated;
+    logic [1:0]         rising;
+    logic               rho_sign;
+    logic               lambda_sign;
+
+    for (genvar side = 0; side < 2; side++) begin : g_ends
+        assign x_top[side]    = stage3_falling[side] ? stage3_high[side] : stage3_low[side];
+        assign x_bottom[side] = stage3_falling[side] ? stage3_low[side] : stage3_high[side];
+        assign rising[side]   = !stage3_falling[side] & (|stage3_divisor[side]);
+    end
+
+    assign gap_top      = 59'($signed(x_top[1])) - 59'($signed(x_top[0]));
+    assign gap_bottom   = 59'($signed(x_bottom[1])) - 59'($signed(x_bottom[0]));
+    assign top_inverted = gap_top[58];
+    assign gap_inverted = top_inverted ? gap_top : gap_bottom;
+
+    // A depth of 384 or more cannot come from a simple polygon
+    assign crossing = (top_inverted ? (!gap_bottom[58] & (|gap_bottom)) : (gap_bottom[58] & (|gap_top)))
+                    & (&gap_inverted[58:9]) & (gap_inverted[8:0] > 9'd128);
+
+    assign base        = top_inverted ? x_top[1] : x_bottom[1];
+    assign rho_sign    = top_inverted ? stage3_falling[1] : rising[1];
+    assign lambda_sign = top_inverted ? stage3_falling[0] : rising[0];
+
+    // Columns that the inverted triangle can touch, from xt_lo = min(r0,
+    // max(lo_L, lo_R)) to xt_hi = max(l0, min(hi_L, hi_R)). Column indices
+    // follow x in order, so each end is first reduced to an 8-bit column,
+    // negative left of the field and above 63 right of it, and the min and
+    // max are taken on those.
+    function automatic logic signed [7:0] column_floor(
+        input logic [57:0] x
+    );
+        if (x[57]) begin
+            return -8'sd1;
+        end else if (|x[56:31]) begin
+            return 8'sd65;
+        end
+        return 8'($signed({1'b0, x[30:24]}));
+    endfunction
+
+    // floor((x - 1) / 16 F), the last column that x reaches
+    function automatic logic signed [7:0] column_ceiling(
+        input logic [57:0] x
+    );
+        return column_floor(x) - 8'($signed({1'b0, x[23:0] == '0}));
+    endfunction
+
+    logic signed [7:0]  range_low;
+    logic signed [7:0]  range_high;
+    logic signed [7:0]  reach_low;
+    logic signed [7:0]  reach_high;
+    logic signed [7:0]  base_low;
+    logic signed [7:0]  base_high;
+    logic               range_inside;
+
+    assign reach_low  = (column_floor(stage3_low[0]) > column_floor(stage3_low[1]))
+                      ? column_floor(stage3_low[0]) : column_floor(stage3_low[1]);
+    assign reach_high = (column_ceiling(stage3_high[0]) < column_ceiling(stage3_high[1]))
+                      ? column_ceiling(stage3_high[0]) : column_ceiling(stage3_high[1]);
+    assign base_low   = top_inverted ? column_floor(x_top[1]) : column_floor(x_bottom[1]);
+    assign base_high  = top_inverted ? column_ceiling(x_top[0]) : column_ceiling(x_bottom[0]);
+    assign range_low  = (base_low < reach_low) ? base_low : reach_low;
+    assign range_high = (base_high > reach_high) ? base_high : reach_high;
+
+    // xt_hi <= 0 or xt_lo >= 1024 F
+    assign range_inside = !range_high[7] & (range_low < 8'sd64);
+
+    always_comb begin
+        if (!base[57] && (|base[56:54])) begin
+            base_saturated = {1'b0, {54{1'b1}}};
+        end else if (base[57] && !(&base[56:54])) begin
+            base_saturated = {1'b1, 54'd0};
+        end else begin
+            base_saturated = base[54:0];
+        end
+    end
+
+    logic               stage4_cross;
+    logic [5:0]         stage4_cross_first;
+    logic [5:0]         stage4_cross_last;
+    logic [54:0]        stage4_r0;
+    logic [8:0]         stage4_delta;
+    logic               stage4_rho_sign;
+    logic               stage4_lambda_sign;
+
+    always_ff @(posedge stage_clk[4]) begin
+        stage4_cross       <= crossing & range_inside & !stage3_eot;
+        stage4_cross_first <= range_low[7] ? 6'd0 : 6'(range_low);
+        stage4_cross_last  <= (range_high > 8'sd63) ? 6'd63 : 6'(range_high);
+        stage4_r0          <= base_saturated;
+        stage4_delta       <= -gap_inverted[8:0];
+        stage4_rho_sign    <= rho_sign;
+        stage4_lambda_sign <= lambda_sign;
     end
 
     // ==================================================================
@@ -522,6 +643,8 @@ module frac_clip (
     logic [17:0]        stage5_tag;
     logic               stage5_eot;
 
+    logic               stage5_cross;
+
     logic [1:0][6:0]    column_p;
     logic [1:0][6:0]    column_q;
     logic [6:0]         column_low;
@@ -586,6 +709,40 @@ module frac_clip (
         stage5_eot    <= stage4_eot;
     end
 
+    always_ff @(posedge stage_clk[5]) begin
+        stage5_cross <= stage4_cross;
+    end
+
+    // ==================================================================
+    // Crossing record
+    // ==================================================================
+
+    // One record serves stages 5 and 6, loaded as a crossing slice enters
+    // stage 5. A second crossing slice waits in stage 4 until the first has
+    // left stage 6, as a division does. A stream without crossings never waits.
+    logic               record_load;
+    logic               record_clk;
+
+    assign crossing_hold = stage_valid[4] & stage4_cross
+                         & ((stage_valid[5] & stage5_cross) | (stage_valid[6] & span_cross));
+    assign record_load   = stage_load[5] & stage4_cross;
+
+    frac_icg u_record_icg (
+        .clk         (clk),
+        .enable      (record_load),
+        .test_enable (test_en),
+        .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+        span_cross_first <= stage4_cross_first;
+        span_cross_last  <= stage4_cross_last;
+        span_r0          <= stage4_r0;
+        span_delta       <= stage4_delta;
+        span_rho_sign    <= stage4_rho_sign;
+        span_lambda_sign <= stage4_lambda_sign;
+    end
+
     // ==================================================================
     // Stage 6: step multiples, slice held for the lanes
     // ==================================================================
@@ -610,6 +767,10 @@ module frac_clip (
         span_height <= stage5_height;
         span_tag    <= stage5_tag;
         span_eot    <= stage5_eot;
+    end
+
+    always_ff @(posedge stage_clk[6]) begin
+        span_cross <= stage5_cross;
     end
 
     assign span_valid = stage_valid[6];

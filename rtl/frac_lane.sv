@@ -6,6 +6,7 @@ module frac_lane (
     input  logic              clk,
     input  logic              test_en,
     input  logic              enable,
+    input  logic              crossing,
 
     input  logic [1:0][3:0]   choice,
     input  logic [1:0][73:0]  y0,
@@ -23,7 +24,8 @@ module frac_lane (
     output logic [12:0]       area,
     output logic              near_low,
     output logic              near_high,
-    output logic [25:0]       gap,
+    output logic              crossed,
+    output logic [32:0]       rest_low,
     output logic [1:0][24:0]  weight,
     output logic [1:0][49:0]  excess
 );
@@ -95,7 +97,9 @@ module frac_lane (
 
     // The unit is 2^37. A difference whose low 37 bits lie within 2^25 of
     // a unit boundary can be carried across it by the remainders, and is
-    // flagged for exact resolution on the side that could do so.
+    // flagged for exact resolution on the side that could do so. In a slice
+    // whose sides cross, the area of the inverted triangle can also carry it
+    // up from as far as 2^33 below the boundary.
     logic [50:0] difference;
     logic [13:0] units;
     logic [36:0] rest;
@@ -107,8 +111,9 @@ module frac_lane (
     always_ff @(posedge lane_clk) begin
         area      <= units[13] ? 13'd0 : units[12:0];
         near_low  <= (rest[36:25] == '0) & (|side_excess[1]) & !units[13] & (|units[12:0]);
-        near_high <= (&rest[36:25]) & (|side_excess[0]) & !units[13];
-        gap       <= (rest[36:25] == '0) ? rest[25:0] : 26'(-rest[25:0]);
+        near_high <= crossing ? (&rest[36:33]) & !units[13] : (&rest[36:25]) & (|side_excess[0]) & !units[13];
+        crossed   <= crossing;
+        rest_low  <= rest[32:0];
         weight    <= side_weight;
         excess    <= side_excess;
     end

@@ -26,6 +26,14 @@ module frac_raster #(
     input  logic [1:0][73:0]  span_start,
     input  logic [1:0][4:1][73:0] span_step,
 
+    input  logic              span_cross,
+    input  logic [5:0]        span_cross_first,
+    input  logic [5:0]        span_cross_last,
+    input  logic [54:0]       span_r0,
+    input  logic [8:0]        span_delta,
+    input  logic              span_rho_sign,
+    input  logic              span_lambda_sign,
+
     output logic              pix_valid,
     input  logic              pix_ready,
     output logic              pix_eot,
@@ -98,6 +106,8 @@ module frac_raster #(
 
     logic                   advance;
     logic                   issue;
+    logic                   cross_wait;
+    logic                   cross_release;
     logic                   last_group;
     logic                   first_group;
     logic                   walk_started;
@@ -125,8 +135,23 @@ module frac_raster #(
     // first-group flag from its own register, kept in the opposite sense, so
     // that the fanout of first_group to the walk stays off this path.
     assign last_group = span_eot | (walk_started ? walk_last : (first_remaining < 6'(lane_count)));
-    assign issue      = span_valid & advance;
-    assign span_ready = issue & last_group;
+    assign issue      = span_valid & advance & !cross_wait;
+
+    // A slice whose sides cross stays in the clipper after its last group
+    // until the group pipeline is empty, because the crossing resolver reads
+    // its record there.
+    assign cross_release = cross_wait & !(|valid);
+    assign span_ready    = (issue & last_group & !span_cross) | cross_release;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            cross_wait <= 1'b0;
+        end else if (issue & last_group & span_cross) begin
+            cross_wait <= 1'b1;
+        end else if (cross_release) begin
+            cross_wait <= 1'b0;
+        end
+    end
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
@@ -221,13 +246,13 @@ module frac_raster #(
     logic                   tick;
     logic                   group_clk;
 
-    assign tick = advance & (span_valid | (|valid[4:0]));
+    assign tick = advance & ((span_valid & !cross_wait) | (|valid[4:0]));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             valid <= '0;
         end else if (advance) begin
-            valid <= {valid[4:0], span_valid};
+            valid <= {valid[4:0], issue};
         end
     end
 
@@ -243,6 +268,7 @@ module frac_raster #(
     // ==================================================================
 
     logic                   group_eot;
+    logic                   group_cross;
     logic [17:0]            group_tag;
     logic [5:0]             group_column;
     logic [3:0]             group_mask;
@@ -258,6 +284,7 @@ module frac_raster #(
 
     always_ff @(posedge group_clk) begin
         group_eot       <= span_eot;
+        group_cross     <= span_cross;
         group_tag       <= span_tag;
         group_column    <= column;
         group_mask      <= mask;
@@ -282,6 +309,7 @@ module frac_raster #(
     // ==================================================================
 
     logic                   bound_eot;
+    logic                   bound_cross;
     logic [17:0]            bound_tag;
     logic [5:0]             bound_column;
     logic [3:0]             bound_mask;
@@ -370,6 +398,7 @@ module frac_raster #(
 
     always_ff @(posedge group_clk) begin
         bound_eot     <= group_eot;
+        bound_cross   <= group_cross;
         bound_tag     <= group_tag;
         bound_column  <= group_column;
         bound_mask    <= group_mask;
@@ -382,6 +411,7 @@ module frac_raster #(
     // ==================================================================
 
     logic [4:1]             delay_eot;
+    logic [3:1]             delay_cross;
     logic [4:1][17:0]       delay_tag;
     logic [4:1][5:0]        delay_column;
     logic [4:1][3:0]        delay_mask;
@@ -390,6 +420,7 @@ module frac_raster #(
 
     always_ff @(posedge group_clk) begin
         delay_eot     <= {delay_eot[3:1], bound_eot};
+        delay_cross   <= {delay_cross[2:1], bound_cross};
         delay_tag     <= {delay_tag[3:1], bound_tag};
         delay_column  <= {delay_column[3:1], bound_column};
         delay_mask    <= {delay_mask[3:1], bound_mask};
@@ -468,15 +499,29 @@ module frac_raster #(
     logic [LANES-1:0][12:0]       lane_area;
     logic [LANES-1:0]             lane_low;
     logic [LANES-1:0]             lane_high;
-    logic [LANES-1:0][25:0]       lane_gap;
+    logic [LANES-1:0]             lane_in_range;
+    logic [LANES-1:0]             lane_crossed;
+    logic [LANES-1:0][32:0]       lane_rest;
     logic [LANES-1:0][1:0][24:0]  lane_weight;
     logic [LANES-1:0][1:0][49:0]  lane_excess;
+
+    // Only the columns that the inverted triangle can touch take the
+    // crossing windows. The slice's record stays in the clipper's last
+    // stage while its groups are in the pipeline.
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_range
+        logic [5:0] lane_column;
+
+        assign lane_column         = delay_column[3] + 6'(lane_rank[lane]);
+        assign lane_in_range[lane] = delay_cross[3] & (lane_column >= span_cross_first)
+                                   & (lane_column <= span_cross_last);
+    end
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         frac_lane u_lane (
             .clk          (clk),
             .test_en      (test_en),
             .enable       (tick & lane_on[lane]),
+            .crossing     (lane_in_range[lane]),
             .choice       ({bound_choice[1][lane_rank[lane]], bound_choice[0][lane_rank[lane]]}),
             .y0           ({bound_boundary[1][lane_rank[lane]], bound_boundary[0][lane_rank[lane]]}),
             .y1           ({bound_boundary[1][{1'b0, lane_rank[lane]} + 3'd1], bound_boundary[0][{1'b0, lane_rank[lane]} + 3'd1]}),
@@ -491,7 +536,8 @@ module frac_raster #(
             .area         (lane_area[lane]),
             .near_low     (lane_low[lane]),
             .near_high    (lane_high[lane]),
-            .gap          (lane_gap[lane]),
+            .crossed      (lane_crossed[lane]),
+            .rest_low     (lane_rest[lane]),
             .weight       (lane_weight[lane]),
             .excess       (lane_excess[lane])
         );
@@ -503,7 +549,9 @@ module frac_raster #(
 
     // A lane result within 2^-12 unit of a unit boundary, where a remainder
     // could carry it across, holds the pipeline while the resolver compares
-    // the two sides' remainders exactly, about 80 cycles a pixel.
+    // the two sides' remainders exactly, about 80 cycles a pixel. In the
+    // crossing columns of a slice whose sides cross, the crossing resolver
+    // decides it instead, in about 290 cycles and 452 for a tie.
 
     logic [LANES-1:0]       near;
     logic [LANES-1:0]       resolved;
@@ -514,9 +562,14 @@ module frac_raster #(
 
     logic [JOB_BITS-1:0]    job;
     logic                   job_low;
+    logic [25:0]            job_gap;
     logic                   resolve_start;
     logic                   resolve_done;
     logic                   resolve_decision;
+    logic                   area_done;
+    logic                   area_decision;
+    logic                   cross_done;
+    logic                   cross_decision;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_near
         assign near[lane]    = (lane_low[lane] | lane_high[lane]) & lane_on[lane] & delay_mask[4][lane_rank[lane]];
@@ -533,6 +586,7 @@ module frac_raster #(
     end
 
     assign job_low       = lane_low[job];
+    assign job_gap       = job_low ? lane_rest[job][25:0] : 26'(-lane_rest[job][25:0]);
     assign resolve_start = !resolving & (|pending);
 
     // The lower unit applies where the right side's excess passes the gap,
@@ -540,18 +594,41 @@ module frac_raster #(
     frac_area_resolve u_resolve (
         .clk       (clk),
         .rst_n     (rst_n),
-        .start     (resolve_start),
+        .start     (resolve_start & !lane_crossed[job]),
         .strict    (job_low),
-        .gap       (lane_gap[job]),
+        .gap       (job_gap),
         .weight_a  (job_low ? lane_weight[job][1] : lane_weight[job][0]),
         .excess_a  (job_low ? lane_excess[job][1] : lane_excess[job][0]),
         .divisor_a (job_low ? delay_divisor[4][1] : delay_divisor[4][0]),
         .weight_b  (job_low ? lane_weight[job][0] : lane_weight[job][1]),
         .excess_b  (job_low ? lane_excess[job][0] : lane_excess[job][1]),
         .divisor_b (job_low ? delay_divisor[4][0] : delay_divisor[4][1]),
-        .done      (resolve_done),
-        .decision  (resolve_decision)
+        .done      (area_done),
+        .decision  (area_decision)
     );
+
+    // Ec >= 0 raises the upper window's result and keeps the lower one's
+    frac_cross_resolve u_cross (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_en     (test_en),
+        .start       (resolve_start & lane_crossed[job]),
+        .upper       (!job_low),
+        .column      (delay_column[4] + 6'(lane_rank[job])),
+        .rest        (lane_rest[job]),
+        .weight      (lane_weight[job]),
+        .excess      (lane_excess[job]),
+        .divisor     (delay_divisor[4]),
+        .r0          (span_r0),
+        .delta       (span_delta),
+        .rho_sign    (span_rho_sign),
+        .lambda_sign (span_lambda_sign),
+        .done        (cross_done),
+        .decision    (cross_decision)
+    );
+
+    assign resolve_done     = lane_crossed[job] ? cross_done : area_done;
+    assign resolve_decision = lane_crossed[job] ? (cross_decision ^ job_low) : area_decision;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

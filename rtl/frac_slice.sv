@@ -186,27 +186,41 @@ module frac_slice #(
     logic [1:0][6:0]  span_lag;
     logic [1:0][73:0] span_start;
     logic [1:0][4:1][73:0] span_step;
+    logic             span_cross;
+    logic [5:0]       span_cross_first;
+    logic [5:0]       span_cross_last;
+    logic [54:0]      span_r0;
+    logic [8:0]       span_delta;
+    logic             span_rho_sign;
+    logic             span_lambda_sign;
 
     frac_clip u_clip (
-        .clk         (core_clk),
-        .rst_n       (core_rst_sync_n),
-        .test_en     (test_en),
-        .q_rd_valid  (q_rd_valid),
-        .q_rd_ready  (q_rd_ready),
-        .q_rd_data   (q_rd_data),
-        .span_valid  (span_valid),
-        .span_ready  (span_ready),
-        .span_eot    (span_eot),
-        .span_tag    (span_tag),
-        .span_height (span_height),
-        .span_first  (span_first),
-        .span_last   (span_last),
-        .span_p      (span_p),
-        .span_q      (span_q),
-        .span_divisor (span_divisor),
-        .span_lag    (span_lag),
-        .span_start  (span_start),
-        .span_step   (span_step)
+        .clk              (core_clk),
+        .rst_n            (core_rst_sync_n),
+        .test_en          (test_en),
+        .q_rd_valid       (q_rd_valid),
+        .q_rd_ready       (q_rd_ready),
+        .q_rd_data        (q_rd_data),
+        .span_valid       (span_valid),
+        .span_ready       (span_ready),
+        .span_eot         (span_eot),
+        .span_tag         (span_tag),
+        .span_height      (span_height),
+        .span_first       (span_first),
+        .span_last        (span_last),
+        .span_p           (span_p),
+        .span_q           (span_q),
+        .span_divisor     (span_divisor),
+        .span_lag         (span_lag),
+        .span_start       (span_start),
+        .span_step        (span_step),
+        .span_cross       (span_cross),
+        .span_cross_first (span_cross_first),
+        .span_cross_last  (span_cross_last),
+        .span_r0          (span_r0),
+        .span_delta       (span_delta),
+        .span_rho_sign    (span_rho_sign),
+        .span_lambda_sign (span_lambda_sign)
     );
 
     logic         pix_valid;
@@ -221,32 +235,39 @@ module frac_slice #(
     frac_raster #(
         .LANES (LANES)
     ) u_raster (
-        .clk          (core_clk),
-        .rst_n        (core_rst_sync_n),
-        .test_en      (test_en),
-        .cfg_lane_en  (cfg_lane_en),
-        .raster_empty (raster_empty),
-        .span_valid   (span_valid),
-        .span_ready   (span_ready),
-        .span_eot     (span_eot),
-        .span_tag     (span_tag),
-        .span_height  (span_height),
-        .span_first   (span_first),
-        .span_last    (span_last),
-        .span_p       (span_p),
-        .span_q       (span_q),
-        .span_divisor (span_divisor),
-        .span_lag     (span_lag),
-        .span_start   (span_start),
-        .span_step    (span_step),
-        .pix_valid    (pix_valid),
-        .pix_ready    (pix_ready),
-        .pix_eot      (pix_eot),
-        .pix_tile     (pix_tile),
-        .pix_row      (pix_row),
-        .pix_col      (pix_col),
-        .pix_mask     (pix_mask),
-        .pix_area     (pix_area)
+        .clk              (core_clk),
+        .rst_n            (core_rst_sync_n),
+        .test_en          (test_en),
+        .cfg_lane_en      (cfg_lane_en),
+        .raster_empty     (raster_empty),
+        .span_valid       (span_valid),
+        .span_ready       (span_ready),
+        .span_eot         (span_eot),
+        .span_tag         (span_tag),
+        .span_height      (span_height),
+        .span_first       (span_first),
+        .span_last        (span_last),
+        .span_p           (span_p),
+        .span_q           (span_q),
+        .span_divisor     (span_divisor),
+        .span_lag         (span_lag),
+        .span_start       (span_start),
+        .span_step        (span_step),
+        .span_cross       (span_cross),
+        .span_cross_first (span_cross_first),
+        .span_cross_last  (span_cross_last),
+        .span_r0          (span_r0),
+        .span_delta       (span_delta),
+        .span_rho_sign    (span_rho_sign),
+        .span_lambda_sign (span_lambda_sign),
+        .pix_valid        (pix_valid),
+        .pix_ready        (pix_ready),
+        .pix_eot          (pix_eot),
+        .pix_tile         (pix_tile),
+        .pix_row          (pix_row),
+        .pix_col          (pix_col),
+        .pix_mask         (pix_mask),
+        .pix_area         (pix_area)
     );
 
     // ==================================================================

@@ -1798,6 +1798,8 @@ module frac_slice_tb;
             run_workload();
         end else if (test_name == "review") begin
             run_plain("review");
+        end else if (test_name == "crossing") begin
+            run_plain("crossing");
         end else if (test_name == "random") begin
             run_plain($sformatf("random%0d", seed));
         end else if (test_name == "backpressure") begin
