@@ -61,11 +61,12 @@ FLOORPLAN_INPUTS = $(SYNTH) $(SDC_FILE) flow/settings.tcl flow/floorplan.tcl flo
 PLACE_INPUTS     = $(FLOORPLAN) $(SDC_FILE) flow/settings.tcl flow/place.tcl flow/scan_chains.tcl
 CTS_INPUTS       = $(PLACE) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/cts.tcl flow/clock_balance.tcl
 GRT_INPUTS       = $(CTS) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/grt.tcl flow/clock_balance.tcl \
-                   flow/eco_ports.tcl
+                   flow/eco_ports.tcl flow/eco_slew.tcl
 ROUTE_INPUTS     = $(GRT) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/drt.tcl
 ECO_INPUTS       = $(ROUTE) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/eco.tcl flow/clock_balance.tcl \
-                   flow/eco_ports.tcl flow/eco_slew.tcl flow/eco_pin_ends.py flow/eco_route.tcl
-SWAP_INPUTS      = $(ECO) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/eco_swap.tcl flow/clock_balance.tcl
+                   flow/eco_ports.tcl flow/eco_layout.tcl flow/eco_pin_ends.py flow/eco_route.tcl
+SWAP_INPUTS      = $(ECO) $(SDC_FILE) flow/settings.tcl flow/backend.tcl flow/eco_swap.tcl flow/clock_balance.tcl \
+                   flow/eco_layout.tcl
 
 $(BUILD_DIR)/synth/inputs.sha: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(VT_LIST))

@@ -339,10 +339,11 @@ FF lies inside the block, from ``u_clip.stage5_step2[42]`` to the scan input
 of ``u_clip.stage5_step[43]``. Hold inside a block has read 4 to 6 ps worse
 in the chip's flat timing than in the block alone, so the specification asks
 the slice to leave at least 6 ps at FF (section 15.9). F10 leaves 7.91 ps,
-which meets that margin. The routed ECO still times the nets that it makes
-on no wire and the swap stage makes up for it by flavour swaps on the clock
-path, whereas splitting slow leaves at the global-route stage would remove
-the cause and was not run (run record F9).
+which meets that margin. In F10 the routed ECO timed the split leaves'
+nets on no wire and the swap stage made up for it by flavour swaps on the
+clock path (run record F9). After release 1.2 the slow leaves are split at
+the global-route stage instead (specification, section 15.8, run record G1),
+and the next release's figures come from that flow.
 
 5 Resets
 ========

@@ -96,22 +96,17 @@ foreach net [signal_nets $block] {
 }
 
 # Port registers clocked late against their clock's mean get a leaf
-# buffer of their own, after the slow leaves below are split. The
-# sign-off bar is 5% of the period (47 ps).
+# buffer of their own. The sign-off bar is 5% of the period (47 ps).
+# Slow clock leaves are split at the global-route stage, where their new
+# wires are routed with the rest.
 source flow/clock_balance.tcl
 source flow/eco_ports.tcl
-source flow/eco_slew.tcl
 set port_report $out_dir/port_offsets.rpt
 file delete $port_report
 
-# Clock leaves are split first where their routed slew is high (see
-# eco_slew.tcl): 62 ps at the slow corner is about 52 ps at TT, 8 ps
-# inside the 60 ps bar. Run F7 had five such leaves, with 50.8 ps next.
-foreach clock {core_clk cfg_clk} {
-    split_slow_leaves $clock 62
-}
-step_done "slow clock leaves"
-
+# The new clock nets of this split have no wire until the route below, and
+# the repair times them on none (EST-0027). The global-route stage splits
+# from 30 ps, so this split only takes registers that routing made later.
 foreach clock {core_clk cfg_clk} {
     report_port_offsets $clock $port_report
     split_late_port_leaves $clock 35 BUFx8_ASAP7_75t_$vt_first
@@ -155,45 +150,11 @@ if {[sta::worst_slack_cmd max] * 1e12 < $setup_margin} {
 repair_timing -hold -hold_margin $eco_hold_margin
 report_slack repaired
 
-# The kit's threshold-voltage flavours of one cell differ only in their
-# implant layers, which the router does not see. Two masters have the same
-# layout when their sizes and the boxes of every pin and obstruction on
-# the routing and cut layers are equal.
-proc master_shapes {master} {
-    set shapes [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    foreach box [$master getObstructions] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
-            lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    return $shapes
-}
-proc same_layout {db name_a name_b} {
-    if {$name_a eq $name_b} {
-        return 1
-    }
-    set key [list $name_a $name_b]
-    if {![info exists ::layout_equal($key)]} {
-        set ::layout_equal($key) [expr {[master_shapes [$db findMaster $name_a]] eq
-                                        [master_shapes [$db findMaster $name_b]]}]
-    }
-    return $::layout_equal($key)
-}
+source flow/eco_layout.tcl
 set db [ord::get_db]
 
 # Only new cells, moved cells and cells of a new layout may move. The
-# others are locked around the legalization and released after it. (The
-# split leaves of eco_slew.tcl move to the middle of their sinks, off the
-# site grid until legalized.)
+# others are locked around the legalization and released after it.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -2,22 +2,25 @@
 # eco_slew.tcl    Clock leaves split where their routed slew is high
 # ----------------------------------------------------------------------
 
-# Sourced by eco.tcl, after the routed parasitics are read and before the
-# port registers are balanced. In run F7 the clock slew at TT passed the
-# 60 ps bar at 9 register clock pins, all below two BUFx8 leaves: one whose
-# 12 sinks spread over 141 um of the clipper's stage-4 clock, and one of
-# 24 sinks in the north-west of the core. Their slew came from the wires:
-# the fastest flavour of the same buffer still gave 71.8 ps. At the slow
-# corner the two read 86.7 and 75.0 ps, and the clock slew at TT ran
-# between 0.82 and 0.86 of the slow one over the 25 slowest leaves.
+# Sourced by grt.tcl after eco_ports.tcl, whose net_driver it uses, once
+# global routing gives the clock wires. In run F7 the clock slew at TT
+# passed the 60 ps bar at 9 register clock pins, all below two BUFx8
+# leaves: one whose 12 sinks spread over 141 um of the clipper's stage-4
+# clock, and one of 24 sinks in the north-west of the core. Their slew
+# came from the wires: the fastest flavour of the same buffer still gave
+# 71.8 ps. At the slow corner the two read 86.7 and 75.0 ps, and the clock
+# slew at TT ran between 0.82 and 0.86 of the slow one over the 25 slowest
+# leaves.
 #
 # A leaf whose slowest sink passes `limit` ps at the slow corner is split
 # in two: its sinks fall into two groups by place (two-means, started from
 # the two sinks farthest apart along the longer side of their box), the
 # leaf moves to the middle of the group that lies nearer to it, and a
 # buffer of its own master, on the same input net, drives the other group
-# from that group's middle. Both move, so both groups get short wires;
-# every net that this changes is routed again by the ECO.
+# from that group's middle. Both move, so both groups get short wires.
+# The routed ECO made this split until run F8, where its new nets were
+# timed on no wire and one split leaf clocked its registers 59 ps later at
+# FF once routed.
 
 # Sinks {iterm x y} of a net, every input but the driver's
 proc leaf_sinks {net} {
@@ -78,11 +81,9 @@ proc two_groups {sinks} {
     return [list $groups $seeds]
 }
 
-proc split_slow_leaves {clock limit} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-
-    # Slowest register clock pin of each leaf net, at the slowest corner
+# Slowest register clock pin of each leaf net of a clock, in ps at the
+# slowest corner
+proc leaf_slews {clock} {
     set slowest {}
     dict for {name pin} [register_clock_pins $clock] {
         set slew [time_ps [get_property $pin slew_max]]
@@ -95,10 +96,20 @@ proc split_slow_leaves {clock limit} {
             dict set slowest $net_name $slew
         }
     }
+    return $slowest
+}
+
+# Returns the names of the two nets of each split leaf
+proc split_slow_leaves {clock limit} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
 
     set split 0
-    dict for {net_name slew} $slowest {
+    set split_nets {}
+    set slowest_left 0.0
+    dict for {net_name slew} [leaf_slews $clock] {
         if {$slew <= $limit} {
+            set slowest_left [expr {max($slowest_left, $slew)}]
             continue
         }
         set net  [$block findNet $net_name]
@@ -115,6 +126,9 @@ proc split_slow_leaves {clock limit} {
 
         set buffer_name [format "clkslew_%s_%d" $clock $split]
         set buffer [odb::dbInst_create $block [$leaf getMaster] $buffer_name]
+        if {$buffer eq "NULL"} {
+            error "eco_slew: instance $buffer_name exists already"
+        }
         [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
         set output_net [odb::dbNet_create $block "${buffer_name}_net"]
         $output_net setSigType CLOCK
@@ -137,7 +151,24 @@ proc split_slow_leaves {clock limit} {
             {*}[lmap v [lindex $places $keep] {expr {double($v) / $dbu}}] \
             [llength [lindex $groups $other]] $buffer_name \
             {*}[lmap v [lindex $places $other] {expr {double($v) / $dbu}}]]
+        lappend split_nets $net_name [$output_net getName]
         incr split
     }
-    puts [format "Clock leaves of %s over %.0f ps at the slow corner: %d split" $clock $limit $split]
+    puts [format "Clock leaves of %s over %.0f ps at the slow corner: %d split, slowest left %.1f ps" \
+        $clock $limit $split $slowest_left]
+    return $split_nets
+}
+
+# Slowest sink and sink count of each named leaf net, once it is routed
+proc report_leaf_slews {clock net_names} {
+    set slews [leaf_slews $clock]
+    foreach net_name $net_names {
+        if {![dict exists $slews $net_name]} {
+            puts "Leaf $net_name: clocks no register"
+            continue
+        }
+        set net [[ord::get_db_block] findNet $net_name]
+        puts [format "Leaf %s: %.1f ps at the slow corner, %d sinks" $net_name \
+            [dict get $slews $net_name] [llength [leaf_sinks $net]]]
+    }
 }

@@ -266,24 +266,7 @@ report_slack leaves
 # implant layers. Every changed cell must keep the sizes and the boxes of
 # its pins and obstructions on the routing and cut layers, so that its
 # wires stay valid; the stage fails otherwise.
-proc master_shapes {master} {
-    set shapes [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    foreach box [$master getObstructions] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
-            lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    return $shapes
-}
+source flow/eco_layout.tcl
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]

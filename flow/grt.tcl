@@ -50,15 +50,39 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_design.rpt
 step_done "design repair"
 
+# Leaves with long wires are split here, on global-route parasitics, so
+# that their new clock wires are routed with the rest and the routed ECO
+# times them on its extraction (see eco_slew.tcl).
+estimate_parasitics -global_routing
+source flow/clock_balance.tcl
+source flow/eco_ports.tcl
+source flow/eco_slew.tcl
+
+# The clock slew limit is 60 ps at TT, and the slew at TT ran at 0.82 to
+# 0.86 of the slew at SS over run F7's 25 slowest leaves. At the highest
+# ratio the limit is 69.8 ps at SS. A leaf is split from 60 ps at SS, at
+# most 51.6 ps at TT, which leaves 8 ps below the limit for what the
+# detailed route adds to the global routes.
+set leaf_slew_limit 60
+set split_nets {}
+global_route -start_incremental
+foreach clock {core_clk cfg_clk} {
+    dict set split_nets $clock [split_slow_leaves $clock $leaf_slew_limit]
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_leaves.rpt
+estimate_parasitics -global_routing
+dict for {clock nets} $split_nets {
+    report_leaf_slews $clock $nets
+}
+step_done "slow clock leaves"
+
 # Port registers clocked late against their clock's mean get a leaf buffer
 # of their own here, timed on global-route parasitics, so that the new
 # clock wires are routed with the rest and the routed ECO times them on
 # extracted parasitics. The routed ECO repeats the split at 35 ps for any
 # that routing leaves late; a split there is timed on estimates, which
 # cost 9.5 ps of hold at FF in run F4, so this stage splits from 30 ps.
-estimate_parasitics -global_routing
-source flow/clock_balance.tcl
-source flow/eco_ports.tcl
 set port_report $out_dir/port_offsets.rpt
 file delete $port_report
 global_route -start_incremental
@@ -74,7 +98,7 @@ foreach clock {core_clk cfg_clk} {
 }
 step_done "port registers"
 
-# The split edits the netlist outside the resizer. The parasitic estimator
+# The splits edit the netlist outside the resizer. The parasitic estimator
 # keeps a record of the nets so changed, and the repair below then stops
 # on EST-0104 (inconsistent parasitics state; run F7, the first run to
 # split a leaf here). An estimate from placement clears that record, as a

@@ -83,6 +83,7 @@ T4     3a66ca7                     2      26,417     0.9303
 T5     df1ccaa                     2      26,266     0.9357
 T6     83105ce                     2      26,266     0.9357
 T7     6e87194, exact lanes        2      28,618     0.8588
+T8     crossing correction         2      29,242     0.8404
 =====  ==========================  =====  =========  =================
 
 3 Mutant runs
@@ -100,6 +101,8 @@ M3     d0e0581     27 of 30        18 of 20
 M4     5e85a98     27 of 30        18 of 20
 M5     1321e43     26 of 30        18 of 20
 M6     06db268     26 of 30        18 of 20
+M7     crossing        26 of 30        18 of 20
+       correction
 =====  ==========  ==============  ==============
 
 M2 ran with the cases and bench checks added after M1, on a draw that
@@ -108,7 +111,9 @@ M4 ran the same RTL against the exact-area cases with R3's pixels listed as
 misses (run record R3 before), and the same five mutants survived. M5 ran
 the exact lanes, and one more mutant survived, in the height divider (run
 record R3 fix). M6 drew the same survivors after two unreachable branches
-were removed, with 100% of lines and branches covered.
+were removed, with 100% of lines and branches covered. T8 and M7 ran on the
+RTL of the crossing correction, committed with run record X3, which gives
+their commit.
 
 4 Records
 =========
@@ -141,3 +146,7 @@ were removed, with 100% of lines and branches covered.
    f10_clean_pass
    route_threads
    ci_times
+   x1_crossing_window
+   x2_crossing_model
+   x3_crossing_rtl
+   g1_grt_split
