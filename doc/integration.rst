@@ -35,6 +35,17 @@ release 1.1 (``signoff run signoff/frac_slice.toml --release`` on commit
 GDS, SPEF and SDC files, and F10's sign-off gave F9's figures (run record
 F10, section 3).
 
+After release 1.2 the RTL took the crossing correction of design review
+findings E2 and X3 (specification, sections 7.4, 8.5 and 8.6), and the flow
+splits slow clock leaves at the global-route stage. For the chip's top level
+the outline, the pins and the macro places are meant to stay as released:
+the floorplan script, the pin placement and the outline settings did not
+change. The port timing, the Liberty figures, power and IR drop of the new
+RTL come from its implementation, run F11, which has not finished, so the
+figures below are still release 1.2's. The comparison of the new abstract
+LEF's outline and pin shapes with release 1.2's (``scripts/compare_lef_pins.py``)
+is to be made on F11's views.
+
 1 Views
 =======
 

@@ -64,4 +64,31 @@ All of ``.ci/run``                     698
 
 Commit 22b1a8b comes before the exact lanes of review case R3 (commits
 9f221f6 to 06db268), which grew the synthesized netlist (run record R3
-fix). No CI time through ``.ci/run`` is recorded on the present RTL.
+fix).
+
+3 Run on commit c5df76c
+=======================
+
+Through ``.ci/run``, in a fresh clone of commit c5df76c (the crossing
+correction and the global-route leaf split) with an empty HOME and an empty
+build folder, CI passed in 935 s, within the 20-minute aim. The run went on
+beside the full build of run F11 at 6 to 8 threads, so its times are longer
+than on an idle machine. The model checks now take the aimed and random
+crossing pixels of ``lane_crossing`` (run record X2), and the bench has a
+twelfth run.
+
+=====================================  ========
+Step                                   Time (s)
+=====================================  ========
+``signoff lock``                       2
+Design, bench, mutants and coverage    570
+Model checks                           229
+Case-staleness check                   2
+Synthesis                              398
+Floorplan, scan flops and power grid   176
+Quick placement                        124
+Early sign-off                         226
+Floorplan check                        9
+All of ``.ci/run``                     935
+=====================================  ========
+

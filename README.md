@@ -18,20 +18,21 @@ polygon stream enters on the west edge and the pixel stream leaves on the east e
 
 ## 1 Status
 
-The slice is signed off in run F10 and released as release 1.2 (commit 490d895). F10 ran
-`make signoff` from an empty build folder on commit 3dcd5c3, which built every stage from
-synthesis to the GDS and the views. A second `make signoff` in the same build folder, on
-commit 6626077 with every stage kept by its content stamps, ran the whole sign-off and
-`make checks`. The sign-off gave **SIGNOFF PASS** in modes `func` and `shift`, with 30
-checks passed (the locked limits and the record of figures in `runs/signoff.csv`, 18 of 18,
-among them) and none failed or open. `make checks` passed all six of the project's own
-checks. The release run, `signoff run signoff/frac_slice.toml --release` on commit
-1e3b8df, passed every release bar with 30 checks and `release: true` (run record F10).
+Release 1.2 (commit 490d895, run F10) is the last signed-off release: `make signoff` from
+an empty build folder gave **SIGNOFF PASS** in modes `func` and `shift`, with 30 checks
+passed, and `make checks` passed all six of the project's own checks. The layout figures
+in the table below are that release's.
 
-Hold at FF leaves +7.91 ps, above the 6 ps that the block must leave for the chip's flat
-timing. The RTL, constraints, flow and sign-off configuration have not changed since
-3dcd5c3. F10's layout is the same to the byte as that of run F9, which was release 1.1
-(commit 1cd358f). Release 1.0 (run F8, commit a5ef33d) left hold at FF at +5.29 ps.
+Since then the RTL has a crossing correction for findings E2 and X3 of the design review
+(specification, sections 7.4, 8.5 and 8.6; commit 0f2f6cf): where the two rounded sides of
+a slice cross inside it, one serial unit adds the inverted triangle's share of the pixel
+exactly, so every pixel beat of every bench run matches the exact model with no listed
+miss. The flow splits slow clock leaves at the global-route stage (commit c5df76c). The
+functional sign-off checks passed on this RTL (runs T8 and M7, run record X3). The
+implementation of this RTL, run F11 (`make signoff` from an empty build folder on
+c5df76c), has not finished, so its timing, layout and views are not yet measured. The
+outline, pins and macro places are unchanged by design, and the added logic raises the
+starting utilization to 57.22%.
 
 ## 2 Targets and results
 
@@ -44,17 +45,18 @@ the run and commit that made it. Every run has a row in the table of runs in `ru
 | Hold | met at SS and FF, at least 6 ps at FF for flat chip timing (specification, 15.9) | +7.91 ps at FF (`u_clip.stage5_step2[42]` to the scan input of `u_clip.stage5_step[43]`), +21.2 at SS, +13.2 at TT, both modes | F10 sign-off, 6626077 |
 | Clock slew | 60 ps at TT | 45.5 ps, 0 of 22,213 register clock pins over | F10 sign-off, 6626077 |
 | Placed timing, before the tree | within 47 ps | -122.4 ps before the placement's setup repair, +0.12 ps after it, -9.2 ps after legalization | F10 placement, 3dcd5c3 |
-| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8588 at `LANES` = 2 (0.9357 before review case R3), the same in F10's sign-off bench | T7, 6e87194; F10 sign-off, 6626077 |
-| Bit-exact against the reference model | every pixel beat | all eleven runs pass against the exact-area model, and two beats of `review` (tiles 56 and 58) (findings E2 and X3) are listed misses of one dose each | M6, 06db268; F10 sign-off, 6626077 |
+| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8404 at `LANES` = 2 with the crossing correction (0.8588 in release 1.2) | T8, 0f2f6cf |
+| Bit-exact against the reference model | every pixel beat | all twelve runs pass against the exact-area model with no listed miss | T8, 0f2f6cf |
 | Standard cells, sign-off's count | 141,000 planned at `LANES` = 2 (the unit estimates summed to 51,000), at most 1.5 times that in logic cells | 150,835 standard cells in the flat synthesized netlist (SRAMs aside), of which 140,604 are logic cells (buffers and tie cells aside) | F10 sign-off, 6626077 |
 | Cells, flow's synthesis report | none (for reference) | 154,274, counted unit by unit before the netlist is flattened, with the eight SRAMs | F10 synthesis, 3dcd5c3 |
-| Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen), 54.52% at the floorplan (pending row `starting_utilization`) | F10 floorplan, 3dcd5c3 |
+| Cells with the crossing correction | as above | 160,085 in the flat synthesized netlist with the eight SRAMs (150,843 in release 1.2 by the same count); sign-off's count follows from F11 | X3 synthesis, 0f2f6cf |
+| Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen), 57.22% at the floorplan with the crossing correction (54.52% in release 1.2; pending row `starting_utilization`) | X3 floorplan, 0f2f6cf |
 | Port skew | within 5% of the period of the mean (47.05 ps) | 40.4 ps at SS (`u_front.u_ingress.back_data[24]`) | F10 sign-off, 6626077 |
 | Static IR drop | 3% per rail | 1.49% (10.4 mV) on VDD, 0.95% (6.7 mV) on VSS, block alone | F10 sign-off, 6626077 |
 | DRC, LVS | clean | no judged DRC marker (89 of 442 windows), LVS clean | F10 sign-off, 6626077 |
 | Gate-level simulation, equivalence | pass | pass on the synthesized and the final netlist | F10 sign-off, 6626077 |
-| Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | F10 sign-off, 6626077 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 (survivors listed in the sign-off notes) | F10 sign-off, 6626077 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | X3, 0f2f6cf |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 (each survivor argued in run records M3, R3 exact lanes and X3) | M7, 0f2f6cf |
 | Scan | chains of at most 500 flops, both domains | 48 chains, longest 467 | F10 placement, 3dcd5c3 |
 | Project checks (`make checks`) | all pass | 6 of 6: scan (48 chains, 600 shifts), reset to known outputs (RTL and netlist), SLVT share 0.70%, outline, M7 tracks, abstract | F10, 6626077 |
 | Power, workload at TT | reported | 77.6 mW (SRAMs by their Liberty and assumed figures, an estimate) | F10 sign-off, 6626077 |
@@ -67,28 +69,27 @@ power and IR drop) are estimates.
 
 ## 3 Open items
 
-The items below stay open. The first three are rows of `signoff/pending`, and none of them
-is a sign-off check.
+The items below stay open. The first two are rows of `signoff/pending`, and neither is a
+sign-off check.
 
-- `starting_utilization`: review case R3 is fixed in the RTL, so every lane gives the
-  exact area of the fixed-point sides, truncated once (specification, sections 7.2 to
-  8.3), and the testbench holds every pixel beat to the exact reference model. The change
-  came after the RTL freeze (commits 9f221f6 to 06db268), so the frozen outline of
-  259.200 x 162.000 um starts at 54.52% utilization against the planned 52%. The workload
-  figure fell from 0.9357 to 0.8588 (run T7), which is still above 0.8.
+- `starting_utilization`: the exact lanes of review case R3 and the crossing correction
+  of findings E2 and X3 came after the RTL freeze, so the frozen outline of
+  259.200 x 162.000 um starts at 57.22% utilization against the planned 52% (54.52% in
+  release 1.2).
 - `sram_count`: crossing heights are carried as quotient and remainder over each side's
   own slope, so the trapezoid queue needs two SRAMs and the block has eight where the
   requirements name nine.
-- `lane_crossing_sides` (findings E2 and X3): where the rounded sides of a span cross
-  inside a slice, the lanes clamp the pixel's signed area once, while the specification
-  counts nothing at each y where the sides are swapped. Two bench beats show it and are
-  listed as misses.
-- The routed ECO times the nets that it makes on no wire (EST-0027), and the swap stage
-  makes up for it by flavour swaps on the clock path. Splitting slow leaves at the
-  global-route stage would remove the cause and was not run (run record F9).
+- Run F11, the implementation and sign-off of the crossing correction, is still to finish:
+  the layout, timing, power and view figures of the table are release 1.2's, and the
+  comparison of the new abstract LEF's outline and pins with release 1.2's is still to
+  be made.
+- The routed ECO's own port-leaf split still times its new nets on no wire (EST-0027),
+  since it can only run after the route (run record G1). The slow-leaf split now runs at
+  the global-route stage, which has not yet been carried through a detailed route.
 - The port-leaf split names its buffers from 0 at each call, so the ECO renames those of
-  the global-route stage first (run record F8). `master_shapes` is written twice, in
-  `flow/eco.tcl` and `flow/eco_swap.tcl` (run record F9).
+  the global-route stage first (run record F8).
+- The crossing resolver adds 1,080 um2 of cells, about half the area that the next step
+  towards the planned 52% has to recover.
 - The route stage's own timing report and sign-off differ on single hold endpoints by a
   few ps (run record F8).
 - Detailed routing peaks at 44.2 GB (F10), close to the machine's 47 GiB, and fewer
@@ -113,7 +114,8 @@ signoff/frac_slice.toml --only lock,design,bench,mutants,coverage`, the model's 
 the case-staleness check, and synthesis, floorplan and a quick placement followed by
 `signoff run --early` and the floorplan check on that placement. Every part runs to its
 end, and the log ends with each step's time and the parts that failed. CI last passed in
-698 s through `.ci/run` on commit 22b1a8b, before the exact lanes (record "CI run times").
+935 s through `.ci/run` on a fresh clone of commit c5df76c with an empty HOME (record "CI
+run times").
 
 ## 6 Build
 
