@@ -45,6 +45,8 @@ F9     F8's routed ECO, swap of    2      sign-off          +2.7      0         
        3dcd5c3
 F10    empty build, 3dcd5c3;       2      sign-off,         +2.7      0          +7.91      0         0      18,820      154,274
        sign-off on 6626077                release
+F11    empty build, c5df76c,       2      clock tree        -71.4     -4.56      --         not run   --     19,905      --
+       crossing correction
 =====  ==========================  =====  ================  ========  =========  =========  ========  =====  ==========  =========
 
 F5's slack is that of its ECO before repair, on the routed layout, which
@@ -56,7 +58,9 @@ and swap stage (run record F8), and F9's on F8's routed ECO with a new swap
 stage (run record F9). F10 is the pass of ``make signoff`` from an empty build
 folder on F9's flow; its layout is F9's to the byte, and its own sign-off,
 on commit 6626077 with every stage kept by its stamps, gave F9's figures
-(run record F10). Area is the synthesized standard-cell area. Cells of the
+(run record F10). F11's slack and TNS are its placement's after repair; it
+was stopped in the clock-tree stage (run record F11), and its area is the
+floorplan's standard-cell area. Area is the synthesized standard-cell area. Cells of the
 P runs and of F6 to F10 are the flow's synthesis report, counted unit by
 unit before the netlist is flattened and with the SRAMs. Cells of F1 to F4
 are sign-off's count of the flat netlist's standard cells (run records F1
@@ -150,3 +154,4 @@ their commit.
    x2_crossing_model
    x3_crossing_rtl
    g1_grt_split
+   f11_clean_pass

@@ -74,7 +74,10 @@ timing is to come from the implementation flow.
 ============================
 
 ``signoff run signoff/frac_slice.toml --only design,bench,coverage,mutants``
-ran on the committed RTL and cases (run T8 is its workload run).
+ran on the working tree that was committed as 0f2f6cf (run T8 is its
+workload run). CI repeated the same four checks through ``.ci/run`` on a
+fresh clone of commit c5df76c, which changes only the flow after 0f2f6cf,
+and gave the same verdicts, figures and survivors.
 
 .. code-block:: text
 

@@ -28,9 +28,9 @@ Since then the RTL has a crossing correction for findings E2 and X3 of the desig
 a slice cross inside it, one serial unit adds the inverted triangle's share of the pixel
 exactly, so every pixel beat of every bench run matches the exact model with no listed
 miss. The flow splits slow clock leaves at the global-route stage (commit c5df76c). The
-functional sign-off checks passed on this RTL (runs T8 and M7, run record X3). The
-implementation of this RTL, run F11 (`make signoff` from an empty build folder on
-c5df76c), has not finished, so its timing, layout and views are not yet measured. The
+functional sign-off checks passed on this RTL (runs T8 and M7, run record X3). Its
+implementation, run F11 (`make signoff` from an empty build folder on c5df76c), missed
+setup at placement and was not carried to sign-off (run record F11). The
 outline, pins and macro places are unchanged by design, and the added logic raises the
 starting utilization to 57.22%.
 
@@ -79,10 +79,12 @@ sign-off check.
 - `sram_count`: crossing heights are carried as quotient and remainder over each side's
   own slope, so the trapezoid queue needs two SRAMs and the block has eight where the
   requirements name nine.
-- Run F11, the implementation and sign-off of the crossing correction, is still to finish:
-  the layout, timing, power and view figures of the table are release 1.2's, and the
-  comparison of the new abstract LEF's outline and pins with release 1.2's is still to
-  be made.
+- Run F11, the implementation of the crossing correction, missed setup at placement
+  (-71.4 ps after repair, against +0.12 ps for release 1.2), in the crossing resolver's
+  numerators, the rasterizer's walk and the clipper's spare-entry clock gate (run record
+  F11). Those paths are to be fixed and judged at placement before the clean pass and
+  sign-off. Until then the layout, timing, power and view figures of the table are
+  release 1.2's. The outline and pin shapes of F11's floorplan equal release 1.2's.
 - The routed ECO's own port-leaf split still times its new nets on no wire (EST-0027),
   since it can only run after the route (run record G1). The slow-leaf split now runs at
   the global-route stage, which has not yet been carried through a detailed route.
