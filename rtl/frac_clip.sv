@@ -18,6 +18,7 @@ module frac_clip (
     output logic [4:0]        span_height,
     output logic [5:0]        span_first,
     output logic [5:0]        span_last,
+    output logic [5:0]        span_width,
     output logic [1:0][30:0]  span_p,
     output logic [1:0][30:0]  span_q,
     output logic [1:0][48:0]  span_divisor,
@@ -764,6 +765,7 @@ module frac_clip (
     always_ff @(posedge stage_clk[6]) begin
         span_first  <= stage5_first;
         span_last   <= stage5_last;
+        span_width  <= stage5_last - stage5_first;
         span_height <= stage5_height;
         span_tag    <= stage5_tag;
         span_eot    <= stage5_eot;

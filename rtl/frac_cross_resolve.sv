@@ -25,7 +25,10 @@ module frac_cross_resolve (
 );
 
     // Every input except start is held by the rasterizer until done. Side 0
-    // is the left side and side 1 the right one, as in the lanes.
+    // is the left side and side 1 the right one, as in the lanes. Only
+    // column, r0, delta and the divisors are read in the start cycle;
+    // upper, rest, weight and excess are read from the cycle after it, so
+    // the rasterizer may give them through a register.
 
     // ==================================================================
     // Phases

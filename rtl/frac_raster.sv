@@ -19,6 +19,7 @@ module frac_raster #(
     input  logic [4:0]        span_height,
     input  logic [5:0]        span_first,
     input  logic [5:0]        span_last,
+    input  logic [5:0]        span_width,
     input  logic [1:0][30:0]  span_p,
     input  logic [1:0][30:0]  span_q,
     input  logic [1:0][48:0]  span_divisor,
@@ -86,6 +87,12 @@ module frac_raster #(
         end
     end
 
+    // For each step count t of the walk, whether t lanes or more are on and
+    // lane_count - t, kept beside lane_count so that the walk's step
+    // selects compare the lag with a register instead of a difference.
+    logic [LANES:1]         lane_reach;
+    logic [LANES:1][2:0]    lane_back;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             lane_on    <= '1;
@@ -93,10 +100,18 @@ module frac_raster #(
             for (int lane = 0; lane < LANES; lane++) begin
                 lane_rank[lane] <= 2'(lane);
             end
+            for (int t = 1; t <= LANES; t++) begin
+                lane_reach[t] <= 1'b1;
+                lane_back[t]  <= 3'(LANES - t);
+            end
         end else if (raster_empty) begin
             lane_on    <= requested;
             lane_count <= requested_count;
             lane_rank  <= requested_rank;
+            for (int t = 1; t <= LANES; t++) begin
+                lane_reach[t] <= (3'(t) <= requested_count);
+                lane_back[t]  <= requested_count - 3'(t);
+            end
         end
     end
 
@@ -128,7 +143,7 @@ module frac_raster #(
 
     assign column          = first_group ? span_first : walk_column;
     assign remaining       = span_last - column;
-    assign first_remaining = span_last - span_first;
+    assign first_remaining = span_width;
 
     // span_ready feeds the clipper's stall, so the last group of a slice is
     // known from registers before the walk's muxes settle. It takes the
@@ -201,10 +216,10 @@ module frac_raster #(
             first_step = '0;
             next_step  = '0;
             for (int t = 1; t <= LANES; t++) begin
-                if (3'(t) <= lane_count && span_lag[side] == 7'(lane_count - 3'(t))) begin
+                if (lane_reach[t] && span_lag[side] == {4'd0, lane_back[t]}) begin
                     first_step = multiple[t];
                 end
-                if (3'(t) <= lane_count && next_lag == 7'(lane_count - 3'(t))) begin
+                if (lane_reach[t] && next_lag == {4'd0, lane_back[t]}) begin
                     next_step = multiple[t];
                 end
             end
@@ -585,6 +600,20 @@ module frac_raster #(
         end
     end
 
+    // The job cannot change while a pixel is resolved: the pipeline and the
+    // lanes hold (advance is low while a lane is pending), and only the
+    // job's own resolved bit is set, at the end. The crossing resolver,
+    // which reads its operands from the cycle after its start, takes them
+    // through a register copy of the job, so that the priority select
+    // stays off its numerator adder.
+    logic [JOB_BITS-1:0]    cross_job;
+
+    always_ff @(posedge clk) begin
+        if (resolve_start) begin
+            cross_job <= job;
+        end
+    end
+
     assign job_low       = lane_low[job];
     assign job_gap       = job_low ? lane_rest[job][25:0] : 26'(-lane_rest[job][25:0]);
     assign resolve_start = !resolving & (|pending);
@@ -613,11 +642,11 @@ module frac_raster #(
         .rst_n       (rst_n),
         .test_en     (test_en),
         .start       (resolve_start & lane_crossed[job]),
-        .upper       (!job_low),
+        .upper       (!lane_low[cross_job]),
         .column      (delay_column[4] + 6'(lane_rank[job])),
-        .rest        (lane_rest[job]),
-        .weight      (lane_weight[job]),
-        .excess      (lane_excess[job]),
+        .rest        (lane_rest[cross_job]),
+        .weight      (lane_weight[cross_job]),
+        .excess      (lane_excess[cross_job]),
         .divisor     (delay_divisor[4]),
         .r0          (span_r0),
         .delta       (span_delta),

@@ -180,6 +180,7 @@ module frac_slice #(
     logic [4:0]       span_height;
     logic [5:0]       span_first;
     logic [5:0]       span_last;
+    logic [5:0]       span_width;
     logic [1:0][30:0] span_p;
     logic [1:0][30:0] span_q;
     logic [1:0][48:0] span_divisor;
@@ -208,6 +209,7 @@ module frac_slice #(
         .span_height      (span_height),
         .span_first       (span_first),
         .span_last        (span_last),
+        .span_width       (span_width),
         .span_p           (span_p),
         .span_q           (span_q),
         .span_divisor     (span_divisor),
@@ -247,6 +249,7 @@ module frac_slice #(
         .span_height      (span_height),
         .span_first       (span_first),
         .span_last        (span_last),
+        .span_width       (span_width),
         .span_p           (span_p),
         .span_q           (span_q),
         .span_divisor     (span_divisor),
