@@ -1498,6 +1498,8 @@ Standard-cell area, run P7     18,824.9 um2: 54.53% starting utilization,
                                with the exact lanes and eight macros
 Standard-cell area, run X3     19,905.3 um2: 57.22% starting utilization,
                                with the crossing correction
+Standard-cell area, run F12    19,864.5 um2: 57.12% starting utilization,
+                               with its timing fixes
 =============================  ===========================================
 
 15.2 Macros
@@ -2023,5 +2025,13 @@ flagged pixels (sections 8.5 and 8.6). The outline, the pins and the macro
 places stay as released. The added logic, 1,080 um2 of cells, raises the
 starting utilization to 57.22% (section 15.1), and the row
 ``starting_utilization`` and the outline check now hold it to 57.2%.
+
+Its first implementation missed setup at placement in three paths (run
+record F11), and three register moves with the same function followed: the
+crossing resolver reads the job's lane through a register copy of the job's
+index, the walk compares the lag with registered values of
+``lane_count - t``, and the clipper gives the slice width from a register.
+The starting utilization falls to 57.12% (run record F12), within the
+outline check's rounding of 57.2%.
 
 Open after the changes: whatever the sign-off run still lists as open.
