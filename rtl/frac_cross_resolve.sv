@@ -27,8 +27,10 @@ module frac_cross_resolve (
     // Every input except start is held by the rasterizer until done. Side 0
     // is the left side and side 1 the right one, as in the lanes. Only
     // column, r0, delta and the divisors are read in the start cycle;
-    // upper, rest, weight and excess are read from the cycle after it, so
-    // the rasterizer may give them through a register.
+    // upper, rest, weight, excess and the slope signs are read from the
+    // cycle after it, so the rasterizer may give them through a register.
+    // The unit keeps its own copy of the two signs, which drive every bit
+    // of the sigma trial, next to it.
 
     // ==================================================================
     // Phases
@@ -73,6 +75,9 @@ module frac_cross_resolve (
 
     // Multiplier and dividend bits are looked up a cycle ahead, so that
     // the index muxes stay off the adders.
+    logic                   rho_negative;
+    logic                   lambda_negative;
+
     logic                   multiplier_bit;
     logic                   weight_bit;
     logic                   square_bit;
@@ -151,14 +156,14 @@ module frac_cross_resolve (
 
     // partial - rho + lambda, with the negations' ones as carry ins
     assign trial_partial = {2'b00, sigma_partial};
-    assign trial_right   = rho_sign ? {4'd0, divisor[1]} : ~{4'd0, divisor[1]};
-    assign trial_left    = lambda_sign ? ~{4'd0, divisor[0]} : {4'd0, divisor[0]};
+    assign trial_right   = rho_negative ? {4'd0, divisor[1]} : ~{4'd0, divisor[1]};
+    assign trial_left    = lambda_negative ? ~{4'd0, divisor[0]} : {4'd0, divisor[0]};
     assign trial_sum     = trial_partial ^ trial_right ^ trial_left;
     assign trial_carry   = {(trial_partial[51:0] & trial_right[51:0])
                           | (trial_partial[51:0] & trial_left[51:0])
                           | (trial_right[51:0] & trial_left[51:0]),
-                            !rho_sign};
-    assign sigma_trial   = trial_sum + trial_carry + {52'd0, lambda_sign};
+                            !rho_negative};
+    assign sigma_trial   = trial_sum + trial_carry + {52'd0, lambda_negative};
 
     assign sigma_quotient  = !sigma_trial[52];
     assign sigma_remainder = sigma_quotient ? sigma_trial[49:0] : sigma_partial[49:0];
@@ -178,14 +183,14 @@ module frac_cross_resolve (
     logic                   test_left;
 
     assign offset        = 58'($signed(numerator[0][56:0]));
-    assign apex_distance = rho_sign ? offset + 58'(numerator[1][56:0]) : offset - 58'(numerator[1][56:0]);
+    assign apex_distance = rho_negative ? offset + 58'(numerator[1][56:0]) : offset - 58'(numerator[1][56:0]);
     assign apex_zero     = apex_distance == '0;
-    assign test_beyond   = !apex_distance[57] & (!apex_zero | (rho_sign & (|remainder_sigma)));
+    assign test_beyond   = !apex_distance[57] & (!apex_zero | (rho_negative & (|remainder_sigma)));
 
-    assign test_right  = rho_sign ? (test_beyond & offset[57])
+    assign test_right  = rho_negative ? (test_beyond & offset[57])
                                   : (!offset[57] & (|offset) & !test_beyond);
     assign left_offset = offset - $signed({49'd0, delta});
-    assign test_left   = lambda_sign ? (test_beyond & left_offset[57])
+    assign test_left   = lambda_negative ? (test_beyond & left_offset[57])
                                      : (!left_offset[57] & (|left_offset) & !test_beyond);
 
     // ==================================================================
@@ -215,7 +220,7 @@ module frac_cross_resolve (
 
     assign operand_right = phase == SWITCH;
     assign operand_term  = span_both[operand_right] ? {numerator[0][56:0], 1'b0} : numerator[0][57:0];
-    assign operand_flip  = operand_right ? rho_sign : lambda_sign;
+    assign operand_flip  = operand_right ? rho_negative : lambda_negative;
 
     always_comb begin
         if (operand_right) begin
@@ -260,8 +265,8 @@ module frac_cross_resolve (
             square_negative = 1'b0;
             square_factor   = {24'd0, divisor[1]};
         end else begin
-            square_negative = pass ? (span_both[1] ? rho_sign : in_span[1][0])
-                                   : (span_both[0] ? !lambda_sign : in_span[0][1]);
+            square_negative = pass ? (span_both[1] ? rho_negative : in_span[1][0])
+                                   : (span_both[0] ? !lambda_negative : in_span[0][1]);
             square_factor   = span_both[pass] ? 73'd1 << 44 : {remainder[0], 20'd0};
         end
     end
@@ -315,30 +320,61 @@ module frac_cross_resolve (
     // T_K is k below 2^37 in the lower window and k - 2^37 in the upper
     // one, where k has ones in 36:33, so its digits are rest and a -1 at
     // 2^33.
-    logic signed [3:0]      digit_sum;
     logic signed [4:0]      level_next;
+    logic [7:0]             stop_choice;
+    logic [7:0]             positive_choice;
+    logic [2:0]             late_bits;
+    logic                   stop;
+    logic                   positive_next;
 
+    // One digit of the test, from the quotient bits of a compare step
+    function automatic logic signed [3:0] test_digit(
+        input logic [1:0] side_quotient,
+        input logic [1:0] side_negative,
+        input logic       sigma_bit_in,
+        input logic       rest_bit_in,
+        input logic       rest_negative_in
+    );
+        logic signed [3:0] sum;
+
+        sum = 4'sd0;
+        for (int side = 0; side < 2; side++) begin
+            if (side_quotient[side]) begin
+                sum = side_negative[side] ? sum - 4'sd1 : sum + 4'sd1;
+            end
+        end
+        if (sigma_bit_in) begin
+            sum = sum + 4'sd1;
+        end
+        if (rest_bit_in) begin
+            sum = sum + 4'sd1;
+        end
+        if (rest_negative_in) begin
+            sum = sum - 4'sd1;
+        end
+        return sum;
+    endfunction
+
+    // Undecided, the level lies within -3 .. 3, so the next one fits
+    assign level_next = (level <<< 1) + 5'(test_digit(quotient, negative, sigma_quotient, rest_bit, rest_negative));
+
+    // The three quotient bits come last, from the dividers' adds. The stop
+    // test and the decision are formed from the registers for each of
+    // their eight values, and the quotient bits choose one.
     always_comb begin
-        digit_sum = 4'sd0;
-        if (quotient[0]) begin
-            digit_sum = negative[0] ? digit_sum - 4'sd1 : digit_sum + 4'sd1;
-        end
-        if (quotient[1]) begin
-            digit_sum = negative[1] ? digit_sum - 4'sd1 : digit_sum + 4'sd1;
-        end
-        if (sigma_quotient) begin
-            digit_sum = digit_sum + 4'sd1;
-        end
-        if (rest_bit) begin
-            digit_sum = digit_sum + 4'sd1;
-        end
-        if (rest_negative) begin
-            digit_sum = digit_sum - 4'sd1;
+        for (int value = 0; value < 8; value++) begin
+            logic signed [4:0] trial_level;
+
+            trial_level = (level <<< 1)
+                        + 5'(test_digit(2'(value), negative, value[2], rest_bit, rest_negative));
+            stop_choice[value]     = trial_level >= 5'sd4 || trial_level <= -5'sd4;
+            positive_choice[value] = trial_level > -5'sd4;
         end
     end
 
-    // Undecided, the level lies within -3 .. 3, so the next one fits
-    assign level_next = (level <<< 1) + 5'(digit_sum);
+    assign late_bits     = {sigma_quotient, quotient};
+    assign stop          = stop_choice[late_bits];
+    assign positive_next = positive_choice[late_bits];
 
     // ==================================================================
     // Bits of the next cycle
@@ -437,7 +473,7 @@ module frac_cross_resolve (
                     phase <= COMPARE;
                 end
                 COMPARE: begin
-                    if (count == '0 || level_next >= 5'sd4 || level_next <= -5'sd4) begin
+                    if (count == '0 || stop) begin
                         phase <= RESULT;
                     end
                 end
@@ -452,6 +488,8 @@ module frac_cross_resolve (
         case (phase)
             IDLE: begin
                 if (start) begin
+                    rho_negative    <= rho_sign;
+                    lambda_negative <= lambda_sign;
                     numerator[0]    <= 126'($signed({27'd0, column, 24'd0} - {r0[54], r0[54], r0}));
                     numerator[1]    <= '0;
                     remainder_sigma <= '0;
@@ -515,7 +553,7 @@ module frac_cross_resolve (
                 remainder_sigma <= sigma_remainder;
                 count           <= count - 9'd1;
                 level           <= level_next;
-                positive        <= level_next > -5'sd4;
+                positive        <= positive_next;
             end
             default: begin
             end

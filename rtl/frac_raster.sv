@@ -92,6 +92,9 @@ module frac_raster #(
     // selects compare the lag with a register instead of a difference.
     logic [LANES:1]         lane_reach;
     logic [LANES:1][2:0]    lane_back;
+    logic [LANES:1]         lane_below;
+    logic [LANES:1]         lane_at;
+    logic [LANES:1][3:0]    lane_twice_back;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -101,16 +104,22 @@ module frac_raster #(
                 lane_rank[lane] <= 2'(lane);
             end
             for (int t = 1; t <= LANES; t++) begin
-                lane_reach[t] <= 1'b1;
-                lane_back[t]  <= 3'(LANES - t);
+                lane_reach[t]      <= 1'b1;
+                lane_back[t]       <= 3'(LANES - t);
+                lane_below[t]      <= t < LANES;
+                lane_at[t]         <= t == LANES;
+                lane_twice_back[t] <= 4'(2 * LANES - t);
             end
         end else if (raster_empty) begin
             lane_on    <= requested;
             lane_count <= requested_count;
             lane_rank  <= requested_rank;
             for (int t = 1; t <= LANES; t++) begin
-                lane_reach[t] <= (3'(t) <= requested_count);
-                lane_back[t]  <= requested_count - 3'(t);
+                lane_reach[t]      <= (3'(t) <= requested_count);
+                lane_back[t]       <= requested_count - 3'(t);
+                lane_below[t]      <= (3'(t) < requested_count);
+                lane_at[t]         <= (3'(t) == requested_count);
+                lane_twice_back[t] <= {requested_count, 1'b0} - 4'(t);
             end
         end
     end
@@ -219,7 +228,9 @@ module frac_raster #(
                 if (lane_reach[t] && span_lag[side] == {4'd0, lane_back[t]}) begin
                     first_step = multiple[t];
                 end
-                if (lane_reach[t] && next_lag == {4'd0, lane_back[t]}) begin
+                // next_lag = lane_count - t, from lag without its subtract
+                if ((lane_below[t] && lag[side] == {3'd0, lane_twice_back[t]})
+                    || (lane_at[t] && lag[side] <= 7'(lane_count))) begin
                     next_step = multiple[t];
                 end
             end
