@@ -813,7 +813,10 @@ lie strictly between ``-4`` and ``4`` units of ``2^j``, so ``Ec > 0`` once
 ``1 / (|S_L| |S_R| sigma)``, which is at least ``2^-145``. If the test is still
 undecided at ``2^-148``, then ``|Ec| < 7 * 2^-148 < 2^-145`` and so
 ``Ec = 0``. The decision is therefore exact without any product of the
-denominators. A term with a zero numerator is left out.
+denominators. A term with a zero numerator is left out. The three quotient
+bits of the dividers settle last in the cycle, so the stop test and the
+decision are formed from ``Dj`` and the other bits for each of their eight
+values, and the quotient bits choose one.
 
 The compare ends in the cycle that decides, and only a tie runs to
 ``2^-148``. With the operand and test cycles, a job takes 177 cycles before
@@ -2032,6 +2035,12 @@ crossing resolver reads the job's lane through a register copy of the job's
 index, the walk compares the lag with registered values of
 ``lane_count - t``, and the clipper gives the slice width from a register.
 The starting utilization falls to 57.12% (run record F12), within the
-outline check's rounding of 57.2%.
+outline check's rounding of 57.2%. The next pass left one path at the
+global route, from the resolver's dividers through the sign test's compare
+to its phase register, and three more changes of the same function followed
+(run record F12, section 6): the stop test and the decision are formed for
+each value of the three late quotient bits from registers and chosen by
+them, the resolver keeps its own copy of the slope signs, and the walk
+selects its next step from registered values of ``2 lane_count - t``.
 
 Open after the changes: whatever the sign-off run still lists as open.

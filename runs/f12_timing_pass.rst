@@ -10,10 +10,9 @@ F12 is ``make signoff`` from an empty build folder on commit d037c99: the
 crossing correction of run record X3 with three register moves for the
 paths that run F11 missed at placement, and the flow of commit c5df76c
 unchanged. It ran in a clone of its own at the default thread counts, from
-00:26 UTC on 2026-12-23. This record gives the stages that have finished;
-every stage's database stays in the build folder with its content stamps,
-and a later ``make signoff`` on a commit with the same stage inputs keeps
-them.
+00:26 UTC on 2026-12-23, and was stopped at 04:15 in the detailed route,
+once the global-route stage had shown a path that its repairs could not
+close (section 6). Run F13 followed on the RTL of section 6.
 
 1 RTL change
 ============
@@ -148,3 +147,74 @@ and none of ``cfg_clk``, and the port-leaf split eight leaves:
    Clock leaves of cfg_clk over 60 ps at the slow corner: 0 split, slowest left 53.4 ps
    Port registers of core_clk: 8 leaves split, mean slow 461.8 fast 295.3
    [INFO RSZ-0094] Found 3365 endpoints with setup violations.
+
+The stage's setup repair took 59 minutes and ended at -34.7 ps with 17
+endpoints failing, the worst in the resolver's phase register, and its
+hold repair added 817 buffers. The stage's own report, on the global-route
+parasitics, reads:
+
+.. code-block:: text
+
+       final | ... | -34.685 |      -78.9 |     -123.1 |     17 | u_raster.u_cross.phase\[0\]$_SDFFE_PN0P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   tns max -462.14
+   wns max -39.03
+   worst slack min 9.34
+   Endpoint: u_raster.u_cross.phase[0]$_SDFFE_PN0P_   -39.03   slack (VIOLATED)
+
+F7's global-route stage, the layout of release 1.2, ended at +0.01 ps, and
+release 1.2 signed off at +2.7 ps after its routed ECO. A repair that stops
+at -34.7 ps on one logic path at the global route was not expected to close
+in the routed ECO, so F12 was stopped in the detailed route.
+
+6 Cause and fix
+===============
+
+A timing session on the placed database showed the phase path whole
+(-49.3 ps there): the slope sign from the clipper (106 ps through its
+buffer tree to the resolver), the sigma trial's carry-save level and 53-bit
+add (to 729 ps), then the digit sum, the level add, the compare with +-4 and
+the phase's next-state logic (933 ps). The level register, on the same path
+without the compare and the phase logic, met with 24.9 ps. A timing session
+on the global-route database (estimated wires) listed the other failing
+endpoints: the walk's next step (``walk_step``, -6.1 ps) and a few SRAM
+write-data pins of the tile buffers (-16.1 ps, which the routed repairs of
+release 1.2 closed).
+
+Commit 2b76c76 changes three things, each with the same function:
+
+- The stop test and the decision are formed for each of the eight values of
+  the three late quotient bits, from the level and the other digit terms,
+  which are registers, and the quotient bits choose one entry. The compare
+  and the level add leave the path after the dividers' adds.
+- The resolver keeps its own copy of the two slope signs, loaded at the
+  start. They are first read in the apex phase, nine cycles later, and the
+  rasterizer holds them until the unit is done.
+- The walk selects its next step by comparing the lag with registered
+  ``2 lane_count - t`` and the registered flags ``t < lane_count`` and
+  ``t = lane_count``, in place of the subtract ``lag - lane_count``. An
+  exhaustive check over every lag from 0 to 127, lane count from 1 to 4 and
+  step count from 1 to 4 found the two selections equal.
+
+The bench passed on it with the same 29,242 workload cycles (figure 0.8404,
+run T10)
+and every run matching the exact model. The mutant run drew a new survivor
+in the decision table (section 7).
+
+7 Mutants on the decision table
+===============================
+
+With 2b76c76 the draw changed, and the mutant run failed its bar for the
+first time since run M1 (run M9):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 574 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+         note: survivor 7 (all): rtl/frac_cross_resolve.sv:350: bit 0 of the value after
+               'sum = sum + 4'sd1;' inverted, in the logic of u_raster.u_cross.positive_choice
+
+The mutant changes by one the level of one table entry, in the rest bit's
+add. The decision is wrong only where the test stops at exactly -4 with an
+even digit, or ends undecided at -3, through that entry, and no crossing
+pixel of the bench decides there.

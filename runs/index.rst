@@ -47,8 +47,8 @@ F10    empty build, 3dcd5c3;       2      sign-off,         +2.7      0         
        sign-off on 6626077                release
 F11    empty build, c5df76c,       2      clock tree        -71.4     -4.56      --         not run   --     19,905      --
        crossing correction
-F12    empty build, d037c99,       2      clock tree        -36.2     -0.35      +8.6       not run   --     19,865      163,364
-       timing fixes of F11
+F12    empty build, d037c99,       2      global route,     -39.0     -0.46      +9.3       0         --     19,865      163,364
+       timing fixes of F11                stopped
 =====  ==========================  =====  ================  ========  =========  =========  ========  =====  ==========  =========
 
 F5's slack is that of its ECO before repair, on the routed layout, which
@@ -63,8 +63,8 @@ on commit 6626077 with every stage kept by its stamps, gave F9's figures
 (run record F10). F11's slack and TNS are its placement's after repair; it
 was stopped in the clock-tree stage (run record F11), and its area is the
 floorplan's standard-cell area. F12's slack, TNS and hold are those of its
-clock-tree stage after repair and legalization (propagated clocks,
-estimated wires), its area is the floorplan's like F11's, and its cells the flow's unit-by-unit count like those of
+global-route stage after its repairs (propagated clocks, global-route
+parasitics); it was stopped in the detailed route (run record F12). Its area is the floorplan's like F11's, and its cells the flow's unit-by-unit count like those of
 F6 to F10 (159,994 in the flat netlist, run record F12). Area is the synthesized standard-cell area. Cells of the
 P runs and of F6 to F10 are the flow's synthesis report, counted unit by
 unit before the netlist is flattened and with the SRAMs. Cells of F1 to F4
@@ -94,6 +94,7 @@ T6     83105ce                     2      26,266     0.9357
 T7     6e87194, exact lanes        2      28,618     0.8588
 T8     crossing correction         2      29,242     0.8404
 T9     d037c99                     2      29,242     0.8404
+T10    2b76c76                     2      29,242     0.8404
 =====  ==========================  =====  =========  =================
 
 3 Mutant runs
@@ -114,6 +115,7 @@ M6     06db268     26 of 30        18 of 20
 M7     crossing        26 of 30        18 of 20
        correction
 M8     d037c99     26 of 30        18 of 20
+M9     2b76c76     25 of 30        18 of 20
 =====  ==========  ==============  ==============
 
 M2 ran with the cases and bench checks added after M1, on a draw that
@@ -125,7 +127,9 @@ record R3 fix). M6 drew the same survivors after two unreachable branches
 were removed, with 100% of lines and branches covered. T8 and M7 ran on the
 RTL of the crossing correction, committed with run record X3, which gives
 their commit. T9 and M8 ran on the timing fixes of run record F12 and drew
-T8's cycles and M7's survivors.
+T8's cycles and M7's survivors. T10 and M9 ran on the decision table of run record
+F12, section 6; T10 kept T8's cycles, and M9 drew a new survivor in the
+table and missed the bar of 26.
 
 4 Records
 =========

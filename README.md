@@ -28,13 +28,14 @@ Since then the RTL has a crossing correction for findings E2 and X3 of the desig
 a slice cross inside it, one serial unit adds the inverted triangle's share of the pixel
 exactly, so every pixel beat of every bench run matches the exact model with no listed
 miss. The flow splits slow clock leaves at the global-route stage (commit c5df76c). Its
-first implementation, run F11, missed setup at placement (run record F11). Three register
-moves with the same function (commit d037c99) took its worst paths off, and the functional
-checks passed again on them (runs T9 and M8). The new pass, run F12 (`make signoff` from an
-empty build folder on d037c99), left the clock-tree stage at -36.2 ps with a TNS of
--0.35 ns, where release 1.2's build read -73.9 ps and -9.23 ns, and its route and sign-off
-have not finished (run record F12). The outline, pins and macro places are unchanged by
-design, and the added logic raises the starting utilization to 57.12%.
+first implementation, run F11, missed setup at placement (run record F11). Register moves
+with the same function took its worst paths off (commits d037c99 and 2b76c76). The pass
+on the first of them, run F12, left one path at -39.0 ps after the global route's repairs,
+from the crossing resolver's dividers to its phase register, and was stopped (run record
+F12). The second commit takes that path off; its mutant draw leaves one survivor in the
+resolver's new decision table, which needs a directed test, and its pass, run F13, has not
+reached sign-off. The outline, pins and macro places are unchanged by design, and the added
+logic raises the starting utilization to 57.12%.
 
 ## 2 Targets and results
 
@@ -48,8 +49,8 @@ the run and commit that made it. Every run has a row in the table of runs in `ru
 | Clock slew | 60 ps at TT | 45.5 ps, 0 of 22,213 register clock pins over | F10 sign-off, 6626077 |
 | Placed timing, before the tree | within 47 ps | -122.4 ps before the placement's setup repair, +0.12 ps after it, -9.2 ps after legalization | F10 placement, 3dcd5c3 |
 | Placed timing with the crossing correction | within 47 ps | -202.2 ps before the setup repair, -36.2 ps after it, -49.3 ps after legalization (missed by 2.3 ps) | F12 placement, d037c99 |
-| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8404 at `LANES` = 2 with the crossing correction (0.8588 in release 1.2) | T9, d037c99 |
-| Bit-exact against the reference model | every pixel beat | all twelve runs pass against the exact-area model with no listed miss | T9, d037c99 |
+| Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8404 at `LANES` = 2 with the crossing correction (0.8588 in release 1.2) | T10, 2b76c76 |
+| Bit-exact against the reference model | every pixel beat | all twelve runs pass against the exact-area model with no listed miss | T10, 2b76c76 |
 | Standard cells, sign-off's count | 141,000 planned at `LANES` = 2 (the unit estimates summed to 51,000), at most 1.5 times that in logic cells | 150,835 standard cells in the flat synthesized netlist (SRAMs aside), of which 140,604 are logic cells (buffers and tie cells aside) | F10 sign-off, 6626077 |
 | Cells, flow's synthesis report | none (for reference) | 154,274, counted unit by unit before the netlist is flattened, with the eight SRAMs | F10 synthesis, 3dcd5c3 |
 | Cells with the crossing correction | as above | 159,994 in the flat synthesized netlist with the eight SRAMs (150,843 in release 1.2 by the same count); sign-off's count follows from F12's sign-off | F12 synthesis, d037c99 |
@@ -58,8 +59,8 @@ the run and commit that made it. Every run has a row in the table of runs in `ru
 | Static IR drop | 3% per rail | 1.49% (10.4 mV) on VDD, 0.95% (6.7 mV) on VSS, block alone | F10 sign-off, 6626077 |
 | DRC, LVS | clean | no judged DRC marker (89 of 442 windows), LVS clean | F10 sign-off, 6626077 |
 | Gate-level simulation, equivalence | pass | pass on the synthesized and the final netlist | F10 sign-off, 6626077 |
-| Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | F12 record, d037c99 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 18 of 20 (each survivor argued in run records M3, R3 exact lanes and X3) | M8, d037c99 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | F12 record, 2b76c76 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 25 of 30, missing the bar (a new survivor in the crossing resolver's decision table, run record F12, section 7), and 18 of 20; 26 of 30 on d037c99 (run M8) | M9, 2b76c76 |
 | Scan | chains of at most 500 flops, both domains | 48 chains, longest 467 | F10 placement, 3dcd5c3 |
 | Project checks (`make checks`) | all pass | 6 of 6: scan (48 chains, 600 shifts), reset to known outputs (RTL and netlist), SLVT share 0.70%, outline, M7 tracks, abstract | F10, 6626077 |
 | Power, workload at TT | reported | 77.6 mW (SRAMs by their Liberty and assumed figures, an estimate) | F10 sign-off, 6626077 |
@@ -82,13 +83,16 @@ sign-off check.
 - `sram_count`: crossing heights are carried as quotient and remainder over each side's
   own slope, so the trapezoid queue needs two SRAMs and the block has eight where the
   requirements name nine.
-- Run F12, the clean pass of the crossing correction with the timing fixes of F11, has
-  not reached sign-off (run record F12). Until it does, the layout, timing, power and view
-  figures of the table are release 1.2's, and there is no release 2.0. Its placement
-  misses the placed-timing target by 2.3 ps after legalization; the remaining slack is
-  spread over every unit at -25 to -40 ps, from the denser placement (63% of the core
-  against 59%). The outline and pin shapes of F11's floorplan equal release 1.2's; the
-  comparison of the new views' abstract with release 1.2's waits for F12's views.
+- No pass of the crossing correction has reached sign-off (run records F11 and F12).
+  Until one does, the layout, timing, power and view figures of the table are release
+  1.2's, and there is no release 2.0. F12's placement missed the placed-timing target by
+  2.3 ps after legalization, with the remaining slack spread over every unit at -25 to
+  -40 ps, from the denser placement (63% of the core against 59%). The outline and pin
+  shapes of F11's floorplan equal release 1.2's; the comparison of the new views'
+  abstract with release 1.2's waits for views.
+- Mutants: the decision table of the crossing resolver (commit 2b76c76) brought a survivor
+  that no bench pixel reaches, and the draw catches 25 of 30 against the bar of 26 (run
+  M9, run record F12, section 7).
 - The routed ECO's own port-leaf split still times its new nets on no wire (EST-0027),
   since it can only run after the route (run record G1). The slow-leaf split now runs at
   the global-route stage, which has not yet been carried through a detailed route.
