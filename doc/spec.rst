@@ -1503,6 +1503,8 @@ Standard-cell area, run X3     19,905.3 um2: 57.22% starting utilization,
                                with the crossing correction
 Standard-cell area, run F12    19,864.5 um2: 57.12% starting utilization,
                                with its timing fixes
+Standard-cell area, run F13    20,031.8 um2: 57.53% starting utilization,
+                               with the second timing fixes
 =============================  ===========================================
 
 15.2 Macros
@@ -2042,5 +2044,7 @@ to its phase register, and three more changes of the same function followed
 each value of the three late quotient bits from registers and chosen by
 them, the resolver keeps its own copy of the slope signs, and the walk
 selects its next step from registered values of ``2 lane_count - t``.
+They raise the starting utilization to 57.53% (run record F13), within the
+same rounding.
 
 Open after the changes: whatever the sign-off run still lists as open.

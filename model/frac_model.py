@@ -823,6 +823,75 @@ def cross_resolve(record, left, right, column, terms, window, rest):
                         (apex_numerator, record.sigma)], constant)
 
 
+@dataclass
+class CompareStep:
+    count: int
+    late_bits: int
+    level: int
+    digit: int
+    final: int
+    positive: bool
+    passed_low: tuple
+
+
+COMPARE_LAST = TOP_WEIGHT - BOTTOM_WEIGHT
+UNIT_COUNT   = -BOTTOM_WEIGHT
+REST_BITS    = 33
+
+
+def cross_operands(record, left, right, column, terms, window, rest):
+    """Dividers (numerator, divisor) of the left side, right side and apex, and the resolver's rest input."""
+    x0 = ROW_HEIGHT * column * F
+    x1 = x0 + ROW_HEIGHT * F
+    apex = cross_apex(record, right.magnitude)[0]
+    tests = [cross_tests(record, right.magnitude, left.magnitude, apex, x) for x in (x0, x1)]
+    beyond = [test[0] for test in tests]
+
+    right_offsets = [x - record.r0 for x in (x0, x1)]
+    left_offsets = [offset - record.delta for offset in right_offsets]
+    multiplicand, multiplier = square_term(right_offsets, [test[1] for test in tests], 1)
+    right_numerator = horner(multiplicand, multiplier, terms[1][1], terms[1][2], -1)
+    multiplicand, multiplier = square_term(left_offsets, [test[2] for test in tests], -1)
+    left_numerator = horner(multiplicand, multiplier, terms[0][1], terms[0][2], 1)
+    dividers = [(left_numerator, max(left.magnitude, 1)), (right_numerator, max(right.magnitude, 1)),
+                (apex_term(record, beyond), record.sigma)]
+    return dividers, rest & ((1 << REST_BITS) - 1)
+
+
+def resolver_compare(dividers, rest_low, upper):
+    """Compare phase of frac_cross_resolve, one digit a count, to the step that ends it.
+
+    The constant enters as the resolver takes it: bit w of rest_low as a +1
+    digit at 2^w, and in the upper window one -1 digit at 2^33. Late bits
+    are {sigma quotient, right quotient, left quotient}.
+    """
+    negative = [numerator < 0 for numerator, divisor in dividers]
+    remainders = [0, 0, 0]
+    level = 0
+    passed_low = []
+    for count in range(COMPARE_LAST, -1, -1):
+        weight = count - UNIT_COUNT
+        quotient = []
+        for index, (numerator, divisor) in enumerate(dividers):
+            partial = 2 * remainders[index] + ((abs(numerator) >> weight) & 1 if weight >= 0 else 0)
+            bit = partial >= divisor
+            remainders[index] = partial - divisor if bit else partial
+            quotient.append(int(bit))
+        assert not (quotient[2] and negative[2])
+
+        digit = sum(-bit if sign else bit for bit, sign in zip(quotient, negative))
+        digit += 0 <= weight < REST_BITS and (rest_low >> weight) & 1
+        digit -= upper and weight == REST_BITS
+        final = 2 * level + digit
+        assert fits_signed(final, DIGIT_BITS), final
+        late_bits = 4 * quotient[2] + 2 * quotient[1] + quotient[0]
+        if final >= 4 or final <= -4 or count == 0:
+            return CompareStep(count, late_bits, level, digit, final, final > -4, tuple(passed_low))
+        if final == -3:
+            passed_low.append(late_bits)
+        level = final
+
+
 # ----------------------------------------------------------------------
 # Exact form of the R3 study
 # ----------------------------------------------------------------------

@@ -131,15 +131,18 @@ def exact_ties():
 TIES = exact_ties()
 
 
-def window_pair(rng, height, depth):
-    """A slope difference whose wedge lands within 2^-5 above a whole unit, lanes right or not."""
+def window_pair(rng, height, depth, below=False):
+    """A slope difference whose wedge lands within 2^-5 above a whole unit, or below one."""
     low = -(-(1 << 17) // (height * height)) + 1
     high = min(2 * F, 12 * F // height)
     for _ in range(400):
         slope = rng.randint(low, high)
         gap = slope * height - depth
         modulus = slope << 17
-        if gap > 0 and gap * gap >= modulus and (gap * gap) % modulus < modulus // 32:
+        if gap <= 0 or gap * gap < modulus:
+            continue
+        fraction = (gap * gap) % modulus
+        if below and fraction > modulus - modulus // 32 or not below and fraction < modulus // 32:
             return slope
     return None
 
@@ -267,7 +270,7 @@ def choose_target(rng, mode, inversion_limit):
         return height, slope, depth
     height = rng.randint(1, 16)
     depth = rng.randint(1, inversion_limit)
-    slope = window_pair(rng, height, depth)
+    slope = window_pair(rng, height, depth, mode == "below")
     return None if slope is None else (height, slope, depth)
 
 
@@ -555,6 +558,110 @@ def print_tally(tally):
 
 
 # ----------------------------------------------------------------------
+# Decision table of the crossing resolver
+# ----------------------------------------------------------------------
+
+# The resolver forms its stop test and decision for each value of the late
+# bits {sigma, right, left quotient}. An entry is at its boundary when the
+# step that ends the compare stops at exactly -4 with an even digit, or at
+# exactly +4, under that value.
+
+def entry_class(step):
+    """Boundary that the deciding step of the compare hits: "low", "high", "tie" or None."""
+    if step.final == -4 and step.digit % 2 == 0:
+        return "low"
+    if step.final == 4:
+        return "high"
+    if step.count == 0 and step.final == -3:
+        return "tie"
+    return None
+
+
+def resolver_steps(left, right, y0, y1, column):
+    """Deciding step of the resolver's compare and online_sign's result, or None when not flagged."""
+    record = frac_model.crossing_record(left, right, y0, y1)
+    if record is None or not record.first <= column <= record.last:
+        return None
+    window, sides, terms, rest = check_model.crossing_window(left, right, y0, y1, column)
+    if window is None:
+        return None
+    dividers, rest_low = frac_model.cross_operands(record, sides[0], sides[1], column, terms, window, rest)
+    step = frac_model.resolver_compare(dividers, rest_low, window == "upper")
+    constant = rest - (1 << frac_model.UNIT_BITS) if window == "upper" else rest
+    return window, step, frac_model.online_sign(dividers, constant)
+
+
+def table_chunk(pixels):
+    tally = {"tried": 0, "flagged": 0, "agree": 0, "disagree": [], "entries": {}}
+    for pixel in pixels:
+        tally["tried"] += 1
+        result = resolver_steps(pixel.left, pixel.right, pixel.y0, pixel.y1, pixel.column)
+        if result is None:
+            continue
+        window, step, sign = result
+        tally["flagged"] += 1
+        if step.positive == (sign >= 0):
+            tally["agree"] += 1
+        else:
+            tally["disagree"].append(pixel)
+        key = (step.late_bits, entry_class(step))
+        tally["entries"][key] = tally["entries"].get(key, 0) + 1
+        for value in set(step.passed_low) if step.positive else ():
+            tally["entries"][(value, "pass")] = tally["entries"].get((value, "pass"), 0) + 1
+    return tally
+
+
+TABLE_MODES = (("miss", 4), ("window", 3), ("below", 4), ("tie", 1), ("far", 1))
+
+
+def flagged_chunk(arguments):
+    """Pixels of aimed slices that the resolver takes, with the wedge also aimed just below a unit."""
+    seed, index, count = arguments
+    rng = random.Random(f"flagged:{seed}:{index}")
+    pixels = []
+    while len(pixels) < count:
+        kind = check_model.weighted(rng, KINDS)
+        mode = check_model.weighted(rng, TABLE_MODES)
+        skeleton = aimed_skeleton(rng, kind, mode)
+        if skeleton is None:
+            continue
+        left_edge, right_edge, y0, y1 = skeleton
+        left_edge, right_edge = ordered(left_edge, right_edge, y0, y1)
+        left, right = definition_of(*left_edge), definition_of(*right_edge)
+        for column in crossing_columns(left, right, y0, y1):
+            pixels.append(Pixel(f"{kind}/{mode}", left, right, y0, y1, column, left_edge, right_edge))
+    return pixels[:count]
+
+
+def table_job(arguments):
+    kind, seed, index, count = arguments
+    job = flagged_chunk if kind == "aimed" else random_chunk
+    return table_chunk(job((seed, index, count)))
+
+
+def table_search(kind, seed, count, processes=PROCESSES):
+    chunks = [(kind, seed, index, min(CHUNK, count - CHUNK * index)) for index in range(-(-count // CHUNK))]
+    total = {"tried": 0, "flagged": 0, "agree": 0, "disagree": [], "entries": {}}
+    with multiprocessing.get_context("fork").Pool(min(processes, PROCESSES)) as pool:
+        for part in pool.imap_unordered(table_job, chunks):
+            for key in ("tried", "flagged", "agree", "disagree"):
+                total[key] += part[key]
+            for key, number in part["entries"].items():
+                total["entries"][key] = total["entries"].get(key, 0) + number
+    return total
+
+
+def print_table(total):
+    print(f"{total['tried']} crossing pixels, {total['flagged']} flagged for the resolver, "
+          f"{total['agree']} decisions equal to online_sign, {len(total['disagree'])} differ")
+    print(f"{'late bits':>9} {'stop -4, even':>14} {'stop +4':>8} {'tie at -3':>10} {'other':>8} "
+          f"{'-3 then positive':>17}")
+    for value in range(8):
+        counts = [total["entries"].get((value, name), 0) for name in ("low", "high", "tie", None, "pass")]
+        print(f"{value:9d} {counts[0]:14d} {counts[1]:8d} {counts[2]:10d} {counts[3]:8d} {counts[4]:17d}")
+
+
+# ----------------------------------------------------------------------
 # Directed tiles
 # ----------------------------------------------------------------------
 
@@ -750,8 +857,106 @@ def directed_case(number, name, kind, mode, labels, seed):
                     "dose_lanes": check_model.dose_of(lanes[index])}
 
 
+def tile_steps(tile_result, row, column):
+    """Deciding steps of the resolver for one pixel, from the slices of the tile's queue."""
+    steps = []
+    slots = [None] * frac_model.SLOTS
+    for word in tile_result.entries:
+        if frac_model.entry_kind(word) == frac_model.KIND_EDGE:
+            slot, definition = frac_model.unpack_edge(word)
+            slots[slot] = definition
+        elif frac_model.entry_kind(word) == frac_model.KIND_SLICE:
+            entry = frac_model.unpack_slice(word)
+            if entry.row != row:
+                continue
+            y0, y1 = check_model.slice_rows(entry)
+            result = resolver_steps(slots[entry.left], slots[entry.right], y0, y1, column)
+            if result is not None:
+                steps.append(result[1])
+    return steps
+
+
+TABLE_TRIES = 40000
+
+
+def table_cases(first_tile, seed):
+    """Directed tiles whose crossing pixel ends the compare on a table entry's boundary.
+
+    A wrong "low" entry gives one unit more and a wrong "high" entry one unit
+    less, so the pixel is filled to one below a dose step or to the step.
+    """
+    cases = {}
+    jobs = [(first_tile, seed, index) for index in range(PROCESSES)]
+    with multiprocessing.get_context("fork").Pool(PROCESSES) as pool:
+        for part in pool.map(table_chunk_cases, jobs):
+            for key, case in part.items():
+                cases.setdefault(key, case)
+    return [cases[key] for key in sorted(cases)]
+
+
+def table_chunk_cases(arguments):
+    first_tile, seed, index = arguments
+    rng = random.Random(f"table:{seed}:{index}")
+    cases = {}
+    for _ in range(TABLE_TRIES):
+        kind = check_model.weighted(rng, KINDS)
+        mode = check_model.weighted(rng, TABLE_MODES)
+        skeleton = aimed_skeleton(rng, kind, mode)
+        if skeleton is None:
+            continue
+        y0, y1 = skeleton[2:]
+        left_edge, right_edge = ordered(skeleton[0], skeleton[1], y0, y1)
+        at_top = kind == "notch_top"
+        if at_top and y1 % 16 or not at_top and y0 % 16:
+            continue
+        left, right = definition_of(*left_edge), definition_of(*right_edge)
+        for column in crossing_columns(left, right, y0, y1):
+            result = resolver_steps(left, right, y0, y1, column)
+            if result is None:
+                continue
+            target = (result[1].late_bits, entry_class(result[1]))
+            if target[1] not in ("low", "high") or target in cases:
+                continue
+            polygon = directed_polygon(left_edge, right_edge, y0, y1)
+            if polygon is None:
+                break
+            tile = first_tile + 2 * target[0] + (target[1] == "high")
+            frame = frame_for([polygon], tile)
+            if frame is None:
+                continue
+            row = y0 // 16
+            index = 64 * row + column
+            buffer, lanes = pixel_of_tile([polygon], *frame, tile)
+            offset = 1 if target[1] == "low" else 0
+            shapes = filler(polygon, row, column, buffer[index] + offset)
+            if shapes is None:
+                continue
+            polygons = [polygon] + shapes
+            frame = frame_for(polygons, tile)
+            if frame is None or not all(check_model.geometry.is_simple(shape) for shape in shapes):
+                continue
+            tile_result = check_model.single_tile(polygons, *frame, tile)
+            if frac_model.lane_method_buffer(tile_result, resolver=True) != tile_result.buffer:
+                continue
+            total = tile_result.buffer[index]
+            wrong = total + 1 if target[1] == "low" else total - 1
+            if check_model.dose_of(total) == check_model.dose_of(wrong):
+                continue
+            if not any((step.late_bits, entry_class(step)) == target for step in tile_steps(tile_result, row, column)):
+                continue
+            step = result[1]
+            cases[target] = {"name": f"table_{target[0]}_{target[1]}", "band_top": frame[0],
+                             "field_origin": frame[1], "tile": tile, "polygons": polygons,
+                             "slice": (y0, y1), "pixel": (row, column), "window": result[0],
+                             "late_bits": step.late_bits, "level": step.level, "digit": step.digit,
+                             "final": step.final, "pixel_exact": total,
+                             "dose_exact": check_model.dose_of(total), "dose_wrong": check_model.dose_of(wrong)}
+    return cases
+
+
 def write_cases(path, seed):
     cases = [directed_case(number, *entry, seed) for number, entry in enumerate(DIRECTED)]
+    cases += table_cases(len(DIRECTED) + 3, seed)
     with open(path, "w") as handle:
         handle.write("# " + "-" * 70 + "\n")
         handle.write("# crossing_cases.py    Directed tiles of crossing rounded sides\n")
@@ -761,7 +966,9 @@ def write_cases(path, seed):
         handle.write("# field_origin) and Builder.tile(tile, polygons) of gen_cases.py. The first\n")
         handle.write("# polygon gives the crossing, the others fill the pixel to a dose step.\n")
         handle.write("# Slice and pixel areas are in 1/4096 pixel, exact by section 8.3 and as\n")
-        handle.write("# the present lanes give them.\n\n")
+        handle.write("# the present lanes give them. The table tiles end the resolver's compare\n")
+        handle.write("# on one decision table entry's boundary and fill the pixel so that a wrong\n")
+        handle.write("# entry changes its dose.\n\n")
         handle.write("CROSSING_CASES = (\n")
         for case in cases:
             handle.write("    {\n")
@@ -788,6 +995,8 @@ def main():
                         help="compare the present lanes with the exact area instead of listing pixels")
     parser.add_argument("--e2", action="store_true", help="compare the lanes on the model check's E2 pairs")
     parser.add_argument("--cases", metavar="FILE", help="write the directed tiles to FILE")
+    parser.add_argument("--table", action="store_true",
+                        help="tally the resolver's deciding steps by decision table entry")
     arguments = parser.parse_args()
     kind = "random" if arguments.random else "aimed"
 
@@ -795,10 +1004,20 @@ def main():
     status = 0
     if arguments.cases:
         for case in write_cases(arguments.cases, arguments.seed):
+            if "late_bits" in case:
+                print(f"{case['name']:18} tile {case['tile']:2} pixel {case['pixel']} slice {case['slice']}: "
+                      f"{case['window']} window, late bits {case['late_bits']}, level {case['level']:+d}, "
+                      f"digit {case['digit']:+d}, final {case['final']:+d}, pixel {case['pixel_exact']} "
+                      f"dose {case['dose_exact']}, wrong entry {case['dose_wrong']}")
+                continue
             print(f"{case['name']:18} tile {case['tile']:2} pixel {case['pixel']} slice {case['slice']}: "
                   f"4096 a = {case['crossing']}, C = {case['inverted']}, slice {case['slice_exact']} "
                   f"lanes {case['slice_lanes']}, pixel {case['pixel_exact']} lanes {case['pixel_lanes']}, "
                   f"dose {case['dose_exact']} lanes {case['dose_lanes']}")
+    elif arguments.table:
+        total = table_search(kind, arguments.seed, arguments.count, arguments.processes)
+        print_table(total)
+        status = int(bool(total["disagree"]))
     elif arguments.e2:
         for pixel in e2_pixels():
             exact, inverted, expected, lane = figures(pixel.left, pixel.right, pixel.y0, pixel.y1, pixel.column)

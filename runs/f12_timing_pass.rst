@@ -218,3 +218,46 @@ The mutant changes by one the level of one table entry, in the rest bit's
 add. The decision is wrong only where the test stops at exactly -4 with an
 even digit, or ends undecided at -3, through that entry, and no crossing
 pixel of the bench decides there.
+
+A digit-level replay of the resolver's compare (``resolver_compare`` in
+``model/frac_model.py``, with the constant taken as the RTL takes it, rest
+bits and one -1 digit at ``2^33`` in the upper window) agreed with
+``online_sign`` on every one of 87,311 crossing pixels that reach the
+resolver (aimed and random draws of ``model/gen_crossing.py``). It records
+the step that ends each compare. The steps that end at exactly -4 with an
+even digit, or at +4, by the entry that the late bits choose, were:
+
+==========  ===========================  ==============  ==================
+Late bits   Stop at -4, even digit       Stop at +4      Tile of the bench
+            (aimed + random)             (aimed + random)
+==========  ===========================  ==============  ==================
+0           13,685 + 10,574              4,809 + 13      both
+1           4 + 30                       34 + 2          +4
+2           3 + 16                       449 + 1         +4
+3           0 + 11                       0 + 2           none
+4           0 + 121                      1,174 + 0       +4
+5           0 + 65                       359 + 0         +4
+6           0 + 61                       49 + 0          +4
+7           0                            0               none
+==========  ===========================  ==============  ==================
+
+Seven new tiles of the ``crossing`` run (tiles 15, 16, 18, 20, 24, 26 and
+28) hold one pixel of each covered case; a tile needs an aimed draw, and
+the rarer cases found only by the random draw have none. A model with one
+entry's decision flipped at its boundary changes a pixel beat in that
+entry's tile for every covered entry. The bench passed with them (every run,
+no listed miss, workload 0.8404), ``gen_cases.py --check`` and
+``check_model.py`` passed.
+
+The mutant still survives, because Yosys shares one trial level between the
+stop test and the decision of entry 2 (the netlist of the mutant run). At a
+level of exactly -4 the mutant reads -3 and does not stop; the level
+register still takes -4, and the next cycle stops with the right decision,
+one cycle late, which the bench does not time. Ending undecided at -3 cannot
+happen, since a tie leaves the three remainders summing to less than 3. A
+wrong decision needs a step through entry 2 to -3 in a compare that then
+ends positive, and none of the 2.1 million pixels passed -3 and ended
+positive. The mutant stays a listed survivor (pending row
+``frac_slice:mutants``). Catching it needs a bench check of each crossing
+pixel's resolver cycles against section 8.6, which says that the compare
+ends in the cycle that decides, and a tile of entry 2 that stops at -4.

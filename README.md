@@ -35,7 +35,7 @@ from the crossing resolver's dividers to its phase register, and was stopped (ru
 F12). The second commit takes that path off; its mutant draw leaves one survivor in the
 resolver's new decision table, which needs a directed test, and its pass, run F13, has not
 reached sign-off. The outline, pins and macro places are unchanged by design, and the added
-logic raises the starting utilization to 57.12%.
+logic raises the starting utilization to 57.53% (run F13).
 
 ## 2 Targets and results
 
@@ -54,7 +54,7 @@ the run and commit that made it. Every run has a row in the table of runs in `ru
 | Standard cells, sign-off's count | 141,000 planned at `LANES` = 2 (the unit estimates summed to 51,000), at most 1.5 times that in logic cells | 150,835 standard cells in the flat synthesized netlist (SRAMs aside), of which 140,604 are logic cells (buffers and tie cells aside) | F10 sign-off, 6626077 |
 | Cells, flow's synthesis report | none (for reference) | 154,274, counted unit by unit before the netlist is flattened, with the eight SRAMs | F10 synthesis, 3dcd5c3 |
 | Cells with the crossing correction | as above | 159,994 in the flat synthesized netlist with the eight SRAMs (150,843 in release 1.2 by the same count); sign-off's count follows from F12's sign-off | F12 synthesis, d037c99 |
-| Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen), 57.12% at the floorplan with the crossing correction (54.52% in release 1.2; pending row `starting_utilization`) | F12 floorplan, d037c99 |
+| Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen), 57.53% at the floorplan with the crossing correction (54.52% in release 1.2; pending row `starting_utilization`) | F13 floorplan, 2b76c76 |
 | Port skew | within 5% of the period of the mean (47.05 ps) | 40.4 ps at SS (`u_front.u_ingress.back_data[24]`) | F10 sign-off, 6626077 |
 | Static IR drop | 3% per rail | 1.49% (10.4 mV) on VDD, 0.95% (6.7 mV) on VSS, block alone | F10 sign-off, 6626077 |
 | DRC, LVS | clean | no judged DRC marker (89 of 442 windows), LVS clean | F10 sign-off, 6626077 |
@@ -73,16 +73,21 @@ power and IR drop) are estimates.
 
 ## 3 Open items
 
-The items below stay open. The first two are rows of `signoff/pending`, and neither is a
+The items below stay open. The first three are rows of `signoff/pending`; the third is a
 sign-off check.
 
 - `starting_utilization`: the exact lanes of review case R3 and the crossing correction
   of findings E2 and X3 came after the RTL freeze, so the frozen outline of
-  259.200 x 162.000 um starts at 57.12% utilization against the planned 52% (54.52% in
+  259.200 x 162.000 um starts at 57.53% utilization against the planned 52% (54.52% in
   release 1.2).
 - `sram_count`: crossing heights are carried as quotient and remainder over each side's
   own slope, so the trapezoid queue needs two SRAMs and the block has eight where the
   requirements name nine.
+- `frac_slice:mutants`: the decision table of the crossing resolver (commit 2b76c76)
+  brought a survivor that stops the compare one cycle late at a level of exactly -4, and
+  the draw catches 25 of 30 against the bar of 26 (run M9). Seven new crossing tiles cover
+  the table's entries at their boundaries, but the bench does not time the resolver, and
+  no tile stops at -4 through the mutated entry (run record F12, section 7).
 - No pass of the crossing correction has reached sign-off (run records F11 and F12).
   Until one does, the layout, timing, power and view figures of the table are release
   1.2's, and there is no release 2.0. F12's placement missed the placed-timing target by
@@ -90,15 +95,12 @@ sign-off check.
   -40 ps, from the denser placement (63% of the core against 59%). The outline and pin
   shapes of F11's floorplan equal release 1.2's; the comparison of the new views'
   abstract with release 1.2's waits for views.
-- Mutants: the decision table of the crossing resolver (commit 2b76c76) brought a survivor
-  that no bench pixel reaches, and the draw catches 25 of 30 against the bar of 26 (run
-  M9, run record F12, section 7).
 - The routed ECO's own port-leaf split still times its new nets on no wire (EST-0027),
   since it can only run after the route (run record G1). The slow-leaf split now runs at
   the global-route stage, which has not yet been carried through a detailed route.
 - The port-leaf split names its buffers from 0 at each call, so the ECO renames those of
   the global-route stage first (run record F8).
-- The crossing correction adds 1,040 um2 of cells, about half the area that the next step
+- The crossing correction adds 1,207 um2 of cells, about half the area that the next step
   towards the planned 52% has to recover.
 - The route stage's own timing report and sign-off differ on single hold endpoints by a
   few ps (run record F8).
