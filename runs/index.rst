@@ -168,3 +168,4 @@ table and missed the bar of 26.
    g1_grt_split
    f11_clean_pass
    f12_timing_pass
+   f13_decision_pass
