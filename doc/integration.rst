@@ -42,11 +42,13 @@ the outline, the pins and the macro places are meant to stay as released:
 the floorplan script, the pin placement and the outline settings did not
 change. The port timing, the Liberty figures, power and IR drop of the new
 RTL come from its implementation. Run F11 missed setup at placement and was
-not carried further (run record F11); run F12, on the RTL with three timing
-fixes of the same function, has not yet reached its views (run record F12),
-so the figures below are still release 1.2's. The comparison of the new
-abstract LEF's outline and pin shapes with release 1.2's
-(``scripts/compare_lef_pins.py``) is to be made on F12's views.
+not carried further (run record F11), run F12 was stopped after its global
+route (run record F12), and run F13, on the RTL with the timing fixes of
+the same function, has not yet reached its views (run record F13), so the
+figures below are still release 1.2's. The comparison of the new abstract
+LEF's outline and pin shapes with release 1.2's
+(``scripts/compare_lef_pins.py``) is to be made on the views of the pass
+that signs off.
 
 1 Views
 =======

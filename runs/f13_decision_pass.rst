@@ -25,3 +25,45 @@ standard cells more than F12's:
 
    Standard cells     20031.8 um2
    Core             254.880 x  157.680 um, utilization 57.53%
+
+2 Placement
+===========
+
+The placement stage ran the same script as F12. Before its setup repair the
+worst slack was -127.0 ps, against -202.2 ps in F12 and -122.4 ps in the
+build of release 1.2, and the repair left one endpoint at -0.1 ps:
+
+.. code-block:: text
+
+   worst slack max -126.98
+          0* | ... | -126.977 |    -4100.9 |   -76083.5 |   2242 | u_raster.u_cross.numerator\[86\]$_DFFE_PP_/D
+       2500* | ... |  -21.866 |     -462.9 |    -1508.5 |   2242 | u_raster.u_cross.level\[3\]$_SDFFCE_PN0P_/D
+      final | ... |   -0.135 |       -0.1 |       -0.1 |      1 | u_sweep.u_order.term\[31\]$_DFF_P_/D
+   Step setup repair                   301 s
+   Design area 25244 um^2 63% utilization.
+   tns max -507.25
+   wns max -10.92    (after legalization)
+
+===========================  =========  =========  =================
+Figure                       F12        F13        Release 1.2 build
+===========================  =========  =========  =================
+Before setup repair (ps)     -202.2     -127.0     -122.4
+After setup repair (ps)      -36.2      -0.1       +0.1
+After legalization (ps)      -49.3      -10.9      -9.2
+Setup repair (s)             483        301        84
+===========================  =========  =========  =================
+
+Before the repair the worst endpoint was a bit of the resolver's numerator
+adder, and the repair closed the resolver (its level register was the
+worst at iteration 2,500); the one endpoint left is in the sweep's order
+unit, and the phase register is no longer the last to fail. The placement meets the 47 ps bar of placed timing with
+36 ps to spare.
+
+3 Not yet run
+=============
+
+The clock tree, global and detailed route, the routed ECO, the views and
+the sign-off of F13 had not finished when the working session ended at
+06:00 UTC; the clock-tree stage was running. The next ``make signoff`` on a
+commit with the same stage inputs keeps the synthesis, floorplan and
+placement databases by their content stamps.

@@ -49,6 +49,8 @@ F11    empty build, c5df76c,       2      clock tree        -71.4     -4.56     
        crossing correction
 F12    empty build, d037c99,       2      global route,     -39.0     -0.46      +9.3       0         --     19,865      163,364
        timing fixes of F11                stopped
+F13    empty build, 2b76c76,       2      placement         -10.9     -0.51      -9.3       not run   --     20,032      165,185
+       decision table
 =====  ==========================  =====  ================  ========  =========  =========  ========  =====  ==========  =========
 
 F5's slack is that of its ECO before repair, on the routed layout, which
@@ -64,7 +66,10 @@ on commit 6626077 with every stage kept by its stamps, gave F9's figures
 was stopped in the clock-tree stage (run record F11), and its area is the
 floorplan's standard-cell area. F12's slack, TNS and hold are those of its
 global-route stage after its repairs (propagated clocks, global-route
-parasitics); it was stopped in the detailed route (run record F12). Its area is the floorplan's like F11's, and its cells the flow's unit-by-unit count like those of
+parasitics); it was stopped in the detailed route (run record F12). F13's
+slack and TNS are its placement's after legalization, its hold the
+placement's before any hold repair, and its area and cells are counted as
+F12's. F12's area is the floorplan's like F11's, and its cells the flow's unit-by-unit count like those of
 F6 to F10 (159,994 in the flat netlist, run record F12). Area is the synthesized standard-cell area. Cells of the
 P runs and of F6 to F10 are the flow's synthesis report, counted unit by
 unit before the netlist is flattened and with the SRAMs. Cells of F1 to F4

@@ -32,9 +32,11 @@ first implementation, run F11, missed setup at placement (run record F11). Regis
 with the same function took its worst paths off (commits d037c99 and 2b76c76). The pass
 on the first of them, run F12, left one path at -39.0 ps after the global route's repairs,
 from the crossing resolver's dividers to its phase register, and was stopped (run record
-F12). The second commit takes that path off; its mutant draw leaves one survivor in the
-resolver's new decision table, which needs a directed test, and its pass, run F13, has not
-reached sign-off. The outline, pins and macro places are unchanged by design, and the added
+F12). The second commit takes that path off: its pass, run F13, placed at -0.1 ps after
+the setup repair and -10.9 ps after legalization, where release 1.2's build read +0.1 and
+-9.2 ps, and had not reached sign-off when this was written (run record F13). Its mutant
+draw leaves one survivor in the resolver's new decision table (pending row
+`frac_slice:mutants`). The outline, pins and macro places are unchanged by design, and the added
 logic raises the starting utilization to 57.53% (run F13).
 
 ## 2 Targets and results
@@ -48,12 +50,12 @@ the run and commit that made it. Every run has a row in the table of runs in `ru
 | Hold | met at SS and FF, at least 6 ps at FF for flat chip timing (specification, 15.9) | +7.91 ps at FF (`u_clip.stage5_step2[42]` to the scan input of `u_clip.stage5_step[43]`), +21.2 at SS, +13.2 at TT, both modes | F10 sign-off, 6626077 |
 | Clock slew | 60 ps at TT | 45.5 ps, 0 of 22,213 register clock pins over | F10 sign-off, 6626077 |
 | Placed timing, before the tree | within 47 ps | -122.4 ps before the placement's setup repair, +0.12 ps after it, -9.2 ps after legalization | F10 placement, 3dcd5c3 |
-| Placed timing with the crossing correction | within 47 ps | -202.2 ps before the setup repair, -36.2 ps after it, -49.3 ps after legalization (missed by 2.3 ps) | F12 placement, d037c99 |
+| Placed timing with the crossing correction | within 47 ps | -127.0 ps before the setup repair, -0.1 ps after it, -10.9 ps after legalization (F12 on d037c99: -49.3 ps) | F13 placement, 2b76c76 |
 | Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8404 at `LANES` = 2 with the crossing correction (0.8588 in release 1.2) | T10, 2b76c76 |
 | Bit-exact against the reference model | every pixel beat | all twelve runs pass against the exact-area model with no listed miss | T10, 2b76c76 |
 | Standard cells, sign-off's count | 141,000 planned at `LANES` = 2 (the unit estimates summed to 51,000), at most 1.5 times that in logic cells | 150,835 standard cells in the flat synthesized netlist (SRAMs aside), of which 140,604 are logic cells (buffers and tie cells aside) | F10 sign-off, 6626077 |
 | Cells, flow's synthesis report | none (for reference) | 154,274, counted unit by unit before the netlist is flattened, with the eight SRAMs | F10 synthesis, 3dcd5c3 |
-| Cells with the crossing correction | as above | 159,994 in the flat synthesized netlist with the eight SRAMs (150,843 in release 1.2 by the same count); sign-off's count follows from F12's sign-off | F12 synthesis, d037c99 |
+| Cells with the crossing correction | as above | 161,815 in the flat synthesized netlist with the eight SRAMs (150,843 in release 1.2 by the same count); sign-off's count follows from a sign-off of this RTL | F13 synthesis, 2b76c76 |
 | Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen), 57.53% at the floorplan with the crossing correction (54.52% in release 1.2; pending row `starting_utilization`) | F13 floorplan, 2b76c76 |
 | Port skew | within 5% of the period of the mean (47.05 ps) | 40.4 ps at SS (`u_front.u_ingress.back_data[24]`) | F10 sign-off, 6626077 |
 | Static IR drop | 3% per rail | 1.49% (10.4 mV) on VDD, 0.95% (6.7 mV) on VSS, block alone | F10 sign-off, 6626077 |
@@ -88,11 +90,10 @@ sign-off check.
   the draw catches 25 of 30 against the bar of 26 (run M9). Seven new crossing tiles cover
   the table's entries at their boundaries, but the bench does not time the resolver, and
   no tile stops at -4 through the mutated entry (run record F12, section 7).
-- No pass of the crossing correction has reached sign-off (run records F11 and F12).
+- No pass of the crossing correction has reached sign-off (run records F11 to F13).
   Until one does, the layout, timing, power and view figures of the table are release
-  1.2's, and there is no release 2.0. F12's placement missed the placed-timing target by
-  2.3 ps after legalization, with the remaining slack spread over every unit at -25 to
-  -40 ps, from the denser placement (63% of the core against 59%). The outline and pin
+  1.2's, and there is no release 2.0. F13 (commit 2b76c76) placed as release 1.2 did, and
+  its clock tree, route, ECO and sign-off are still to run. The outline and pin
   shapes of F11's floorplan equal release 1.2's; the comparison of the new views'
   abstract with release 1.2's waits for views.
 - The routed ECO's own port-leaf split still times its new nets on no wire (EST-0027),
