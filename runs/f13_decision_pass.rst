@@ -59,11 +59,18 @@ worst at iteration 2,500); the one endpoint left is in the sweep's order
 unit, and the phase register is no longer the last to fail. The placement meets the 47 ps bar of placed timing with
 36 ps to spare.
 
-3 Not yet run
+3 Clock tree
+============
+
+The clock-tree stage built the tree and read -137.4 ps of setup and
+-98.7 ps of hold before its repairs (F12: -156.6 and -94.4; release 1.2's
+build: -159.4 and -120.4).
+
+4 Not yet run
 =============
 
 The clock tree, global and detailed route, the routed ECO, the views and
 the sign-off of F13 had not finished when the working session ended at
-06:00 UTC; the clock-tree stage was running. The next ``make signoff`` on a
+06:00 UTC; the clock tree's setup repair was running. The next ``make signoff`` on a
 commit with the same stage inputs keeps the synthesis, floorplan and
 placement databases by their content stamps.
