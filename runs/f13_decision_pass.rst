@@ -64,13 +64,21 @@ unit, and the phase register is no longer the last to fail. The placement meets 
 
 The clock-tree stage built the tree and read -137.4 ps of setup and
 -98.7 ps of hold before its repairs (F12: -156.6 and -94.4; release 1.2's
-build: -159.4 and -120.4).
+build: -159.4 and -120.4). Its setup repair ended at -17.7 ps with 244
+endpoints failing, the worst at the resolver's ``rest_bit`` register
+(F12: -15.1 ps with 3; release 1.2's build: -15.2 ps with 152, which went
+on to sign off at +2.7 ps):
+
+.. code-block:: text
+
+          0* | ... | -137.392 |   -10233.1 |  -166174.2 |   3652 | u_clip.u_entry_icg.u_cell/ENA
+      final | ... |  -17.707 |     -971.6 |    -1238.9 |    244 | u_raster.u_cross.rest_bit$_SDFF_PN0_/D
 
 4 Not yet run
 =============
 
 The clock tree, global and detailed route, the routed ECO, the views and
 the sign-off of F13 had not finished when the working session ended at
-06:00 UTC; the clock tree's setup repair was running. The next ``make signoff`` on a
+06:00 UTC; the clock tree's hold repair was running. The next ``make signoff`` on a
 commit with the same stage inputs keeps the synthesis, floorplan and
 placement databases by their content stamps.
