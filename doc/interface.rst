@@ -60,7 +60,8 @@ Bits      Field      Meaning
 55:28     y          Vertex y in sixteenths of a pixel, unsigned
 56        FIRST      First vertex of a polygon
 57        LAST       Last vertex of a polygon
-58        VALID      Slot holds a vertex
+58        VALID      Slot holds a vertex. Without it, x, y, FIRST and LAST are
+                     ignored.
 59        TILE       First beat of a tile (slot 0 only, reserved in slot 1)
 63:60     reserved   Must be zero
 ========  =========  ===========================================================
@@ -78,8 +79,9 @@ A polygon starts in slot 0 of a beat, with FIRST and VALID set, and ends at the
 slot with LAST set. Its vertices fill slot 0 then slot 1 of each beat. When the
 last vertex is in slot 0, slot 1 is invalid. A polygon lies within one tile.
 It is simple and already merged, with at most 256 vertices, at least 3, and at
-most 16 edges crossing any scan line. Polygons are closed implicitly: the last
-vertex connects to the first. A vertex may touch another side of its own
+most 16 edges crossing any scan line. Where polygons of one tile overlap, their
+areas add (specification, section 9.2). Polygons are closed implicitly: the
+last vertex connects to the first. A vertex may touch another side of its own
 polygon, and two sides may coincide where a cut joins a hole to the outline
 (a keyhole). Such polygons are accepted, and their sides are ordered as the
 specification's exact x order states.
@@ -151,8 +153,9 @@ The rules below settle how faults are counted.
 
 A polygon of fewer than 3 or more than 256 vertices counts one ``ERR_VERTS``
 when its LAST is taken, and is dropped whole. The beats of a polygon that
-passes 256 vertices are taken and discarded until its LAST. A polygon cut off
-by ``tlast`` or by a closing fault counts ``ERR_FRAME`` only.
+passes 256 vertices are taken and discarded until its LAST, and the framing
+checks apply to them. A polygon cut off by ``tlast`` or by a closing fault
+counts ``ERR_FRAME`` only.
 
 5 Register ring
 ===============
@@ -231,7 +234,7 @@ event. ``ERR_OVERFLOW`` counts the pixels of 65,535 in a pixel beat, and
 ``TILES`` counts a tile, when the beat is taken at the pixel port. The ring
 holds a snapshot of the counters and the ACTIVE registers, renewed under the
 status handshake of section 5.3 at least once every 6 cycles of ``cfg_clk``,
-so a read returns values at most about 7 cycles old.
+so a read returns values at most 9 cycles old.
 
 5.3 Commit and status
 ---------------------
@@ -248,9 +251,13 @@ until then, 4 to 7 cycles of ``cfg_clk`` after the idle cycle of the write
 frame. A write of 1 to ``COMMIT`` while a commit is pending is ignored.
 
 The ingress takes the band and field values at the first beat of each tile
-that it starts, so every unit works on one set for a whole tile. The lane
-enables take effect in a later cycle in which the rasterizer is empty, and
-``ACTIVE_LANES`` shows the enables in force.
+that it starts, so every unit works on one set for a whole tile. This is after
+the port takes the tile's TILE beat, and before the port takes the second beat
+after it and before the tile's first pixel beat.
+
+The lane enables take effect in a later cycle in which the rasterizer is empty.
+A polygon stream that keeps the rasterizer busy can put the change off without
+bound. ``ACTIVE_LANES`` shows the enables once they are in force.
 
 The status snapshot uses a second handshake that runs without pause. The ring
 side raises its request when it sees the acknowledge low. The core loads a
@@ -312,13 +319,15 @@ Back-to-back updates of one tile word        Both are added. The second sees the
 Drain clear against fill                     The two tile buffers never both fill or both drain. A
                                              tile fills only a buffer that has drained and cleared.
 Ring read against a counter increment        The read returns the last snapshot, which may lag the
-                                             counter by about 7 cycles of ``cfg_clk``.
+                                             counter by up to 9 cycles of ``cfg_clk``.
 Commit while a commit is pending             The write to ``COMMIT`` is ignored. Software reads
                                              ``COMMIT`` until it is 0 before it commits again.
 Holding register written while pending       Allowed. The write reaches the core only with the next
                                              commit.
 Lane-enable change                           Taken when the raster is empty, between slices of no
-                                             tile. Results never change, only the cycle count.
+                                             tile, which a busy polygon stream can put off without
+                                             bound (section 5.3). Results never change, only the
+                                             cycle count.
 Core reset in mid-transfer, polygon stream   No beat is taken on the edge at which the reset is
                                              seen. The tile in flight is lost (section 2.3).
 Core reset in mid-transfer, pixel stream     ``tvalid`` falls at once. The tile in flight is lost

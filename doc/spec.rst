@@ -1158,6 +1158,10 @@ transfer of its last pixel beat. The sustained-workload run prints it as
 cycles a tile whatever the tile holds, so the figure counts delivered pixels
 and not lane results. A figure of 0.8 allows ``1024 / (0.8 E)`` cycles a tile,
 that is 320 at ``E`` = 4 and 640 at ``E`` = 2, the budget at ``LANES`` = 2.
+The bound is met at ``LANES`` = 2 with both lanes enabled. A ``LANES`` = 4
+build with four lanes enabled stays below it, because the units ahead of the
+rasterizer take more than 320 cycles in many tiles of the workload (section
+14.9).
 
 14.2 Sustained workload
 -----------------------

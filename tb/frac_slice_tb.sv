@@ -676,7 +676,7 @@ module frac_slice_tb;
         end
     endtask
 
-    // Snapshot registers lag the core by about 7 cfg_clk cycles.
+    // Snapshot registers lag the core by up to 9 cfg_clk cycles.
     task automatic ring_poll(input logic [6:0] address, input logic [31:0] expected, input int limit,
                              input string what);
         logic [31:0] value;
