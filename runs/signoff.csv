@@ -1,7 +1,7 @@
 name,figure,value
-frac_slice,bench_cycles,28618
-frac_slice,bench_cycles_per_tile,596.2
-frac_slice,bench_pixels_per_lane_cycle,0.8588
+frac_slice,bench_cycles,29242
+frac_slice,bench_cycles_per_tile,609.2
+frac_slice,bench_pixels_per_lane_cycle,0.8404
 frac_slice,cell_area_um2,21703.7
 frac_slice,core_area_um2,40189.5
 frac_slice,die_area_um2,41990.4
