@@ -74,12 +74,29 @@ proc net_driver {net} {
 # Late port registers
 # ======================================================================
 
-# The late port registers of run F3 sat in one corner of the tree, where
-# the level above the leaves drives a long wire (46 ps to one leaf's
-# input at SS), so no leaf nearby was near the mean. A leaf that clocks a
-# port register more than `allowed` ps after the mean gets a second
-# buffer beside it, on the same input net, that drives those port
-# registers alone. Lightly loaded, it switches earlier than the leaf.
+# A free name for the next port buffer of a clock. The global-route stage
+# may split in more than one pass, and the routed ECO renames the buffers
+# of that stage before it splits again.
+proc free_port_buffer_name {block clock} {
+    for {set index 0} {1} {incr index} {
+        set name [format "clkport_%s_%d" $clock $index]
+        if {[$block findInst $name] eq "NULL" && [$block findNet "${name}_net"] eq "NULL"} {
+            return $name
+        }
+    }
+}
+
+# The late port registers sit below leaves that hang far out on a long
+# branch net: in run F14's placement the branch buffer
+# clkbuf_5_29_0_core_clk_regs drove eleven leaves spread over 74 um, and
+# its far leaves' inputs switched 58 ps after its output. A second buffer
+# beside such a leaf, on the same net, adds load to that net and starts
+# from the same slow edge: on F14's placement it took the worst port
+# register from 64.0 to 72.5 ps after the mean. So the port registers of
+# a leaf that are more than `allowed` ps after the mean move to a buffer
+# of their own that hangs on the leaf's input net beside that net's driver,
+# where the edge is still fast, and drives the wire to them. On the same
+# placement this put every port register within 33.5 ps of the mean.
 proc split_late_port_leaves {clock allowed buffer_master} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_master]
@@ -109,39 +126,42 @@ proc split_late_port_leaves {clock allowed buffer_master} {
     dict for {leaf_name members} $groups {
         set leaf_net [$block findNet $leaf_name]
         set leaf [net_driver $leaf_net]
+        # Only a buffer's input carries the same clock as its output; a
+        # clock gate's input does not
         if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
             puts "Leaf $leaf_name: driven by no buffer; left"
             continue
         }
         set input_net [[$leaf findITerm A] getNet]
-        set buffer_name [format "clkport_%s_%d" $clock $split]
+        set parent [net_driver $input_net]
+        if {$parent eq ""} {
+            puts "Leaf $leaf_name: its input net [$input_net getName] has no driving cell; left"
+            continue
+        }
+        set buffer_name [free_port_buffer_name $block $clock]
         set buffer [odb::dbInst_create $block $master $buffer_name]
         [$buffer findITerm A] connect $input_net
         set output_net [odb::dbNet_create $block "${buffer_name}_net"]
         $output_net setSigType CLOCK
         [$buffer findITerm Y] connect $output_net
-
-        # Beside the leaf, between it and its port registers
-        lassign [$leaf getLocation] x y
-        set sum_x 0
-        set sum_y 0
         foreach member $members {
             lassign $member iterm offset
-            lassign [$iterm getAvgXY] found px py
-            set sum_x [expr {$sum_x + $px}]
-            set sum_y [expr {$sum_y + $py}]
             $iterm disconnect
             $iterm connect $output_net
         }
-        set count [llength $members]
-        $buffer setLocation [expr {($x + $sum_x / $count) / 2}] [expr {($y + $sum_y / $count) / 2}]
+
+        # Beside the input net's driver; the legalizer moves it to a site
+        lassign [$parent getLocation] x y
+        $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        puts [format "Leaf %s: %d port registers up to %+.1f ps from the mean moved to %s" $leaf_name $count \
-            [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]] $buffer_name]
+        puts [format "Leaf %s: %d port registers up to %+.1f ps from the mean moved to %s beside %s" \
+            $leaf_name [llength $members] [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]] \
+            $buffer_name [$parent getName]]
         incr split
     }
     puts [format "Port registers of %s: %d leaves split, mean %s" $clock $split \
         [dict map {corner time} $means {format %.1f $time}]]
+    return $split
 }
 
 # ======================================================================

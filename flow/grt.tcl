@@ -77,24 +77,36 @@ dict for {clock nets} $split_nets {
 }
 step_done "slow clock leaves"
 
-# Port registers clocked late against their clock's mean get a leaf buffer
-# of their own here, timed on global-route parasitics, so that the new
-# clock wires are routed with the rest and the routed ECO times them on
-# extracted parasitics. The routed ECO repeats the split at 35 ps for any
-# that routing leaves late; a split there is timed on estimates, which
+# Port registers clocked late against their clock's mean get a buffer of
+# their own beside their leaf's driver (eco_ports.tcl), timed on
+# global-route parasitics, so that the new clock wires are routed with the
+# rest and the routed ECO times them on extracted parasitics. The new
+# buffers load the branch nets that they hang on, which makes the other
+# leaves there a few ps later, so a second pass takes port registers that
+# the first pass made late. The routed ECO repeats the split at 35 ps for
+# any that routing leaves late; a split there is timed on estimates, which
 # cost 9.5 ps of hold at FF in run F4, so this stage splits from 30 ps.
 set port_report $out_dir/port_offsets.rpt
 file delete $port_report
-global_route -start_incremental
 foreach clock {core_clk cfg_clk} {
     report_port_offsets $clock $port_report
-    split_late_port_leaves $clock 30 BUFx8_ASAP7_75t_$vt_first
 }
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_ports.rpt
-estimate_parasitics -global_routing
-foreach clock {core_clk cfg_clk} {
-    report_port_offsets $clock $port_report
+foreach pass {1 2} {
+    global_route -start_incremental
+    set split 0
+    foreach clock {core_clk cfg_clk} {
+        incr split [split_late_port_leaves $clock 30 BUFx8_ASAP7_75t_$vt_first]
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/congestion_ports_$pass.rpt
+    estimate_parasitics -global_routing
+    foreach clock {core_clk cfg_clk} {
+        report_port_offsets $clock $port_report
+    }
+    puts "Port split pass $pass: $split leaves split"
+    if {!$split} {
+        break
+    }
 }
 step_done "port registers"
 
