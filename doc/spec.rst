@@ -1654,15 +1654,24 @@ clock at its registers once the tree is built, so the registers that face a
 port see its budget whatever their latency. Those registers must also be
 clocked within 5% of the period (47.05 ps) of that mean. After the tree, a
 port register clocked more than 30 ps early gets delay buffers before its
-clock pin. The routed ECO measures each register's latency as the SDC's
-port budgets do, midway between early and late arrival at each corner. A
-leaf that clocks a port register more than 35 ps after the mean at any
-corner gets a second BUFx8 beside it, on the leaf's own input net, which
-clocks those port registers alone. The late port registers sit where the
-level above the leaves drives long wires, 46 ps to one leaf's input at SS
-in run F3, so no nearby leaf is earlier, and the lightly loaded buffer
-switches earlier than the leaf. In run F4 nine such buffers took 29 port
-registers, and the latest port register stood 38.5 ps after the mean at SS.
+clock pin. The global-route stage and the routed ECO measure each
+register's latency as the SDC's port budgets do, midway between early and
+late arrival at each corner. The port registers of a leaf that are clocked
+more than 30 ps after the mean at any corner (35 ps in the routed ECO)
+move to a BUFx8 of their own, which hangs on the leaf's input net beside
+that net's driver and drives the wire to them (``flow/eco_ports.tcl``).
+Late port registers sit below leaves far out on a long branch net, whose
+far end switches well after its driver: in run F14 the branch buffer
+``clkbuf_5_29_0_core_clk_regs`` drove eleven leaves, and the input of one
+of them, 63 um away, switched 58 ps after its output at SS. Beside its driver, the new
+buffer starts from the branch's fast edge and adds little load at the far
+end. The new buffers make the other leaves on their nets a few ps later,
+so the global-route stage splits in up to two passes. On F14's layout with
+wires estimated from placement, the two passes took the latest port
+register from 64.0 to 24.0 ps after the mean, and the global-route stage
+itself left every port register within -31.5 and +29.8 ps of the mean on
+its global-route parasitics (run record F14). Sign-off of this split has
+not yet run.
 
 Clock slew at the registers is held to 60 ps at TT. The tree clusters sinks
 by count and distance at placement, and a few leaves end up driving long

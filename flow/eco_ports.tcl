@@ -87,16 +87,17 @@ proc free_port_buffer_name {block clock} {
 }
 
 # The late port registers sit below leaves that hang far out on a long
-# branch net: in run F14's placement the branch buffer
-# clkbuf_5_29_0_core_clk_regs drove eleven leaves spread over 74 um, and
-# its far leaves' inputs switched 58 ps after its output. A second buffer
-# beside such a leaf, on the same net, adds load to that net and starts
-# from the same slow edge: on F14's placement it took the worst port
-# register from 64.0 to 72.5 ps after the mean. So the port registers of
-# a leaf that are more than `allowed` ps after the mean move to a buffer
-# of their own that hangs on the leaf's input net beside that net's driver,
-# where the edge is still fast, and drives the wire to them. On the same
-# placement this put every port register within 33.5 ps of the mean.
+# branch net: in run F14's clock tree the branch buffer
+# clkbuf_5_29_0_core_clk_regs drove eleven leaves up to 66 um away, and
+# the input of one of them, 63 um away, switched 58 ps after its output at
+# SS. A second buffer beside such a leaf, on the same net, adds load to
+# that net and starts from the same slow edge: on F14's layout with wires
+# estimated from placement it took the worst port register from 64.0 to
+# 72.5 ps after the mean. So the port registers of a leaf that are more
+# than `allowed` ps after the mean move to a buffer of their own that hangs
+# on the leaf's input net beside that net's driver, where the edge is still
+# fast, and drives the wire to them. On the same estimate one such pass
+# put every port register within 33.5 ps of the mean.
 proc split_late_port_leaves {clock allowed buffer_master} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_master]

@@ -51,6 +51,8 @@ F12    empty build, d037c99,       2      global route,     -39.0     -0.46     
        timing fixes of F11                stopped
 F13    empty build, 2b76c76,       2      placement         -10.9     -0.51      -9.3       not run   --     20,032      165,185
        decision table
+F14    empty build, e53e16d;       2      global route      -26.4     -0.13      +8.7       0         --     20,032      165,185
+       port split of 9dac46d
 =====  ==========================  =====  ================  ========  =========  =========  ========  =====  ==========  =========
 
 F5's slack is that of its ECO before repair, on the routed layout, which
@@ -69,7 +71,9 @@ global-route stage after its repairs (propagated clocks, global-route
 parasitics); it was stopped in the detailed route (run record F12). F13's
 slack and TNS are its placement's after legalization, its hold the
 placement's before any hold repair, and its area and cells are counted as
-F12's. F12's area is the floorplan's like F11's, and its cells the flow's unit-by-unit count like those of
+F12's. F14's slack, TNS and hold are those of its global-route stage after
+its repairs, as F12's, on commit 9dac46d, whose port split is new; its
+earlier stages are those of e53e16d (run record F14). F12's area is the floorplan's like F11's, and its cells the flow's unit-by-unit count like those of
 F6 to F10 (159,994 in the flat netlist, run record F12). Area is the synthesized standard-cell area. Cells of the
 P runs and of F6 to F10 are the flow's synthesis report, counted unit by
 unit before the netlist is flattened and with the SRAMs. Cells of F1 to F4
@@ -100,6 +104,7 @@ T7     6e87194, exact lanes        2      28,618     0.8588
 T8     crossing correction         2      29,242     0.8404
 T9     d037c99                     2      29,242     0.8404
 T10    2b76c76                     2      29,242     0.8404
+T11    e53e16d, record renewed     2      29,242     0.8404
 =====  ==========================  =====  =========  =================
 
 3 Mutant runs
@@ -174,3 +179,4 @@ table and missed the bar of 26.
    f11_clean_pass
    f12_timing_pass
    f13_decision_pass
+   f14_port_pass

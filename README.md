@@ -39,6 +39,18 @@ draw leaves one survivor in the resolver's new decision table (pending row
 `frac_slice:mutants`). The outline, pins and macro places are unchanged by design, and the added
 logic raises the starting utilization to 57.53% (run F13).
 
+A sign-off of commit e53e16d from a clean checkout, on two machines, failed on
+two items outside the pending list: the port skew of `core_clk` at every corner (69.4 ps
+at SS, 68.8 at TT and 70.7 at FF against 47.05 ps) and the record of the bench's three
+figures, which still held release 1.2's. The record now holds the crossing correction's
+bench figures (run T11, commit 3fe9cb6). The late port registers hang below one long
+branch net of the clock tree, and the flow's split, which gave them a buffer beside their
+leaf, made them later; the split now hangs that buffer beside the branch net's driver
+(commit 9dac46d). Run F14 on that flow read every port register within -31.5 and +29.8
+ps of the mean at its global-route stage. Its detailed route, routed ECO and sign-off are
+still to run (run record F14), so the port skew stands as pending row
+`frac_slice:clocks:port_skew/func/*/core_clk` with the figures of e53e16d.
+
 ## 2 Targets and results
 
 The table gives each target of the specification against the latest measured figure and
@@ -57,7 +69,7 @@ the run and commit that made it. Every run has a row in the table of runs in `ru
 | Cells, flow's synthesis report | none (for reference) | 154,274, counted unit by unit before the netlist is flattened, with the eight SRAMs | F10 synthesis, 3dcd5c3 |
 | Cells with the crossing correction | as above | 161,815 in the flat synthesized netlist with the eight SRAMs (150,843 in release 1.2 by the same count); sign-off's count follows from a sign-off of this RTL | F13 synthesis, 2b76c76 |
 | Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen), 57.53% at the floorplan with the crossing correction (54.52% in release 1.2; pending row `starting_utilization`) | F13 floorplan, 2b76c76 |
-| Port skew | within 5% of the period of the mean (47.05 ps) | 40.4 ps at SS (`u_front.u_ingress.back_data[24]`) | F10 sign-off, 6626077 |
+| Port skew | within 5% of the period of the mean (47.05 ps) | 40.4 ps at SS (`u_front.u_ingress.back_data[24]`) in release 1.2; 69.4 ps at SS (`u_queue.stored[3]`) with the crossing correction, a miss (pending row); -31.5 to +29.8 ps on global-route parasitics with the new split | F10 sign-off, 6626077; sign-off of e53e16d (run record F14, section 1); F14 global route, 9dac46d |
 | Static IR drop | 3% per rail | 1.49% (10.4 mV) on VDD, 0.95% (6.7 mV) on VSS, block alone | F10 sign-off, 6626077 |
 | DRC, LVS | clean | no judged DRC marker (89 of 442 windows), LVS clean | F10 sign-off, 6626077 |
 | Gate-level simulation, equivalence | pass | pass on the synthesized and the final netlist | F10 sign-off, 6626077 |
@@ -75,8 +87,8 @@ power and IR drop) are estimates.
 
 ## 3 Open items
 
-The items below stay open. The first three are rows of `signoff/pending`; the third is a
-sign-off check.
+The items below stay open. The first four are rows of `signoff/pending`; the third and
+fourth are sign-off checks.
 
 - `starting_utilization`: the exact lanes of review case R3 and the crossing correction
   of findings E2 and X3 came after the RTL freeze, so the frozen outline of
@@ -90,17 +102,19 @@ sign-off check.
   the draw catches 25 of 30 against the bar of 26 (run M9). Seven new crossing tiles cover
   the table's entries at their boundaries, but the bench does not time the resolver, and
   no tile stops at -4 through the mutated entry (run record F12, section 7).
-- No pass of the crossing correction has reached sign-off (run records F11 to F13).
+- `frac_slice:clocks:port_skew/func/*/core_clk`: sign-off of e53e16d read the port
+  registers of `core_clk` up to 69.4 ps from the mean at SS (17 of 445 over 47.05 ps), 68.8
+  at TT (17) and 70.7 at FF (22). The split beside the branch net's driver (commit 9dac46d)
+  has been measured only at the global route of run F14 (run record F14).
+- No pass of the crossing correction has passed sign-off (run records F11 to F14).
   Until one does, the layout, timing, power and view figures of the table are release
-  1.2's, and there is no release 2.0. F13 (commit 2b76c76) placed as release 1.2 did, and
-  its clock tree, route, ECO and sign-off are still to run. The outline and pin
+  1.2's, and there is no release 2.0. F14 (commit 9dac46d from the global route on) is in
+  its detailed route; its routed ECO, views and sign-off are still to run. The outline and pin
   shapes of F11's floorplan equal release 1.2's; the comparison of the new views'
   abstract with release 1.2's waits for views.
 - The routed ECO's own port-leaf split still times its new nets on no wire (EST-0027),
   since it can only run after the route (run record G1). The slow-leaf split now runs at
   the global-route stage, which has not yet been carried through a detailed route.
-- The port-leaf split names its buffers from 0 at each call, so the ECO renames those of
-  the global-route stage first (run record F8).
 - The crossing correction adds 1,207 um2 of cells, about half the area that the next step
   towards the planned 52% has to recover.
 - The route stage's own timing report and sign-off differ on single hold endpoints by a
