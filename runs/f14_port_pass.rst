@@ -11,8 +11,9 @@ commit whose sign-off found 17 of the 445 ``core_clk`` port registers more
 than 47.05 ps from the mean (section 1). It ran in a clone of its own at
 the default thread counts from 12:22 UTC on 2026-12-25. The global-route
 stage of e53e16d was stopped in its timing repair once its port split had
-been read (section 3), and the stages from the global route on were run
-again on commit 9dac46d, which changes only that split (section 4).
+been read (section 3), and the global and detailed route were run again
+on commit 9dac46d, which changes only that split (section 4), and the
+routed ECO on commit b4c97bf (section 6).
 Synthesis, floorplan, placement and the clock tree are e53e16d's, and
 9dac46d keeps them by their content stamps.
 
@@ -135,18 +136,69 @@ Floorplan        12:27         1 min
 Placement        13:03         36 min
 Clock tree       13:16         13 min
 Global route     14:46         48 min (on 9dac46d, from 13:58)
+Detailed route   16:44         1 h 58 min
+Routed ECO       running       repair 16:44 to 16:50, route from 16:50
 ===============  ============  ==========
 
-5 Not yet run
+5 Detailed route
+================
+
+The detailed route ran from 14:46 to 16:44 with 0 violations after its
+sixth iteration (42,881, 5,688, 3,901, 144, 4, then 0; F10: 37,763 and
+4,731 after the first two). The router's log gave 1 h 42 min 44 s and a
+peak of 46,296 MB, 2,075 MB above F10's, against the machine's 48,327 MB
+(``free -m``), with nothing else running:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 09:41:23, elapsed time = 01:42:44, memory = 41514.98 (MB), peak = 46295.55 (MB)
+
+The route stage's own report, on its one extraction for both corners,
+read -86.50 ps of hold; the routed ECO, which reads the same SPEF for each
+corner, read -5.05 ps before its repair (section 6). No later stage uses
+the route stage's report, and the difference was not looked into.
+
+6 Routed ECO
+============
+
+The routed ECO ran on commit b4c97bf, whose stage inputs differ from
+9dac46d's only in the comment of section 7. On the route's extraction,
+before its own split, the latest port register stood +36.6 ps after the
+mean, against 69.4 ps in the sign-off of e53e16d. The ECO split two more
+leaves from 35 ps, again beside their drivers, and then read every port
+register within -35.1 and +34.7 ps, with the two new clock nets timed on
+no wire (EST-0027):
+
+.. code-block:: text
+
+   core_clk: 22551 registers, 445 port registers, mean slow 410.5 fast 255.6 ps
+     u_accum.m_axis_pix_tdata[19]$_DFFE_PP_                         +36.6 ps
+     u_accum.u_drain.read_ptr[1]$_SDFF_PN0_                         +36.2 ps
+   (after the split)
+     u_sweep.end_slot[17]$_DFFE_PP_                                 -35.1 ps
+     u_accum.m_axis_pix_tuser[14]$_DFFE_PP_                         +34.7 ps
+
+Its repair left setup at +2.07 ps and hold at +8.02 ps on its own timing:
+
+.. code-block:: text
+
+   ECO before   setup    -8.84 ps  hold    -5.05 ps  tns     -34.97 ps
+   ECO setup    setup     2.07 ps  hold   -10.62 ps  tns       0.00 ps
+   ECO hold     setup     2.07 ps  hold     8.02 ps  tns       0.00 ps
+   ECO repaired setup     2.07 ps  hold     8.02 ps  tns       0.00 ps
+   ECO nets to route: 1042
+
+7 Not yet run
 =============
 
-The detailed route started at 14:46. The routed ECO, the swap stage, the
-views and the sign-off of F14 are still to run, so the port skew that
-sign-off reads with the new split is not yet known, and it stands as a
-pending row with the figures of section 1.
+The route of the routed ECO started at 16:50. Its extraction, the swap
+stage, the views and the sign-off of F14 are still to run, so the port skew
+that sign-off reads with the new split is not yet known, and it stands as
+a pending row with the figures of section 1.
 
-The commit after 9dac46d corrects a comment in ``flow/eco_ports.tcl``,
-which is an input of the global-route stage, so ``make`` on that commit
-runs the global-route stage again. At a fixed thread count the stage has
-given the same database to the byte (run record F10); if it does so here,
-the detailed route keeps F14's by its content stamp.
+Commit b4c97bf corrects a comment in ``flow/eco_ports.tcl``, which is an
+input of the global-route stage, so ``make`` on that commit runs the
+global-route stage again, where F14's was built on 9dac46d. At a fixed
+thread count the stage has given the same database to the byte (run record
+F10); if it does so here, the detailed route and the routed ECO keep
+F14's by their content stamps.

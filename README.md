@@ -47,8 +47,9 @@ bench figures (run T11, commit 3fe9cb6). The late port registers hang below one 
 branch net of the clock tree, and the flow's split, which gave them a buffer beside their
 leaf, made them later; the split now hangs that buffer beside the branch net's driver
 (commit 9dac46d). Run F14 on that flow read every port register within -31.5 and +29.8
-ps of the mean at its global-route stage. Its detailed route, routed ECO and sign-off are
-still to run (run record F14), so the port skew stands as pending row
+ps of the mean at its global-route stage, and within +36.6 ps on the extraction of its
+detailed route, before the routed ECO's own split. Its routed ECO did not finish, and no
+sign-off of the new split has run (run record F14), so the port skew stands as pending row
 `frac_slice:clocks:port_skew/func/*/core_clk` with the figures of e53e16d.
 
 ## 2 Targets and results
@@ -69,7 +70,7 @@ the run and commit that made it. Every run has a row in the table of runs in `ru
 | Cells, flow's synthesis report | none (for reference) | 154,274, counted unit by unit before the netlist is flattened, with the eight SRAMs | F10 synthesis, 3dcd5c3 |
 | Cells with the crossing correction | as above | 161,815 in the flat synthesized netlist with the eight SRAMs (150,843 in release 1.2 by the same count); sign-off's count follows from a sign-off of this RTL | F13 synthesis, 2b76c76 |
 | Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen), 57.53% at the floorplan with the crossing correction (54.52% in release 1.2; pending row `starting_utilization`) | F13 floorplan, 2b76c76 |
-| Port skew | within 5% of the period of the mean (47.05 ps) | 40.4 ps at SS (`u_front.u_ingress.back_data[24]`) in release 1.2; 69.4 ps at SS (`u_queue.stored[3]`) with the crossing correction, a miss (pending row); -31.5 to +29.8 ps on global-route parasitics with the new split | F10 sign-off, 6626077; sign-off of e53e16d (run record F14, section 1); F14 global route, 9dac46d |
+| Port skew | within 5% of the period of the mean (47.05 ps) | 40.4 ps at SS (`u_front.u_ingress.back_data[24]`) in release 1.2; 69.4 ps at SS (`u_queue.stored[3]`) with the crossing correction, a miss (pending row); -31.5 to +29.8 ps on global-route parasitics with the new split, latest +36.6 ps on the detailed route's extraction | F10 sign-off, 6626077; sign-off of e53e16d (run record F14, section 1); F14 global route, 9dac46d, and routed ECO, b4c97bf |
 | Static IR drop | 3% per rail | 1.49% (10.4 mV) on VDD, 0.95% (6.7 mV) on VSS, block alone | F10 sign-off, 6626077 |
 | DRC, LVS | clean | no judged DRC marker (89 of 442 windows), LVS clean | F10 sign-off, 6626077 |
 | Gate-level simulation, equivalence | pass | pass on the synthesized and the final netlist | F10 sign-off, 6626077 |
@@ -105,22 +106,28 @@ fourth are sign-off checks.
 - `frac_slice:clocks:port_skew/func/*/core_clk`: sign-off of e53e16d read the port
   registers of `core_clk` up to 69.4 ps from the mean at SS (17 of 445 over 47.05 ps), 68.8
   at TT (17) and 70.7 at FF (22). The split beside the branch net's driver (commit 9dac46d)
-  has been measured only at the global route of run F14 (run record F14).
+  has been measured only by the flow: at the global route of run F14 and on its detailed
+  route's extraction (+36.6 ps at the latest), not by sign-off (run record F14).
 - No pass of the crossing correction has passed sign-off (run records F11 to F14).
   Until one does, the layout, timing, power and view figures of the table are release
-  1.2's, and there is no release 2.0. F14 (commit 9dac46d from the global route on) is in
-  its detailed route; its routed ECO, views and sign-off are still to run. The outline and pin
+  1.2's, and there is no release 2.0. F14 (commit 9dac46d from the global route on) routed
+  with no violation; its routed ECO was stopped in its route, and its views and sign-off
+  are still to run. The outline and pin
   shapes of F11's floorplan equal release 1.2's; the comparison of the new views'
   abstract with release 1.2's waits for views.
-- The routed ECO's own port-leaf split still times its new nets on no wire (EST-0027),
-  since it can only run after the route (run record G1). The slow-leaf split now runs at
-  the global-route stage, which has not yet been carried through a detailed route.
+- The routed ECO's own port split still times its new nets on no wire (EST-0027), since
+  it can only run after the route (run record G1). The slow-leaf split now runs at the
+  global-route stage; F14 carried it through a detailed route, not yet to sign-off.
 - The crossing correction adds 1,207 um2 of cells, about half the area that the next step
   towards the planned 52% has to recover.
 - The route stage's own timing report and sign-off differ on single hold endpoints by a
-  few ps (run record F8).
-- Detailed routing peaks at 44.2 GB (F10), close to the machine's 47 GiB, and fewer
-  threads do not lower it (record "Thread count and memory of detailed routing").
+  few ps (run record F8). In F14 that report, on one extraction for both corners, read
+  -86.50 ps of hold where the routed ECO, reading the same SPEF for each corner, read
+  -5.05 ps; no later stage uses it, and the difference was not looked into (run record
+  F14, section 5).
+- Detailed routing peaks at 46,296 MB in F14 (44.2 GB in F10), against the machine's
+  48,327 MB, and fewer threads do not lower it (record "Thread count and memory of
+  detailed routing").
 
 ## 4 Tools
 
