@@ -137,7 +137,7 @@ Placement        13:03         36 min
 Clock tree       13:16         13 min
 Global route     14:46         48 min (on 9dac46d, from 13:58)
 Detailed route   16:44         1 h 58 min
-Routed ECO       running       repair 16:44 to 16:50, route from 16:50
+Routed ECO       stopped       repair 16:44 to 16:49, route 16:50 to 17:43
 ===============  ============  ==========
 
 5 Detailed route
@@ -191,14 +191,17 @@ Its repair left setup at +2.07 ps and hold at +8.02 ps on its own timing:
 7 Not yet run
 =============
 
-The route of the routed ECO started at 16:50. Its extraction, the swap
-stage, the views and the sign-off of F14 are still to run, so the port skew
-that sign-off reads with the new split is not yet known, and it stands as
-a pending row with the figures of section 1.
+The route of the routed ECO started at 16:50 and was stopped at 17:43
+in its second iteration, so that this record could land within the
+working session (1,790 violations after the first iteration, and 653 at
+90% of the second, when it held 44,820 MB). Its extraction, the swap stage, the views and the sign-off of F14 are
+still to run, so the port skew that sign-off reads with the new split is
+not yet known, and it stands as a pending row with the figures of section
+1.
 
 Commit b4c97bf corrects a comment in ``flow/eco_ports.tcl``, which is an
 input of the global-route stage, so ``make`` on that commit runs the
 global-route stage again, where F14's was built on 9dac46d. At a fixed
 thread count the stage has given the same database to the byte (run record
-F10); if it does so here, the detailed route and the routed ECO keep
-F14's by their content stamps.
+F10); if it does so here, the detailed route keeps F14's by its content
+stamp, and the routed ECO runs again from the start.
