@@ -43,9 +43,10 @@ the floorplan script, the pin placement and the outline settings did not
 change. The port timing, the Liberty figures, power and IR drop of the new
 RTL come from its implementation. Run F11 missed setup at placement and was
 not carried further (run record F11), run F12 was stopped after its global
-route (run record F12), and run F13, on the RTL with the timing fixes of
-the same function, has not yet reached its views (run record F13), so the
-figures below are still release 1.2's. The comparison of the new abstract
+route (run record F12), and run F13 did not reach its views
+(run record F13). Run F14 reached sign-off, which passed every check but
+the mutant draw (SIGNOFF OPEN, run record F14, section 7); its layout is
+not released, and the figures below are still release 1.2's. The comparison of the new abstract
 LEF's outline and pin shapes with release 1.2's
 (``scripts/compare_lef_pins.py``) is to be made on the views of the pass
 that signs off.

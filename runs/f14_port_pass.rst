@@ -12,8 +12,10 @@ than 47.05 ps from the mean (section 1). It ran in a clone of its own at
 the default thread counts from 12:22 UTC on 2026-12-25. The global-route
 stage of e53e16d was stopped in its timing repair once its port split had
 been read (section 3), and the global and detailed route were run again
-on commit 9dac46d, which changes only that split (section 4), and the
-routed ECO on commit b4c97bf (section 6).
+on commit 9dac46d, which changes only that split (section 4). The whole
+run from the global route on was made again by ``make signoff`` on commit
+f764283 from 18:14 UTC, and its sign-off was renewed with ``--record`` on
+commit a2a3dd5 (section 7).
 Synthesis, floorplan, placement and the clock tree are e53e16d's, and
 9dac46d keeps them by their content stamps.
 
@@ -188,20 +190,63 @@ Its repair left setup at +2.07 ps and hold at +8.02 ps on its own timing:
    ECO repaired setup     2.07 ps  hold     8.02 ps  tns       0.00 ps
    ECO nets to route: 1042
 
-7 Not yet run
-=============
+7 Run again to sign-off
+=======================
 
-The route of the routed ECO started at 16:50 and was stopped at 17:43
-in its second iteration, so that this record could land within the
-working session (1,790 violations after the first iteration, and 653 at
-90% of the second, when it held 44,820 MB). Its extraction, the swap stage, the views and the sign-off of F14 are
-still to run, so the port skew that sign-off reads with the new split is
-not yet known, and it stands as a pending row with the figures of section
-1.
+``make signoff`` on commit f764283, with the build folder of the stages
+above, ran from 18:14 UTC. The global-route stage reran, since a comment
+of ``flow/eco_ports.tcl`` had changed; it gave the same timing (-26.37 ps
+setup, +8.73 ps hold) and the same port figures, but its database differed
+from the earlier one in the order of one list (40 bytes shorter from byte
+86,468,683), so the detailed route reran too. The detailed route came out
+the same to the byte as in section 5 (0 violations, 1 h 33 min 50 s, peak
+46,245 MB). The routed ECO's repair read what section 6 gives; its route
+took 48 min with 0 violations after its fourth iteration (1,790, 364,
+278, 0; peak 45,275 MB), and the ECO's own timing after the route read
++0.04 ps of setup and +6.63 ps of hold.
 
-Commit b4c97bf corrects a comment in ``flow/eco_ports.tcl``, which is an
-input of the global-route stage, so ``make`` on that commit runs the
-global-route stage again, where F14's was built on 9dac46d. At a fixed
-thread count the stage has given the same database to the byte (run record
-F10); if it does so here, the detailed route keeps F14's by its content
-stamp, and the routed ECO runs again from the start.
+===============  ============  ==========
+Stage            Ended (UTC)   Time
+===============  ============  ==========
+Global route     18:47         33 min
+Detailed route   20:32         1 h 45 min
+Routed ECO       21:41         1 h 9 min (route 48 min)
+Sign-off         22:40         swap, final, views, sign-off, checks
+Recorded         23:27         46 min (``--record``, a2a3dd5)
+===============  ============  ==========
+
+The sign-off of ``make signoff`` failed two items: ``clocks``, since
+nothing failed any more under the pending row of the port skew, and
+``record``, whose layout figures were still release 1.2's (cell area
+23,139 against 21,704 um2, wire length 834,630 against 782,590 um, timed
+endpoints 93,374 against 90,858, synthesized cells 161,810 against
+150,840). ``make checks`` passed all six checks (scan: 48 chains, 600
+shifts each; SLVT 1.67% of the instances). Commit a2a3dd5 removes the row,
+and ``signoff run signoff/frac_slice.toml --record`` on that commit wrote
+the record and ended:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 1464 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN frac_slice (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The port skew of ``core_clk`` in mode ``func``:
+
+.. code-block:: text
+
+   port_skew/func/SS/core_clk: 0.036619 ns (at most 0.04705), u_accum.m_axis_pix_tuser[14]$_DFFE_PP_/CLK at 0.4477, mean 0.411; 0 of 445 port registers over
+   port_skew/func/TT/core_clk: 0.031256 ns (at most 0.04705), u_accum.m_axis_pix_tuser[14]$_DFFE_PP_/CLK at 0.3426, mean 0.3114; 0 of 445 port registers over
+   port_skew/func/FF/core_clk: 0.029025 ns (at most 0.04705), u_accum.m_axis_pix_tuser[14]$_DFFE_PP_/CLK at 0.285, mean 0.256; 0 of 445 port registers over
+
+Other figures of the same run: setup +1.15 ps at SS
+(``u_raster.u_cross.phase[2]`` to ``u_raster.u_cross.remainder[17]``),
++180.2 ps at TT, +256.0 ps at FF; hold +6.77 ps at FF (``scan_in[45]`` to
+the scan input of ``u_accum.read_select[3]``), +15.1 ps at SS, +11.9 ps at
+TT; clock slew 47.4 ps at TT (at ``u_queue.stored[3]``, 0 of 22,841 pins
+over 60 ps); IR drop 1.48% on VDD and 0.94% on VSS; 77.16 mW on the
+workload at TT; 150,880 cells in sign-off's count (buffers and ties
+aside). The only open check is ``mutants``, under its pending row
+(survivor 7 of run M9). The lock check ran in the project's own checkout
+(``--only lock``: 2 of 2 passed); the clone of this run has no lock to
+compare.

@@ -51,8 +51,8 @@ F12    empty build, d037c99,       2      global route,     -39.0     -0.46     
        timing fixes of F11                stopped
 F13    empty build, 2b76c76,       2      placement         -10.9     -0.51      -9.3       not run   --     20,032      165,185
        decision table
-F14    empty build, e53e16d;       2      ECO route,        +2.1      0          +8.0       0         0      20,032      165,185
-       port split of 9dac46d                stopped
+F14    empty build, e53e16d;       2      sign-off          +1.1      0          +6.77      0         0      20,032      165,185
+       port split of 9dac46d
 =====  ==========================  =====  ================  ========  =========  =========  ========  =====  ==========  =========
 
 F5's slack is that of its ECO before repair, on the routed layout, which
@@ -71,9 +71,8 @@ global-route stage after its repairs (propagated clocks, global-route
 parasitics); it was stopped in the detailed route (run record F12). F13's
 slack and TNS are its placement's after legalization, its hold the
 placement's before any hold repair, and its area and cells are counted as
-F12's. F14's slack, TNS and hold are those of its routed ECO after its repair,
-on the detailed route's extraction with the new cells on estimates, and its
-DRC count is the detailed router's; its stages up to the clock tree are
+F12's. F14's slack, TNS and hold are its sign-off's at SS and FF on commit
+a2a3dd5, and its DRC count is the detailed router's; its stages up to the clock tree are
 those of e53e16d, its global and detailed route those of 9dac46d, whose
 port split is new (run record F14). F12's area is the floorplan's like F11's, and its cells the flow's unit-by-unit count like those of
 F6 to F10 (159,994 in the flat netlist, run record F12). Area is the synthesized standard-cell area. Cells of the

@@ -41,16 +41,13 @@ logic raises the starting utilization to 57.53% (run F13).
 
 A sign-off of commit e53e16d from a clean checkout, on two machines, failed on
 two items outside the pending list: the port skew of `core_clk` at every corner (69.4 ps
-at SS, 68.8 at TT and 70.7 at FF against 47.05 ps) and the record of the bench's three
-figures, which still held release 1.2's. The record now holds the crossing correction's
-bench figures (run T11, commit 3fe9cb6). The late port registers hang below one long
-branch net of the clock tree, and the flow's split, which gave them a buffer beside their
-leaf, made them later; the split now hangs that buffer beside the branch net's driver
-(commit 9dac46d). Run F14 on that flow read every port register within -31.5 and +29.8
-ps of the mean at its global-route stage, and within +36.6 ps on the extraction of its
-detailed route, before the routed ECO's own split. Its routed ECO did not finish, and no
-sign-off of the new split has run (run record F14), so the port skew stands as pending row
-`frac_slice:clocks:port_skew/func/*/core_clk` with the figures of e53e16d.
+at SS against 47.05 ps) and the record of the bench's figures. The record now holds the
+crossing correction's figures, and the flow's clock split hangs the late port registers'
+buffer beside the branch net's driver (commit 9dac46d). Run F14, `make signoff` on that
+flow, reads the port skew of `core_clk` at 36.6 ps at SS, 31.3 at TT and 29.0 at FF, and
+its sign-off with `--record` on commit a2a3dd5 ends SIGNOFF OPEN: 27 checks pass and the
+only open one is `mutants`, under its pending row (run record F14, section 7). The
+crossing-correction layout is therefore not signed off until the mutant survivor is caught.
 
 ## 2 Targets and results
 
@@ -60,8 +57,11 @@ the run and commit that made it. Every run has a row in the table of runs in `ru
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup | 941 ps at SS, 0.63 V, 100 C, 5% OCV | +2.7 ps at SS (`u_sweep.range_left[3]` to `u_sweep.order_left[124]`), TT +162.2, FF +234.3, mode `func`, every mode and corner met | F10 sign-off, 6626077 |
+| Setup with the crossing correction | as above | +1.1 ps at SS (`u_raster.u_cross.phase[2]` to `u_raster.u_cross.remainder[17]`), TT +180.2, FF +256.0 | F14 sign-off, a2a3dd5 |
 | Hold | met at SS and FF, at least 6 ps at FF for flat chip timing (specification, 15.9) | +7.91 ps at FF (`u_clip.stage5_step2[42]` to the scan input of `u_clip.stage5_step[43]`), +21.2 at SS, +13.2 at TT, both modes | F10 sign-off, 6626077 |
+| Hold with the crossing correction | as above | +6.77 ps at FF (`scan_in[45]` to the scan input of `u_accum.read_select[3]`), +15.1 at SS, +11.9 at TT | F14 sign-off, a2a3dd5 |
 | Clock slew | 60 ps at TT | 45.5 ps, 0 of 22,213 register clock pins over | F10 sign-off, 6626077 |
+| Clock slew with the crossing correction | 60 ps at TT | 47.4 ps, 0 of 22,841 register clock pins over | F14 sign-off, a2a3dd5 |
 | Placed timing, before the tree | within 47 ps | -122.4 ps before the placement's setup repair, +0.12 ps after it, -9.2 ps after legalization | F10 placement, 3dcd5c3 |
 | Placed timing with the crossing correction | within 47 ps | -127.0 ps before the setup repair, -0.1 ps after it, -10.9 ps after legalization (F12 on d037c99: -49.3 ps) | F13 placement, 2b76c76 |
 | Throughput, sustained workload | at least 0.8 pixels per lane per cycle | 0.8404 at `LANES` = 2 with the crossing correction (0.8588 in release 1.2) | T10, 2b76c76 |
@@ -70,8 +70,9 @@ the run and commit that made it. Every run has a row in the table of runs in `ru
 | Cells, flow's synthesis report | none (for reference) | 154,274, counted unit by unit before the netlist is flattened, with the eight SRAMs | F10 synthesis, 3dcd5c3 |
 | Cells with the crossing correction | as above | 161,815 in the flat synthesized netlist with the eight SRAMs (150,843 in release 1.2 by the same count); sign-off's count follows from a sign-off of this RTL | F13 synthesis, 2b76c76 |
 | Outline | 1.6 : 1 at 52% starting utilization, frozen | 259.200 x 162.000 um (frozen), 57.53% at the floorplan with the crossing correction (54.52% in release 1.2; pending row `starting_utilization`) | F13 floorplan, 2b76c76 |
-| Port skew | within 5% of the period of the mean (47.05 ps) | 40.4 ps at SS (`u_front.u_ingress.back_data[24]`) in release 1.2; 69.4 ps at SS (`u_queue.stored[3]`) with the crossing correction, a miss (pending row); -31.5 to +29.8 ps on global-route parasitics with the new split, latest +36.6 ps on the detailed route's extraction | F10 sign-off, 6626077; sign-off of e53e16d (run record F14, section 1); F14 global route, 9dac46d, and routed ECO, b4c97bf |
+| Port skew | within 5% of the period of the mean (47.05 ps) | 36.6 ps at SS (`u_accum.m_axis_pix_tuser[14]`), 31.3 at TT, 29.0 at FF, 0 of 445 port registers over, with the crossing correction (40.4 ps at SS in release 1.2) | F14 sign-off, a2a3dd5 |
 | Static IR drop | 3% per rail | 1.49% (10.4 mV) on VDD, 0.95% (6.7 mV) on VSS, block alone | F10 sign-off, 6626077 |
+| Static IR drop with the crossing correction | 3% per rail | 1.48% (10.3 mV) on VDD, 0.94% (6.6 mV) on VSS | F14 sign-off, a2a3dd5 |
 | DRC, LVS | clean | no judged DRC marker (89 of 442 windows), LVS clean | F10 sign-off, 6626077 |
 | Gate-level simulation, equivalence | pass | pass on the synthesized and the final netlist | F10 sign-off, 6626077 |
 | Coverage | 90% of lines and branches | 100% of lines and branches, one saturation excluded | F12 record, 2b76c76 |
@@ -79,6 +80,7 @@ the run and commit that made it. Every run has a row in the table of runs in `ru
 | Scan | chains of at most 500 flops, both domains | 48 chains, longest 467 | F10 placement, 3dcd5c3 |
 | Project checks (`make checks`) | all pass | 6 of 6: scan (48 chains, 600 shifts), reset to known outputs (RTL and netlist), SLVT share 0.70%, outline, M7 tracks, abstract | F10, 6626077 |
 | Power, workload at TT | reported | 77.6 mW (SRAMs by their Liberty and assumed figures, an estimate) | F10 sign-off, 6626077 |
+| Power with the crossing correction | reported | 77.16 mW (same estimate) | F14 sign-off, a2a3dd5 |
 
 The two cell counts come from one synthesis. Once the units are flattened, the cleanup
 that follows removes the cells that drive nothing read in the whole slice, so the netlist
@@ -88,8 +90,8 @@ power and IR drop) are estimates.
 
 ## 3 Open items
 
-The items below stay open. The first four are rows of `signoff/pending`; the third and
-fourth are sign-off checks.
+The items below stay open. The first three are rows of `signoff/pending`; the third is a
+sign-off check.
 
 - `starting_utilization`: the exact lanes of review case R3 and the crossing correction
   of findings E2 and X3 came after the RTL freeze, so the frozen outline of
@@ -103,21 +105,15 @@ fourth are sign-off checks.
   the draw catches 25 of 30 against the bar of 26 (run M9). Seven new crossing tiles cover
   the table's entries at their boundaries, but the bench does not time the resolver, and
   no tile stops at -4 through the mutated entry (run record F12, section 7).
-- `frac_slice:clocks:port_skew/func/*/core_clk`: sign-off of e53e16d read the port
-  registers of `core_clk` up to 69.4 ps from the mean at SS (17 of 445 over 47.05 ps), 68.8
-  at TT (17) and 70.7 at FF (22). The split beside the branch net's driver (commit 9dac46d)
-  has been measured only by the flow: at the global route of run F14 and on its detailed
-  route's extraction (+36.6 ps at the latest), not by sign-off (run record F14).
-- No pass of the crossing correction has passed sign-off (run records F11 to F14).
-  Until one does, the layout, timing, power and view figures of the table are release
-  1.2's, and there is no release 2.0. F14 (commit 9dac46d from the global route on) routed
-  with no violation; its routed ECO was stopped in its route, and its views and sign-off
-  are still to run. The outline and pin
-  shapes of F11's floorplan equal release 1.2's; the comparison of the new views'
-  abstract with release 1.2's waits for views.
+- The crossing correction's layout (run F14) passes every sign-off check but `mutants`
+  (SIGNOFF OPEN, run record F14, section 7), so there is no release 2.0 and release 1.2
+  stays the signed-off layout. Rows of the table without an F14 figure, and the
+  integration notes, still give release 1.2's figures. The comparison of F14's abstract
+  with release 1.2's (`scripts/compare_lef_pins.py`) has not been made; `make checks`
+  on F14 passed its abstract against F14's own layout.
 - The routed ECO's own port split still times its new nets on no wire (EST-0027), since
   it can only run after the route (run record G1). The slow-leaf split now runs at the
-  global-route stage; F14 carried it through a detailed route, not yet to sign-off.
+  global-route stage; F14 carried it through to sign-off.
 - The crossing correction adds 1,207 um2 of cells, about half the area that the next step
   towards the planned 52% has to recover.
 - The route stage's own timing report and sign-off differ on single hold endpoints by a
